@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------------------
+# pomelo_psa.limits.toml : specification limits for the pomelo_psa block
+# ------------------------------------------------------------------------------
+
+kind = "block"
+kit  = "asap7"
+
+# Synthesis ceiling: twice the planned 90,000 cells
+cells = 180000
+
+[limits]
+ir_drop_pct = 3.0
+
+# Macro power for static IR drop, per instance
+[power]
+macro_mw.fakeram7_256x32 = 3.0
+macro_mw.fakeram_256x128 = 6.0
+
+# Signals on M1 to M7, power on M8 and M9
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+# Scan shift at 100 MHz on the core clock port
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name           = ["apb_clk"]
+modes          = ["func", "shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Clock ports
+[[timing.port]]
+name   = ["clk_i", "apb_pclk_i"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Digitizer, 65% of the core clock, at the port registers' clock
+[[timing.port]]
+name      = ["dig_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.464]
+output_ns = [0.0, 0.464]
+
+# Results stream, 45% of the core clock
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.321]
+output_ns = [0.0, 0.321]
+
+[[timing.port]]
+name      = ["apb_*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports outside shift, half of the shift period
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Every port in shift, half of the shift period
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Sustained points per cycle, lowest over the paths
+[[goal]]
+figure = "bench_points_per_cycle"
+min    = 1.0
