@@ -1,0 +1,119 @@
+#############
+Design review
+#############
+
+The architecture of pomelo-psa was worked through with concrete cases (area and pins, budgets
+across boundaries and corners, clocks, power and the design's own hazards) before design work
+started. Every finding has a failing case, and the architecture was fixed before the RTL.
+
+=================
+1  First review
+=================
+
+The findings on the architecture are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - W = 12 back to back. A queued write drained late and W2 took stale data. Failures
+       occurred only at W + gap of 11 to 13.
+     - Serious
+     - Any newer value replaces every field before use, bank writes included. Write distance 13.
+     - Model sweep (runs/welford_sweep.txt), bench run windows (W of 11 to 13, gaps of 3 and 4)
+   * - R2
+     - Deviations alternating 0 and 1 for 4,095 bursts gave M2 = 1 against a true 1,023.75.
+     - Serious
+     - M2 is unsigned 42.2 in 1/4 LSB^2, and the worst case stays below 2^44.
+     - Model unit tests (one-LSB patterns, full scale at N = 4,095), bench run saturation
+   * - R3
+     - Datapath rows at 72% of their free area, state zone at 24%, one pocket empty.
+     - Serious
+     - Port column 6 um, rows to x = 135, 8 um channels, every pocket used, 65% per region.
+     - Floorplan check in CI (density per region), placement run, layout picture
+   * - R4
+     - A core reset mid-measurement left STATUS armed, and a re-arm ran on reset defaults.
+     - Serious
+     - STATUS reads idle with bit 3 and an error, arm and abort refused, arms carry all settings.
+     - Bench run resets (core reset mid-run, then STATUS read, arm and re-arm as written)
+   * - R5
+     - Trigger one cycle after the arm. Reference points 0 to 5 mixed in samples from before it.
+     - Serious
+     - The enable stays low for FILL = 8 cycles, so no earlier sample is used.
+     - Bench run triggers (a trigger in each cycle from the arm to FILL)
+   * - R6
+     - Back-to-back 8-point windows need one 1/n every 8 cycles. Radix 2 takes 18 cycles.
+     - Serious
+     - One 1/n every 8 cycles (3 quotient bits per cycle, or two dividers).
+     - Bench run workload (``points_per_cycle`` at least 1.0)
+   * - R7
+     - A write 12 cycles after its read met the read of point p + 12 in every window.
+     - Minor
+     - Write distance 13
+     - Model sweep (meet count, queue depth)
+   * - R8
+     - A reset on each of about 16,000 flip-flops cost a gate per flip-flop.
+     - Minor
+     - Only control, valid and handshake flip-flops are reset.
+     - First synthesis count by unit, four-state reset simulation
+   * - R9
+     - A core reset in mid-packet left no last beat, and done preceded the packet.
+     - Minor
+     - Done on the accepted last beat, early arms refused, header marker.
+     - Bench run readout (core reset mid-packet, arm at done under long back-pressure)
+   * - R10
+     - A path clock gate enabled only by activity blocked its own reset.
+     - Minor
+     - The gate enable includes the synchronized reset.
+     - Four-state reset simulation, gate-level runs from random and all-ones starts
+   * - R11
+     - The output latency after a reset pin was not stated.
+     - Minor
+     - Outputs follow at edge 4, and ``apb_pready_o`` is 0 in reset.
+     - Bench run resets (each output checked at edge 4)
+   * - R12
+     - The stage budget lacked clock OCV, the port skew target was loose, the SRAM hold was
+       both 50 and 55 ps, and the units summed to 82,100 cells, not 84,000.
+     - Minor
+     - 563 ps of logic, 15 ps about the mean, 55 + 8 ps at FF (estimate), 82,100 cells.
+     - Routed timing at both corners, port-register skew script
+
+==================
+2  Second review
+==================
+
+The interface rules were worked through once more, and the four cases below
+are settled as the pomelo-psa interface now specifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 43 25
+
+   * - Case
+     - Failing case
+     - Outcome now specified
+     - Covered by
+   * - 1
+     - Abort or APB reset during readout
+     - No packet before the header is offered. After it, the packet completes, STATUS stays busy
+       (even after an APB reset) and arms fail until the last beat. An aborted path re-arms at once.
+     - Bench run readout
+   * - 2
+     - Stale done after a second arm
+     - The APB copy takes busy 1, done 0 and counts 0 at the arm and ignores older snapshots.
+     - Bench run registers
+   * - 3
+     - Arm accepted while the core is already in reset
+     - Arm and abort wait for the core. If its reset is seen first, they fail with no effect.
+     - Bench run resets
+   * - 4
+     - Header marker in a data beat
+     - Cannot occur. Data beats carry M2[43:28] there, and M2 is at most 4,095 x 65,535^2 =
+       2^44 - 4,831,703,041, more than 2^32 below 2^44.
+     - Model unit test of the bound, bench run saturation

@@ -1,0 +1,484 @@
+####################
+pomelo-psa interface
+####################
+
+``pomelo_psa`` takes the digitizer stream on its west edge, sends results
+on its east edge and is controlled over APB from its north edge. What is seen
+at these ports and in the registers is specified here. The datapath, the
+number formats, the clocks and the resets behind them are specified in the
+pomelo-psa specification.
+
+==========
+1  Ports
+==========
+
+Each signal port has one of the prefixes ``dig_``, ``res_``, ``apb_`` or
+``scan_``. The ports are listed below.
+
+=================  ===  =====  ==============  =====  ==========================================
+Port               Dir  Width  Clock           Edge   Function
+=================  ===  =====  ==============  =====  ==========================================
+``clk_i``          in   1      core_clk        North  Core clock, 1.4 GHz
+``rst_ni``         in   1      asynchronous    North  Core domain reset, active low
+``dig_data_i``     in   96     core_clk        West   Two samples per channel per cycle
+``dig_trig_i``     in   4      core_clk        West   Trigger strobe per channel
+``dig_frac_i``     in   48     core_clk        West   Trigger fraction per channel
+``dig_trig_en_o``  out  4      core_clk        West   Trigger enable per channel
+``res_tdata_o``    out  64     core_clk        East   Results beat
+``res_tvalid_o``   out  1      core_clk        East   Beat offered
+``res_tlast_o``    out  1      core_clk        East   Last beat of a packet
+``res_tid_o``      out  1      core_clk        East   Path of the packet
+``res_tready_i``   in   1      core_clk        East   Beat accepted
+``apb_pclk_i``     in   1      apb_clk         North  APB clock, 100 MHz
+``apb_presetn_i``  in   1      asynchronous    North  APB domain reset, active low
+``apb_psel_i``     in   1      apb_clk         North  APB select
+``apb_penable_i``  in   1      apb_clk         North  APB access phase
+``apb_pwrite_i``   in   1      apb_clk         North  APB write
+``apb_paddr_i``    in   12     apb_clk         North  Byte address
+``apb_pwdata_i``   in   32     apb_clk         North  Write data
+``apb_prdata_o``   out  32     apb_clk         North  Read data
+``apb_pready_o``   out  1      apb_clk         North  Access complete
+``apb_pslverr_o``  out  1      apb_clk         North  Access error
+``scan_en_i``      in   1      static          North  Selects ``shift`` mode
+``scan_in_i``      in   16     shift clocks    North  Chain inputs
+``scan_out_o``     out  16     shift clocks    North  Chain outputs, 0 in ``func``
+=================  ===  =====  ==============  =====  ==========================================
+
+1.1  Digitizer pin order
+------------------------
+
+Sample s (0 or 1) of channel c carries bit b on ``dig_data_i[24c + 12s + b]``,
+and the channel's fraction bit b is ``dig_frac_i[12c + b]``. The 152
+digitizer pins are grouped by channel, channel 0 southmost, 38 pins to a
+channel. Within channel c they run from south to north in the order below.
+
+=========  ======================================  =====
+Position   Pins                                    Count
+=========  ======================================  =====
+0 to 23    ``dig_data_i[24c]`` to ``[24c + 23]``   24
+24 to 35   ``dig_frac_i[12c]`` to ``[12c + 11]``   12
+36         ``dig_trig_i[c]``                       1
+37         ``dig_trig_en_o[c]``                    1
+=========  ======================================  =====
+
+Pin 38c + position, counted from the south end of the west edge, is the pin
+at that position of channel c. This order goes to the chip team at RTL
+freeze.
+
+================
+2  Port timing
+================
+
+Port budgets count from the mean clock arrival at the registers that
+take or drive the port. The port registers of ``dig_`` and ``res_`` are
+balanced as stated in the pomelo-psa specification, section 11.1. The
+budgets are listed below, with the part left inside the block.
+
+=============================  ========  ==========  ========  ============================
+Ports                          Clock     Outside     Inside    Used inside for
+=============================  ========  ==========  ========  ============================
+``dig_`` inputs                core_clk  464 ps      250 ps    Pin to port register
+``dig_trig_en_o``              core_clk  464 ps      250 ps    Port register to pin
+``res_`` inputs and outputs    core_clk  321 ps      393 ps    Register to pin and back
+``apb_`` inputs and outputs    apb_clk   5 ns        5 ns      APB file
+``scan_`` ports in ``func``    chain     5 ns        5 ns      Static in ``func``
+Every port in ``shift``        shift     5 ns        5 ns      Scan shift at 100 MHz
+=============================  ========  ==========  ========  ============================
+
+The inside share is the period less the outside delay (714 - 464 = 250 ps,
+714 - 321 = 393 ps, 10 - 5 = 5 ns). The minimum external delay is 0 on all
+ports, and the hold check runs against a zero delay. The 464 ps of the
+digitizer is used by the chip's transport layer, which drives across the die
+unregistered. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs
+loaded with 4 fF, except the clock ports, which are driven by a
+``BUFx4_ASAP7_75t_R``.
+
+Of the 250 ps of a digitizer input, the setup uncertainty (21 ps) and the
+port register's setup (about 24 ps) leave about 205 ps for the wire from the
+pin. The port registers therefore stand in the 6 um port column, within
+10 um of their pins. Of the 393 ps of a results output, the uncertainty, the
+clock to Q (about 53 ps) and the clock OCV (about 20 ps) leave about 300 ps
+from the output register to the east pins.
+
+========================================
+3  Digitizer stream and trigger enable
+========================================
+
+3.1  Samples
+------------
+
+A port cycle is one core clock cycle at the digitizer port. In each port
+cycle, each channel presents sample 0 and then sample 1 in time, with its
+trigger strobe and fraction of the same cycle. The fraction is the trigger's
+position within the output point period, in units of 1/4,096.
+
+3.2  Arm, fill and enable
+-------------------------
+
+When an arm reaches a path, the path enters its fill state and selects the
+arm's channel. The trigger enable of the path itself (the path enable) rises
+FILL = 8 port cycles later,
+in port cycle e (pomelo-psa specification, section 2.1). Port cycle e - 8 is
+not before the arm's setup phase on APB, and e is at most 8 port cycles after
+the arm completes.
+
+``dig_trig_en_o[c]`` is the OR of the path enables of the paths that select
+channel c. It comes from a register, and the value it shows in cycle t is the
+value by which a trigger in cycle t is judged. The enable of a path is
+seen at the port only where no other path selects the same channel.
+
+Let t_N be the port cycle of the trigger that starts burst N. The path
+enable stays 1 through t_N + 3 and is 0 from t_N + 4 on. Triggers at t_N + 1
+to t_N + 3 therefore meet an open window (W is at least 8) and count as
+missed. The enable also falls when the path is aborted or reset, and it stays
+0 until the next accepted arm.
+
+3.3  Trigger acceptance
+-----------------------
+
+A path judges ``dig_trig_i[c]`` of its channel in each port cycle t as listed
+below, where t_prev is the cycle of the path's previous accepted trigger.
+
+=========================================  ==========================================
+Condition in cycle t                       Outcome
+=========================================  ==========================================
+Path enable 0                              Ignored and not counted
+Path enable 1, no window open              Accepted. Points 0 to W - 1 are taken at
+                                           point cycles t to t + W - 1, with the
+                                           fraction of cycle t.
+Path enable 1, window open                 Not used. MISSED increases by 1 and
+(t < t_prev + W)                           saturates at 65,535.
+=========================================  ==========================================
+
+A trigger at t_prev + W is accepted, so windows can follow each other with no
+gap. The first accepted trigger after an arm starts the reference burst, and
+the next N start measured bursts 1 to N. A trigger inside the reference
+burst's window is missed in the same way as one inside a measured window.
+
+=========
+4  APB
+=========
+
+4.1  Protocol
+-------------
+
+The register file is an APB slave with ``apb_pready_o`` and
+``apb_pslverr_o``. Each transfer is a whole 32-bit word, and
+``apb_paddr_i[1:0]`` is ignored. An access completes at the rising edge at
+which ``apb_psel_i``, ``apb_penable_i`` and ``apb_pready_o`` are 1, and
+``apb_pslverr_o`` and ``apb_prdata_o`` are valid only then. Accesses complete
+in their first access-phase cycle, without wait states, except in the cases
+below:
+
+* an arm or abort, which waits for the core (section 4.4);
+* a read of STATUS or MISSED after an APB reset, which waits for the first
+  status snapshot (section 4.5);
+* any access while the APB side is in reset, when ``apb_pready_o`` is 0.
+
+4.2  Register map
+-----------------
+
+The map is listed below. Path i has its block at 0x100 + 0x40 i, so path 0
+starts at 0x100 and path 1 at 0x140.
+
+=============  ==========  ======  ============  ===========================================
+Address        Register    Access  Reset         Fields
+=============  ==========  ======  ============  ===========================================
+0x000          ID          RO      0x5053_4100   [31:0] 0x5053_4100 + ``PATHS``
+                                   + ``PATHS``
+block + 0x00   CONTROL     WO      0             [0] ARM, [1] ABORT, read as 0
+block + 0x04   CHANNEL     RW      0             [1:0] digitizer channel
+block + 0x08   TUNING      RW      0             [31:0] NCO tuning word F
+block + 0x0C   WINDOW      RW      8             [10:0] window length W, 8 to 1,024
+block + 0x10   BURSTS      RW      1             [11:0] burst count N, 1 to 4,095
+block + 0x14   STATUS      RO      see 4.5       [0] busy, [1] reference done, [2] done,
+                                                 [3] core in reset, [27:16] measured bursts
+block + 0x18   MISSED      RO      see 4.5       [15:0] missed triggers
+=============  ==========  ======  ============  ===========================================
+
+Unlisted bits read as 0. All other addresses are unmapped, including the
+block of path 1 when ``PATHS`` is 1.
+
+4.3  Access outcomes
+--------------------
+
+Each kind of access ends as listed below.
+
+==================================================  ========  ==================================
+Access                                              PSLVERR   Effect
+==================================================  ========  ==================================
+Read of a mapped register                           0         Returns its value
+Read of STATUS or MISSED, core seen in reset        1         Returns idle values (4.5)
+Write of CHANNEL or TUNING                          0         Field taken, other bits ignored
+Write of WINDOW or BURSTS, whole word in range      0         Value taken
+Write of WINDOW or BURSTS, whole word out of range  1         None
+Write of CONTROL with bits 1:0 = 0                  0         None, no wait
+Write of CONTROL with bit 0 = 1 and bit 1 = 0       see 4.4   Arm
+Write of CONTROL with bit 1 = 1                     see 4.4   Abort
+Write of ID, STATUS or MISSED                       1         None
+Read of an unmapped address                         1         Returns 0
+Write of an unmapped address                        1         None
+==================================================  ========  ==================================
+
+The range of WINDOW and BURSTS is judged on the whole 32-bit word, so a word
+with any bit set above the field is out of range. The configuration
+registers therefore always hold legal values. They can be written at any
+time, and a write while the path is measuring changes only what the next arm
+carries.
+
+4.4  Arm and abort
+------------------
+
+An arm carries the values of CHANNEL, TUNING, WINDOW and BURSTS, as left by
+the accesses completed before it, into the core, which keeps them for the
+whole measurement. Arm and abort hold ``apb_pready_o`` low until the core
+acknowledges the request, and complete within 16 APB cycles of their setup
+phase unless a reset intervenes.
+
+An arm is accepted when the core, as it takes the request, finds the path
+idle (neither measuring nor sending a packet). The access then completes with
+``apb_pslverr_o`` = 0. In the same cycle the APB copy of the path's status
+is set to busy 1, reference done 0, done 0, measured bursts 0 and MISSED 0.
+
+An abort completes with ``apb_pslverr_o`` = 0. Its effect depends on the
+path's state when the core takes it:
+
+* Idle: none.
+* Armed, filling or measuring, with no header offered: the path stops and
+  sends no packet. Busy and done are 0, reference done, measured bursts and
+  MISSED keep their values, and the path enable is 0 before the abort
+  completes. The path can be armed again at once.
+* Header offered: none. The packet completes, and done follows its last beat.
+
+Refused arms and aborts are listed in section 7.
+
+4.5  Status copy
+----------------
+
+STATUS and MISSED of both paths are read from a copy in the APB domain. The
+core takes a snapshot of all status fields of both paths in one core cycle
+and sends it across with a four-phase handshake, and the copy is loaded only
+with whole snapshots. The fields of one read therefore belong to one core
+cycle. A new snapshot is started as soon as the previous one has been
+acknowledged, so the copy shows the core's state of a cycle at most 16 APB
+periods before the access. This follows from a transfer of at most 4 APB
+periods (one to sample, three synchronizer flops) and a four-phase round trip
+of at most 8 APB periods plus 8 core cycles, 126 ns in all.
+
+After an accepted arm the copy of that path ignores all snapshots taken
+before the core accepted the arm, and keeps the values set by the arm until a
+later snapshot arrives. A done of the previous measurement therefore cannot
+appear after a second arm. An abort that stops the path works the same way.
+From the next access the copy shows busy 0 and done 0, its other fields keep
+their values, and snapshots taken before the core took the abort are ignored.
+
+The status fields have the meaning listed below.
+
+======================  ==============================================================
+Field                   Meaning
+======================  ==============================================================
+busy                    1 from an accepted arm until the last beat of the packet has
+                        been accepted, or until the path stops without a packet
+reference done          1 once the window of the reference burst has ended
+done                    1 once the last beat of the packet has been accepted, until
+                        the next accepted arm or a core reset
+core in reset           1 while the APB side sees the core domain in reset
+measured bursts         Measured bursts whose window has ended, N when done
+MISSED                  Missed triggers of the measurement (section 3.3)
+======================  ==============================================================
+
+While the APB side sees the core in reset, a read of STATUS returns
+0x0000_0008 and a read of MISSED returns 0, and both complete at once with
+``apb_pslverr_o`` = 1. Otherwise, after an APB reset, a read of STATUS or
+MISSED waits until the first snapshot taken after the reset has arrived,
+which is within 16 APB periods of the APB side leaving reset.
+
+===================
+5  Results stream
+===================
+
+5.1  Stream rules
+-----------------
+
+The results port is an AXI4-Stream master on core_clk. A beat is transferred
+at a rising edge at which ``res_tvalid_o`` and ``res_tready_i`` are 1.
+``res_tvalid_o`` never waits for ``res_tready_i``. Once a beat is offered,
+``res_tvalid_o``, ``res_tdata_o``, ``res_tlast_o`` and ``res_tid_o`` hold
+until it is transferred. A core reset is the only exception, and it ends the
+packet. ``res_tready_i`` may stay low for any time. Beats can be separated by
+cycles with ``res_tvalid_o`` = 0, and all 8 bytes of a beat are valid.
+
+5.2  Packet
+-----------
+
+Each completed measurement gives one packet of 1 + 2W beats. The header beat
+comes first, laid out as follows.
+
+=======  ==========  =======================================================
+Bits     Field       Value
+=======  ==========  =======================================================
+63:48    Marker      0xFFFF
+47       Path        i, as on ``res_tid_o``
+46:36    W           Window length of the arm
+35:24    N           Burst count of the arm
+23:16    Reserved    0
+15:0     Missed      MISSED at the end of the measurement
+=======  ==========  =======================================================
+
+Point p (0 to W - 1) follows in beats 2p + 1 and 2p + 2. The first holds the
+amplitude half of the point's state word (bits 63:0) and the second its phase
+half (bits 127:64), laid out as follows.
+
+=======  ==============================================
+Bits     Field
+=======  ==============================================
+63:20    M2, unsigned 42.2 (1/4 LSB^2)
+19:0     Mean, signed 16.4
+=======  ==============================================
+
+``res_tlast_o`` is 1 on the last beat, the phase beat of point W - 1, and
+``res_tid_o`` carries the path on all beats of the packet. The header is
+offered only after the last update of burst N has been made, and it counts as
+offered from the first cycle in which ``res_tvalid_o`` is 1 with it.
+
+5.3  Marker
+-----------
+
+The marker lets a sink find the next header after a packet that a core reset
+cut short. It cannot occur in a data beat. Bits 63:48 of a data beat hold
+M2[43:28], and the marker would need M2 of at least 0xFFFF x 2^28 =
+2^44 - 2^28. M2 is at most 4,095 x 65,535^2 quarter-LSB^2 units
+(pomelo-psa specification, section 3.8), and::
+
+    4,095 x 65,535^2 = 2^44 - 2^32 - 2^29 + 2^17 + 2^12 - 1
+                     = 17,587,354,341,375
+
+which is more than 2^32 below 2^44. M2[43:28] is therefore at most 0xFFEE.
+
+5.4  Packet order and done
+--------------------------
+
+The paths are served in turn, one whole packet at a time. When the port is
+free and both paths have a packet waiting, path 0 is sent first and path 1
+directly after it. A path sets done at the edge at which its last beat is
+transferred.
+
+=========================
+6  Resets at the ports
+=========================
+
+A reset pin acts on the outputs of its domain at edge 4 and on the other
+domain within 5 APB periods, as defined in the pomelo-psa specification,
+section 8.2. Both pins must be held low for at least 80 ns (same document,
+section 8.3). While a reset is applied, the outputs listed below take these
+values.
+
+=====================  ====================  =======================================
+Output                 Reset                 Value
+=====================  ====================  =======================================
+``dig_trig_en_o``      ``rst_ni``            0
+``res_tvalid_o``       ``rst_ni``            0
+``apb_pready_o``       ``apb_presetn_i``     0
+``apb_pslverr_o``      ``apb_presetn_i``     0
+=====================  ====================  =======================================
+
+``res_tdata_o``, ``res_tlast_o``, ``res_tid_o`` and ``apb_prdata_o`` are not
+defined while their valid or ready signal is 0.
+
+Accesses at each port during and just after each reset end as listed below.
+"First cycle after" means the cycle in which the pin is first sampled high.
+
+=================  ===========================================  =============================================
+Reset              During the reset                             First cycle after, and later
+=================  ===========================================  =============================================
+``rst_ni``         Triggers ignored. No beat offered, and       Enables stay 0 until an accepted arm. STATUS
+                   ``res_tready_i`` ignored. Once the APB       bit 3 stays 1 for at least 3 and at most 5
+                   side sees the reset, configuration writes    APB periods. An arm or abort started then
+                   are taken, arm and abort are refused, and    is refused. A later arm is accepted and runs
+                   STATUS and MISSED read as in 4.5.            with the configuration registers as written.
+``apb_presetn_i``  No APB access completes. The core aborts     An access in progress completes after edge 4
+                   each path as in 4.4. A packet already        with its usual effect, except that a STATUS
+                   offered completes on the stream port.        or MISSED read waits as in 4.5. Registers
+                                                                read their reset values.
+Both               As for each reset alone. The block is idle,  As for each reset alone
+                   and no packet continues.
+=================  ===========================================  =============================================
+
+==================================
+7  Requests that meet
+==================================
+
+Wherever two requests can meet on one address or resource, the outcome is
+listed below. Where the order between them is free, both permitted outcomes
+are given, and no mixture of them occurs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - STATUS or MISSED read while the core updates the status
+     - The read returns one whole snapshot, at most 16 APB periods old
+       (section 4.5). Which snapshot is returned is free within that bound.
+   * - Configuration write while the path measures
+     - The register takes the value. The measurement and its header keep the
+       values of their arm.
+   * - Arm while the path measures or sends a packet, or after an APB reset
+       while a packet completes
+     - Refused with ``apb_pslverr_o`` and no effect. The core judges busy, so
+       the arm is refused until the last beat has been accepted, whatever the
+       APB copy shows.
+   * - Second arm after done
+     - Accepted. STATUS reads busy 1 and done 0 from the next access, and the
+       old done does not return (section 4.5).
+   * - Arm or abort while the core is in reset, or a core reset before the
+       core acknowledges
+     - If the APB side sees the core reset before the acknowledge, the access
+       completes with ``apb_pslverr_o`` and no effect. A core that had taken
+       the request is reset, so the path is idle either way.
+   * - Abort of an idle path
+     - Completes without error and has no effect. Done stays as it was.
+   * - Abort while armed, filling or measuring (including the reference
+       burst)
+     - The path stops and sends no packet (section 4.4). Later triggers are
+       ignored, and an arm right after the abort is accepted.
+   * - Abort or APB reset while the path sends its packet
+     - Before the header is offered, no packet is sent and the path is free.
+       Once the header is offered, the packet completes, STATUS shows busy
+       (also after an APB reset), arms are refused until the last beat is
+       accepted, and done is then set. An abort taken in the cycle in which
+       the header is first offered finds it offered. The order between an
+       abort and the header is free.
+   * - Trigger inside an open window
+     - Missed (section 3.3). The open window is not changed.
+   * - Trigger during the reference burst
+     - Missed, as inside any window
+   * - Trigger while the path enable is 0 (fill, from t_N + 4, idle)
+     - Ignored and not counted
+   * - Both paths on one channel
+     - Each path judges the trigger by its path enable. The port shows the OR.
+   * - Read and write of one state bank in one cycle
+     - Internal. The write waits in the bank's queue (pomelo-psa
+       specification, section 4.3), nothing is seen at the ports, and the
+       results are exact.
+   * - Results readout and updates of the same path
+     - Internal. The readout starts after the last update, and the results
+       are exact.
+   * - ``res_tready_i`` low while a beat is offered
+     - The beat is held unchanged and is never withdrawn. Measurements of
+       both paths go on, and only the readout and done of the waiting path
+       are delayed.
+   * - Both paths finish together
+     - Path 0 is sent first and path 1 after it (section 5.4).
+   * - Marker pattern in a data beat
+     - Cannot occur (section 5.3).
+   * - Core reset while a packet is sent
+     - ``res_tvalid_o`` falls at edge 4 and the packet ends without
+       ``res_tlast_o``. Both paths are idle with busy and done 0. A packet that
+       was waiting is not sent.
+   * - A reset in any cycle of an arm, abort or snapshot transfer
+     - Both ends return to idle with no spurious event. The path is idle
+       after the reset, except that a packet already offered completes after
+       an APB reset. A status read does not return a mixture of two
+       snapshots.

@@ -1,0 +1,826 @@
+#########################
+pomelo-psa specification
+#########################
+
+==========
+1  Design
+==========
+
+pomelo-psa measures the pulse-to-pulse amplitude and phase stability of a
+power amplifier under test. It sits beside the digitizer front end of a test
+set's measurement ASIC and is closed as one flat ASAP7 block, ``pomelo_psa``,
+at 1.4 GHz. The block holds about 90,000 cells and 16 SRAM macros.
+
+The digitizer delivers four channels, each with two 12-bit real samples per
+cycle, a trigger strobe and a 12-bit sub-sample trigger fraction. The block
+returns one trigger enable per channel. An analysis path selects one
+channel, mixes it down to complex baseband, aligns each burst to the
+fraction of its trigger, converts each point to magnitude and phase, and
+compares it with a reference burst. The deviations update a running mean and
+M2 for each point of the window by Welford's method. APB registers and a
+64-bit AXI4-Stream results port serve all paths. A path sustains one complex
+point per core cycle.
+
+1.1  Measurement sequence
+-------------------------
+
+A measurement on one path runs as follows:
+
+1. The host writes the channel, the NCO tuning word, the window length W
+   (8 to 1,024 points) and the burst count N (1 to 4,095), then arms the
+   path.
+2. The path fills its datapath with samples taken after the arm and then
+   raises its trigger enable.
+3. The first accepted trigger starts the reference burst. Its magnitude and
+   phase are written to the reference banks.
+4. Each of the next N accepted triggers starts measured burst n (n = 1 to N).
+   The amplitude and phase deviations of each point update its state.
+5. When burst N has been taken, the path sends one results packet on the
+   stream port and reports done over APB.
+
+The register and stream behaviour seen at the ports, including the conflicts
+between requests, is specified in the pomelo-psa interface document.
+
+1.2  Sizing parameter
+---------------------
+
+The parameter ``PATHS`` of ``pomelo_psa`` sets the number of analysis paths.
+It is planned at 2, and 1 to 2 are accepted. With ``PATHS`` = 1 the
+registers of path 1 are unmapped and its eight SRAMs are absent.
+
+1.3  Throughput
+---------------
+
+With a trigger each W cycles, a path takes all bursts and misses no trigger.
+It then processes one point per cycle. The workload run of the
+testbench arms both paths with windows of 8 points, triggers back to back
+and N = 300. It reports ``points_per_cycle``, the measured points of a path
+divided by the port cycles from its first measured trigger to the last point
+of burst N, taking the lower of the two paths. The figure must be at least 1.0.
+
+=======================
+2  Units and pipeline
+=======================
+
+Each path contains the units below, in data-flow order. The planned cell
+counts sum to 82,100 for two paths before scan and repair, and the first
+synthesis is compared with them unit by unit. Where a latency is free, the
+rule in the last column is what the ports show.
+
+=================  ======================================  =======  =========================================
+Unit               Function                                Cells    Latency or rule
+=================  ======================================  =======  =========================================
+``psa_dig_if``     Port registers of all digitizer inputs    600    One register stage, common to the paths.
+                   and of the trigger enables                       Inputs are registered before any logic.
+``psa_chan_sel``   4:1 channel select, second register       500    One register stage per path
+                   copy per path
+``psa_window``     Arm, fill, trigger acceptance, window   1,000    Enable and acceptance as in the interface
+                   and burst counters                               document, section 3
+``psa_nco``        32-bit phase accumulator, two phases    4,000    Free
+                   per cycle, sine and cosine
+``psa_mixer``      Two real samples times the complex      3,000    Free
+                   NCO output
+``psa_halfband``   23-tap halfband, decimation by 2        9,000    Free
+``psa_farrow``     Cubic Lagrange interpolation at the     4,500    Point k leaves after y[t + k + 7] arrives
+                   trigger fraction
+``psa_cordic``     Vectoring CORDIC, 18 iterations         5,500    Free, one point per cycle
+``psa_compare``    Reference capture and read, deviations  1,000    Free
+``psa_recip``      1/n once per burst                      1,000    One value every 8 cycles
+``psa_welford``    Mean and M2 update, bank control,       9,000    Fixed, W0 to W13 (section 4)
+                   forwarding, readout
+=================  ======================================  =======  =========================================
+
+The common units are ``psa_apb_regs`` (2,500 cells, APB clock domain with
+both crossings) and ``psa_results`` (2,000 cells, readout of both paths and
+the AXI4-Stream port). A per-path module ``psa_path`` groups the units of one
+path. SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers in the table below.
+
+====================  ===========================================================
+Wrapper               Contents
+====================  ===========================================================
+``psa_sram_256x32``   ``fakeram7_256x32``, instance ``u_macro``
+``psa_sram_256x128``  ``fakeram_256x128``, instance ``u_macro``, no write mask
+``psa_clock_gate``    ``ICGx2_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK), instance ``u_icg``
+``psa_sync``          Three-flop level synchronizer
+``psa_reset_sync``    Three-flop reset synchronizer
+====================  ===========================================================
+
+Both SRAM macros take ``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]`` and
+``wd_in``, and their read data on ``rd_out`` is valid after the clock edge
+that follows the access.
+
+The layout scripts find objects by the instance names below. Pipeline
+registers that are placed as slices have plain names ending in ``_q``.
+
+===============  ===============================================================
+Module           Instances
+===============  ===============================================================
+``pomelo_psa``   ``u_dig_if``, ``u_apb_regs``, ``u_results``, ``g_path[p].u_path``
+``psa_path``     ``u_chan_sel``, ``u_window``, ``u_nco``, ``u_mixer``, ``u_halfband``,
+                 ``u_farrow``, ``u_cordic``, ``u_compare``, ``u_recip``,
+                 ``u_welford``, ``u_clock_gate``
+``psa_welford``  ``g_bank[b].u_bank`` (``psa_sram_256x128``)
+``psa_compare``  ``g_bank[b].u_bank`` (``psa_sram_256x32``)
+===============  ===============================================================
+
+2.1  Stream timing and fill
+---------------------------
+
+Time in the datapath is counted in lines. Line j is the port cycle
+e - FILL + j, where e is the first port cycle in which the path's trigger
+enable is 1 after an arm. The path enters its fill state in the port cycle
+e - FILL, which is also the phase origin of its NCO. The equations of
+section 3 index samples and triggers by line. Samples of port cycles before
+line 0 have no influence on any result.
+
+FILL is 8 port cycles. A window point k of a trigger on line t reads the
+halfband outputs y[t + k + 4] to y[t + k + 7] (section 3.4), and y[c] reaches
+back to sample 1 of line c - 11 (section 3.3). The earliest sample that a
+window uses is therefore sample 1 of line t - 7. The first trigger that can
+be accepted is on line FILL, and FILL must therefore be at least 7. It is set
+to 8, one line more. Samples before line 0 are taken as zero in the
+equations, and no window reaches them.
+
+A tag travels with each point through the path. It holds a valid bit, a
+reference bit, a last-point bit, the point index (10 bits) and the burst
+number (12 bits), and it is delayed by the latency of each unit it passes.
+
+===================
+3  Number formats
+===================
+
+The formats below hold at all unit boundaries.
+
+=================================  ==============================================
+Quantity                           Format
+=================================  ==============================================
+Digitizer sample                   Signed 12 bits, sample 0 earlier in time
+Trigger fraction f                 Unsigned 12 bits, fraction of one point period
+NCO tuning word F                  Unsigned 32 bits, phase step per real sample
+Mixer and halfband output          Signed 16 bits per component
+Magnitude                          Unsigned 16 bits after CORDIC gain correction
+Phase                              16 bits, full circle 2^16, wraps
+Amplitude and phase deviation      Signed 16 bits
+Mean                               Signed 16.4 (20 bits)
+M2                                 Unsigned 42.2 (44 bits), units of 1/4 LSB^2
+1/n                                Unsigned 0.18 (18 bits), for n of 2 or more
+=================================  ==============================================
+
+3.1  Rounding and saturation
+----------------------------
+
+Each rescale rounds to nearest with ties away from zero and then saturates.
+The RTL is bit-exact against the reference model. The operators used in
+this section are defined as follows::
+
+    rnd(v, s) = (v + 2^(s-1)) >> s          for v >= 0
+              = -((-v + 2^(s-1)) >> s)      for v < 0
+    satS(v, B) = v clamped to [-2^(B-1), 2^(B-1) - 1]
+    satU(v, B) = v clamped to [0, 2^B - 1]
+
+3.2  NCO and mixer
+------------------
+
+Sample 0 of line j is mixed with phase P_j = 2 F j mod 2^32 and sample 1
+with P_j + F mod 2^32, where F is the tuning word carried by the arm. The NCO
+runs from line 0 without a break, and all bursts of a measurement are
+measured against one continuous phase.
+
+The top ten bits of a phase form theta = P[31:22], with quadrant
+q = theta[9:8] and index i = theta[7:0]. The quarter-wave table holds 256
+entries::
+
+    S[k] = round(32767 * sin(2 pi (k + 0.5) / 1024)),   k = 0 to 255
+
+Sine and cosine are read from the table as shown below.
+
+=======  ==========  ==========
+q        sine        cosine
+=======  ==========  ==========
+0        S[i]        S[255-i]
+1        S[255-i]    -S[i]
+2        -S[i]       -S[255-i]
+3        -S[255-i]   S[i]
+=======  ==========  ==========
+
+The table is written by a committed generator into a package. For a check of
+the generator, S[0] = 101, S[1] = 302, S[127] = 23241, S[128] = 23382,
+S[254] = 32766 and S[255] = 32767, and the 256 entries sum to 5,340,196.
+
+Each real sample x is mixed to one complex sample::
+
+    I = satS(rnd(x * cos, 11), 16)
+    Q = -satS(rnd(x * sin, 11), 16)
+
+Because rnd is odd-symmetric and x * sin never equals -2^26, the form
+satS(rnd(-x * sin, 11), 16) gives the same Q.
+
+3.3  Halfband
+-------------
+
+The I and Q components are filtered separately. Let x0[c] and x1[c] be the
+mixer outputs for samples 0 and 1 of line c, with values before line 0 taken
+as zero. The decimated output of line c is::
+
+    acc[c] = 65536 * x0[c-5] + sum over i = 0 to 11 of g_i * x1[c-i]
+    y[c]   = satS(rnd(acc[c], 17), 16)
+
+Tap g_i lies at offset o = 2i - 11 input samples from the centre and takes
+the coefficient listed for that offset below (18-bit signed, scale 2^17).
+Taps at even offsets other than the centre are zero. The centre tap is
+65,536, one half, and all 23 taps sum to 2^17, so the DC gain is exactly 1.
+
+=======  ===========
+Offset   Coefficient
+=======  ===========
+±1       40,607
+±3       -10,880
+±5       4,124
+±7       -1,378
+±9       317
+±11      -22
+=======  ===========
+
+3.4  Farrow aligner
+-------------------
+
+The I and Q components are interpolated separately. For a trigger accepted on
+line t with fraction f, window point k uses b = t + 5 + k and the four outputs
+ym = y[b-1], y0 = y[b], y1 = y[b+1] and y2 = y[b+2]. The fraction of the
+burst's trigger is held for the whole burst::
+
+    a3 = -ym + 3 y0 - 3 y1 + y2
+    a2 = 3 ym - 6 y0 + 3 y1
+    a1 = -2 ym - 3 y0 + 6 y1 - y2
+    a0 = 6 y0
+    t2 = a2 + rnd(a3 * f, 12)
+    t1 = a1 + rnd(t2 * f, 12)
+    t0 = a0 + rnd(t1 * f, 12)
+    z  = satS(rnd(t0 * 10923, 16), 16)
+
+The constant 10,923 is 2^16 / 6 rounded, which removes the factor of 6 of
+the Lagrange coefficients. Its gain is 1 + 2^-15, so at a fraction of 0 an
+input of magnitude 2^14 or more can leave one code larger (16,384 gives
+16,385).
+
+3.5  CORDIC
+-----------
+
+The CORDIC takes the aligned point (I, Q) and runs 18 vectoring iterations.
+The shift is arithmetic (floor division by 2^i), and each iteration uses the
+old X and Y::
+
+    if I < 0:  X = -8 I,  Y = -8 Q,  Z = 2^19
+    else:      X = 8 I,   Y = 8 Q,   Z = 0
+    for i = 0 to 17:
+        if Y >= 0:  X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
+        else:       X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]
+    phase = rnd(Z, 4) mod 2^16
+    mag   = satU(rnd(X * 39797, 19), 16)
+
+The angle table holds A[i] = round(2^20 atan(2^-i) / 2 pi), with the full
+circle at 2^20, as listed below.
+
+=====  ========  =====  ======  =====  ====
+i      A[i]      i      A[i]    i      A[i]
+=====  ========  =====  ======  =====  ====
+0      131,072   6      2,607   12     41
+1      77,376    7      1,304   13     20
+2      40,884    8      652     14     10
+3      20,753    9      326     15     5
+4      10,417    10     163     16     3
+5      5,213     11     81      17     1
+=====  ========  =====  ======  =====  ====
+
+The gain of 18 iterations is K = 1.646760, and the correction 39,797 equals
+2^19 / (8 K) rounded, which also removes the input scale of 8. X stays below
+2^20 and Z within 21 bits signed.
+
+3.6  Compare
+------------
+
+In the reference burst, point k stores its magnitude and phase as ref[k]. In a
+measured burst, point k gives::
+
+    amp_dev = satS(mag - ref_mag[k], 16)
+    ph_dev  = (phase - ref_phase[k]) mod 2^16, read as signed
+
+Reference points do not go on to the Welford unit.
+
+3.7  Reciprocal
+---------------
+
+For n = 2 to 4,095, ``psa_recip`` delivers::
+
+    r_n = floor((2^19 + n) / (2 n))
+
+which is 2^18 / n rounded to nearest (no ties occur in this range). The
+largest value, r_2, is 2^17 and fits 18 bits. A value must be ready each 8
+cycles, the shortest window. 1/(n + 1) is therefore computed while burst n
+runs, with at least 3 quotient bits per cycle or with two dividers on
+alternate bursts.
+
+3.8  Welford update
+-------------------
+
+Amplitude and phase are updated alike. With x = 16 dev (signed 16.4)::
+
+    n = 1:   mean = x,  M2 = 0
+    n >= 2:  d     = x - mean                              (21 bits)
+             mean' = satS(mean + rnd(d * r_n, 18), 20)
+             d2    = x - mean'
+             M2'   = satU(M2 + rnd(d * d2, 6), 44)
+
+Burst 1 loads the state without a multiply and without reading the bank,
+because 1/1 is not representable as an 18-bit fraction. The shift of 6 turns
+products in 1/256 LSB^2 into the 1/4 LSB^2 of M2. M2 keeps two fraction bits
+because deviations of one LSB give terms of about a quarter LSB^2, which whole
+units would round away. Once d * r_n falls below 2^17 in magnitude the mean
+stops moving. The mean therefore drifts from the exact mean (4,095 bursts
+alternating between -32,768 and +32,767, starting with -32,768, end at
+-18.6 LSB against an exact -8.5 LSB). Results are compared bit for bit with
+the reference model, never with exact statistics.
+
+N deviations that span at most 65,535 LSB have M2 of at most
+N x 65,535^2 / 4 LSB^2, which is N x 65,535^2 in quarter-LSB^2 units. For
+N = 4,095 this is 17,587,354,341,375 = 2^44 - 4,831,703,041, and M2 cannot
+saturate. Rounding in the recurrence moves M2 by far less than this margin,
+and the same alternating bursts give M2 = 17,587,353,929,554. Because r_n is
+at most one half, the new mean lies between the old mean and x, and d * d2 is
+never negative. The saturation of the mean, the saturation of M2 and its
+clamp at 0 therefore cannot be reached with legal inputs. They are kept for
+bit-exactness with the model.
+
+======================
+4  Welford recurrence
+======================
+
+The state of point p is one 128-bit word (section 5). Windows of 8 points can
+follow each other without a gap, and the next update of a point can read its
+state 8 cycles after the previous update read it. The new mean is complete 7
+cycles after the read and the new M2 only 12 cycles after it. The state is
+therefore forwarded between updates in flight.
+
+4.1  Stages
+-----------
+
+The pipeline has the fixed stages below. Stage Wk of an update whose read
+starts in cycle r falls in cycle r + k.
+
+=========  ==================================================================
+Stage      Work
+=========  ==================================================================
+W0         Address and chip enable at bank p[1:0], which reads at the edge
+           ending W0
+W1         Bank data registered
+W2         Operand select, d = x - mean
+W3 to W5   d times r_n
+W6         Round, add, saturate, giving the new mean
+W7         d2 = x - new mean
+W8 to W10  d times d2
+W11        Round, add to M2, saturate, giving the new M2
+W12        New word registered
+W13        Write to the bank, or into the bank's write queue
+=========  ==================================================================
+
+4.2  Forwarding
+---------------
+
+Two updates of one point start their reads D >= 8 cycles apart, and any
+distance from 8 upwards occurs (a window length plus a gap). The rule is that
+each field carried by an update is replaced, before the stage that consumes
+it, by any newer value of the same point, wherever that value is held: in a
+later stage, in a write queue, or in a bank write in that cycle. The compares
+are placed as follows:
+
+* W1 compares with the bank write of its cycle, direct or drained from the
+  queue, and replaces the whole word. W0 needs no compare, because a bank is
+  not read and written in one cycle, and the data it reads already holds
+  every earlier write.
+* W2 selects from W10 and W11 (mean only), from W12 and W13 (whole word) and
+  from the bank's write queue, including an entry that is written to the bank
+  in that cycle, and takes the newest value of the point.
+* W3 and W4 take the M2 of an older update that reaches W12 while they hold
+  the point, because that M2 was not complete when they passed W2.
+* No later stage can match, and none carries a compare.
+
+The sources for each distance are listed below. Only the mean is read in W2
+and used again in W6. No older update can change it after W2, and a mean
+taken in W2 is final.
+
+========  ========================================  ============================
+D         Mean                                      M2
+========  ========================================  ============================
+8         W10 of the older update, in W2            W12, taken in W4
+9         W11, in W2                                W12, taken in W3
+10        W12, in W2                                as the mean
+11        W13, in W2                                as the mean
+12        Bank write, in W1, or the queue in W2     as the mean
+13        The write waits behind this read.         as the mean
+          Drain in W1, or the queue in W2
+14 up     Bank, drain in W1, or the queue in W2     as the mean
+========  ========================================  ============================
+
+4.3  Write distance and queues
+------------------------------
+
+The write is placed 13 cycles after the read. Inside a window, point p is
+written in the cycle in which point p + 13 is read, and that point lies in
+bank p + 1 modulo 4. A write therefore meets no read inside a window. A
+distance of 12, the earliest at which the word is ready, is a multiple of the
+four-way interleave and would meet a read on each write. Meets happen only
+where a window ends or a gap falls.
+
+Reads keep their fixed slots. A write that meets a read of its bank waits in
+that bank's write queue, and the queue drains one entry in each later cycle
+in which the bank is not read. Writes to one bank leave in the order they
+arrive. A W13 write goes straight to the bank only when the queue is empty.
+Because no bank is read in more than two consecutive cycles, an entry
+waits at most two cycles.
+
+Two entries per queue are planned. The queue depth of the RTL is the deepest
+queue reported by the model's sweep over all W from 8 to 1,024 and all gaps
+from 0 to 16 cycles, with further runs whose gaps change from burst to burst.
+The sweep also checks that each update sees the state a sequential Welford
+computation would give it. With constant gaps the queue compare of W2 never
+matches, and only changing gaps (for example W = 9 with gaps of 2 and then 1)
+leave a write queued while the next update of its point is in W2. The measured depth is kept in
+the run record "Welford pipeline sweep" in runs/.
+
+The results readout reads the state banks through the same bank ports, only
+while the path has no update in flight, and it cannot meet an update.
+
+================
+5  SRAM banking
+================
+
+Each path has four state banks and four reference banks, as listed below.
+
+============  ====================  =========  ==========  ==========  =========
+Banks         Wrapper               Words      Bank        Address     Per path
+============  ====================  =========  ==========  ==========  =========
+State         ``psa_sram_256x128``  256 x 128  p[1:0]      p[9:2]      4
+Reference     ``psa_sram_256x32``   256 x 32   p[9:8]      p[7:0]      4
+============  ====================  =========  ==========  ==========  =========
+
+Consecutive points use different state banks, which gives the interleave of
+section 4. A reference bank needs one access per cycle (a write in the
+reference burst, a read in measured bursts), so one reference bank is enabled
+at a time. The words are laid out as follows.
+
+===========  =========  ====================
+Word         Bits       Field
+===========  =========  ====================
+State        19:0       Amplitude mean
+State        63:20      Amplitude M2
+State        83:64      Phase mean
+State        127:84     Phase M2
+Reference    15:0       Magnitude
+Reference    31:16      Phase
+===========  =========  ====================
+
+The SRAM contents are not initialized and survive both resets. Burst 1
+loads each state word without reading it, and the reference burst writes
+each reference word before it is read.
+
+========================
+6  Registers and results
+========================
+
+The APB register file holds the ID register and, for each path, the
+configuration (channel, tuning word, W, N), the control bits (arm, abort) and
+the status (busy, reference done, done, core in reset, measured bursts,
+missed triggers). An arm carries the whole configuration into the core,
+which keeps it for the measurement. Status comes back as whole snapshots.
+The map, the fields and the outcome of each access are given in the
+pomelo-psa interface document, section 4.
+
+Each completed measurement gives one packet on the results port. It opens
+with a header beat that holds a fixed marker, the path, W, N and the missed
+triggers, and continues with two beats per point, the amplitude half and the
+phase half of the point's state word. The paths are served in turn, one whole
+packet at a time, and a path reports done when the last beat of its packet
+has been accepted. The layout is given in the pomelo-psa interface document,
+section 5.
+
+==========================
+7  Clocks and crossings
+==========================
+
+The block has two clocks, listed below. They are asynchronous to each other.
+
+============  ==============  ==========  ===============================================
+Clock         Port            Period      Domain
+============  ==============  ==========  ===============================================
+core_clk      ``clk_i``       714 ps      Datapath, SRAMs, digitizer and results ports
+apb_clk       ``apb_pclk_i``  10 ns       APB register file, APB side of the crossings
+============  ==============  ==========  ===============================================
+
+Configuration crosses into the core as held data with a request, and status
+crosses back the same way. Both use four-phase handshakes whose request and
+acknowledge pass through ``psa_sync``. The raw reset pins go only to
+``psa_reset_sync`` and to the synchronizers that carry each reset into the
+other domain. Held data and reset pins must reach their first flops within
+one period of the receiving clock (714 ps into the core, 10 ns into the APB
+side), because a request takes at least two receiving edges to cross.
+
+=============
+8  Resets
+=============
+
+``rst_ni`` resets the core domain and ``apb_presetn_i`` the APB domain. Both
+are active low and asynchronous at the pins. The ASAP7 scan flip-flops have
+no asynchronous reset, so ``psa_reset_sync`` samples each pin with three
+flip-flops of its own clock and the reset acts synchronously. Both clocks
+must run while a reset is applied.
+
+Only control, valid and handshake flip-flops are reset. Datapath registers
+are not, because a valid bit qualifies them and a reset gate on each of about
+16,000 flip-flops would cost a cell per flip-flop and a gate level per stage.
+Each handshake end is reset by its own domain's reset or by the other
+domain's reset seen through a three-flop synchronizer. Both ends then return
+to idle together, and no spurious event is seen.
+
+8.1  What each reset does
+-------------------------
+
+Each reset alone has the effect below. The port-level details, including
+accesses during and just after each reset, are in the pomelo-psa interface
+document, section 6.
+
+=================  ===========================================================
+Reset              Effect
+=================  ===========================================================
+``rst_ni``         Both paths stop, their port outputs go idle, and a packet
+                   in progress ends without its last beat. Core status
+                   returns to idle with all counts 0. SRAM
+                   contents and the APB configuration registers are kept. The
+                   APB side reports the core in reset and refuses arm and
+                   abort until the reset has ended.
+``apb_presetn_i``  The APB registers return to their reset values. The core
+                   aborts each path as for an abort command, so a packet that
+                   has started completes. SRAM contents are kept.
+Both               The block returns to idle with default registers. SRAM
+                   contents are kept.
+=================  ===========================================================
+
+8.2  Synchronizer latency
+-------------------------
+
+Let edge 1 be the first rising edge of a domain's clock at which the reset
+pin is sampled at its new level. The synchronizer output changes after edge
+3. At edge 4 the flip-flops under reset take their reset values, and after a
+release edge 4 is the first edge at which the domain acts on its inputs.
+Outputs that have a reset value come from reset flip-flops and follow the
+reset pin of their domain at edge 4. The other domain sees the
+reset through one more three-flop synchronizer and acts on it within 5 APB
+periods (50 ns) of the pin change.
+
+8.3  Minimum length
+-------------------
+
+A reset must last until both ends of each crossing have been reset and the
+idle levels have passed the synchronizers. If it ended sooner, the end that
+is released first could still see a request level from the other end,
+raised before that end was reset, and act on it after the reset. The slowest
+step is the APB clock in either direction, as listed below.
+
+=================================================  ===========
+Item                                               APB periods
+=================================================  ===========
+First APB edge that samples the pin                1
+Three-flop reset synchronizer to the APB end       3
+Idle level through the other end's ``psa_sync``    1
+(3 core cycles, rounded up)
+Need                                               5 (50 ns)
+Margin for a metastable first flop and for a       3
+synchronizer chained through the other domain
+Minimum length                                     8 (80 ns)
+=================================================  ===========
+
+Both ``rst_ni`` and ``apb_presetn_i`` must therefore be held low for at least
+80 ns, which is 8 APB periods or 112 core cycles. The core pipelines need no
+more. All valid and control flip-flops are reset in parallel, and the path
+clock gate passes the clock during reset (section 9.2), so one core edge with
+the reset applied clears a pipeline of any depth. The core domain alone needs
+4 core cycles (2.9 ns).
+
+=======================================
+9  Modes, scan and clock gating
+=======================================
+
+The block has two modes. In ``func`` (``scan_en_i`` = 0) it runs at the
+clocks of section 7. In ``shift`` (``scan_en_i`` = 1) both clock ports carry
+the 100 MHz shift clock under the same clock names, core_clk and apb_clk.
+
+9.1  Scan
+---------
+
+All flip-flops are scan flip-flops. The chains are listed below. No chain
+crosses a clock domain, and the core chains differ in length by at most one
+flip-flop.
+
+======================  ================  ==========================================
+Chains                  Clock             Flip-flops per chain (planned estimate)
+======================  ================  ==========================================
+0 to 14                 core_clk          About 1,030, of about 15,500 in the domain
+15                      apb_clk           About 500
+======================  ================  ==========================================
+
+Chain c runs from ``scan_in_i[c]`` to ``scan_out_o[c]``. The scan outputs are
+gated by ``scan_en_i`` and are 0 in ``func`` mode. The SRAMs are
+not in the chains.
+
+9.2  Clock gating
+-----------------
+
+Each path has one ``psa_clock_gate`` at the root of its datapath subtree. Its
+enable is the path's activity or the synchronized core reset, to let a reset
+reach the registers behind the gate. Its test enable is ``scan_en_i``, and all
+gates pass the clock in ``shift``. Synthesis infers further gates for
+register banks with enables, with the same test enable.
+
+==============
+10  Floorplan
+==============
+
+10.1  Outline
+-------------
+
+The core is a 2:1 rectangle with its long edges north and south, at 62%
+starting utilization (cells, taps and macros over the core). It is sized as
+follows:
+
+* Macros: 8 x 8.36 x 42 um^2 = 2,809 um^2 of reference banks and
+  8 x 16.72 x 84 um^2 = 11,236 um^2 of state banks, 14,045 um^2 in all.
+* Standard cells: the 82,100 planned cells and about 4,000 repair buffers,
+  clock buffers and taps, at an average of 0.18 um^2 per cell with scan
+  flip-flops, give about 15,500 um^2.
+* Core: (14,045 + 15,500) / 0.62 = 47,650 um^2. At 2:1 the height is
+  (47,650 / 2)^0.5 = 154.4 um.
+
+The core is planned at about 310 x 155 um (574 rows of 0.27 um), which gives
+61.5% utilization. The outline is fixed from the first synthesis at RTL
+freeze.
+
+10.2  Macros
+------------
+
+A state bank (16.72 x 84 um) is taller than half of the core, and two state
+banks cannot share an x range. A reference bank is 8.36 x 42 um. Each macro
+has its pins on its west edge on M4 and blocks M1 to M4 only, so buses cross
+macros on M5 to M7. Macros are placed in R0 or MY only. The banks stand in
+face-to-face pairs, MY on the west and R0 on the east, with their pins facing
+across a channel. A state pair is 16.72 + 8 + 16.72 = 41.44 um wide. A
+reference pair is 8.36 + 6 + 8.36 = 22.72 um wide, and two of them fit the
+48 um of the reference region with 2.56 um between them.
+
+10.3  Regions
+-------------
+
+The regions below are the first plan, with x measured from the west core
+edge. Path 0 occupies the south half and path 1 the north half, and data
+flows from west to east. Each region is held to at most 65% cell density at
+placement, to leave room for slices, scan and repair buffers where the logic
+is.
+The densities are computed at 0.18 um^2 per cell, before and after the growth
+of about 5% of section 10.1.
+
+===============  ============  ===============================================  ========  ============
+Region           x (um)        Content                                          Cells     Density
+===============  ============  ===============================================  ========  ============
+Port column      0 to 6        ``psa_dig_if``, within 10 um of the pins            600    12%, 12%
+Datapath rows    6 to 135      Both paths' selector, window, NCO, mixer,        54,000    57%, 59%
+                               halfband, Farrow and reciprocal, path 0's
+                               CORDIC, the APB file under the north edge
+Reference banks  87 to 135     Path 0's two pairs on the south edge, path 1's
+                               on the north edge
+State pair A     135 to 176    Path 0 banks 0 and 1 on the south edge
+Pocket A         135 to 176    Path 1's CORDIC and compare (north)               6,500    40%, 42%
+State pair B     178 to 220    Path 1 banks 0 and 1 on the north edge
+Pocket B         178 to 220    Path 0's compare and Welford core (south)        10,000    61%, 64%
+State pair C     222 to 263    Path 0 banks 2 and 3 on the south edge
+Pocket C         222 to 263    Path 1's Welford core (north)                     9,000    55%, 58%
+State pair D     265 to 307    Path 1 banks 2 and 3 on the north edge
+Pocket D         265 to 307    ``psa_results`` (south-east)                      2,000    12%, 13%
+===============  ============  ===============================================  ========  ============
+
+The datapath rows have 129 x 155 - 2,809 = 17,186 um^2 free, and each pocket
+is 41.44 x (155 - 84) = 2,942 um^2. Pocket B is the tightest region. The
+channels of the state pairs on either side of a Welford core hold its bank
+interface registers, which is why each Welford core lies between its own
+two pairs.
+
+10.4  Pins
+----------
+
+The pins are placed on the edges below.
+
+=======  ============================================  =====  =============
+Edge     Ports                                         Pins   Layer
+=======  ============================================  =====  =============
+West     ``dig_``, by channel, channel 0 south          152   M4
+East     ``res_``, in y 0 to 71 um below pair D          68   M4
+North    ``clk_i``, resets, ``apb_``, ``scan_``         118   M5
+=======  ============================================  =====  =============
+
+The west edge holds 152 pins in 155 um, about 1 um apart. The digitizer pin
+order is given in the pomelo-psa interface document, section 1.1, and goes to
+the chip team at RTL freeze. ``clk_i`` enters at the middle of the north edge,
+and the APB pins lie above the APB file.
+
+10.5  Layers and slices
+-----------------------
+
+Signals use M1 to M7, and power uses M8 and M9. The slice placement script
+places the ``_q`` pipeline registers of ``psa_nco``, ``psa_mixer``,
+``psa_halfband``, ``psa_farrow``, ``psa_cordic`` and ``psa_welford`` as bit
+slices, in bit order from south to north within each path, and marks them
+fixed. The placer puts the remaining logic around them. After routing, each
+scripted register must lie within 1 um of its scripted site, as measured by
+the project's slice check.
+
+===============================
+11  Clock tree and power grid
+===============================
+
+11.1  Clock tree
+----------------
+
+The tree is built from ``clk_i``. Each path's clock gate sits at the root of
+its subtree. The targets below apply at all corners.
+
+=====================================  ==============================================
+Target                                 Value
+=====================================  ==============================================
+Skew of ``dig_`` and ``res_`` port     Within 15 ps of their mean arrival, half of
+registers                              the sign-off limit of 30 ps
+SRAM clock pins                        At least 40 ps ahead of their interface
+                                       registers at FF, planned at 50 ps (estimate)
+=====================================  ==============================================
+
+The port registers lie 300 um apart, at the west edge and in the south-east,
+but both groups are about 150 um in x from the root, where matched branches
+can balance them.
+
+The SRAM clock advance is derived as follows, with the SRAM figures of section
+12, which are estimates. The SRAM input hold of 55 ps plus the hold
+uncertainty of 8 ps must be covered at FF,
+where the fastest scan flip-flop launches in about 23 ps. Taking the SRAM
+clock from the tree ahead of the interface registers covers the remaining
+63 - 23 = 40 ps by skew rather than by delay buffers. At SS the same branch
+difference grows with the cell delays, about 1.8 times, to about 90 ps. The write path pays it and keeps
+714 - 21 - 55 - 90 - 53 - 20 = 475 ps for wire and buffers (period,
+uncertainty, SRAM setup, advance, clock to Q, clock OCV). The read path gains it
+and keeps 714 - 21 - 240 + 90 - 24 - 32 = 487 ps after the 240 ps read.
+
+11.2  Power grid and IR drop
+----------------------------
+
+Power straps run on M8 and M9 and join the M1 and M2 followpins and the M4
+power pins of the macros by via stacks. The grid is fed where the chip's grid
+lands on the M9 straps. The feed points (layer, x, y) are listed in the power
+settings of the sign-off configuration.
+
+Static IR drop must stay within 3% of the supply on each rail, which is
+21 mV at 0.7 V in the typical corner. The block is flat, and the whole budget
+belongs to this level. Each 256x32 macro is taken at 3 mW and each 256x128
+at 6 mW, 72 mW for the 16 macros or about 103 mA at 0.7 V (estimate). The
+standard cells' share comes from the activity of the workload run.
+
+11.3  Threshold voltage mix
+---------------------------
+
+At most 35% of the cells are SLVT. Synthesis maps to LVT first and uses SLVT
+only where LVT misses timing. The use of LVT is not limited.
+
+==================
+12  Timing budget
+==================
+
+Setup is met at SS (0.63 V, 100 C) and hold also at FF. A
+register-to-register stage has the budget below, and each multiply is
+therefore split over two or three stages.
+
+=================================================  ========
+Item                                               ps
+=================================================  ========
+Period                                             714
+Setup uncertainty                                  21
+OCV, 5% of a data path of about 600 ps             30
+OCV on the clock paths after their common point    20
+Clock to Q and setup (LVT scan flip-flop)          80
+Logic and wire                                     563
+=================================================  ========
+
+The OCV on the clock paths is 5% of about 400 ps of tree after the common
+point, and the LVT scan flip-flop gives about 53 ps clock to Q and 24 ps
+setup at SS. The hold uncertainty is 8 ps at both corners.
+
+No combinational path runs from one SRAM output to an SRAM input in one
+cycle, and all outputs are registered. The SRAMs have a typical-only model
+(read 218 ps, setup and hold 50 ps), which is derated by 10% to a read of
+240 ps and setup and hold of 55 ps at both corners. All SRAM figures in this
+document are therefore estimates. The port budgets are derived in the
+pomelo-psa interface document, section 2.
