@@ -1,0 +1,2 @@
+rtl/psa_cordic.sv
+tests/units/cordic/psa_cordic_tb.sv

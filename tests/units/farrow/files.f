@@ -1,0 +1,2 @@
+rtl/psa_farrow.sv
+tests/units/farrow/psa_farrow_tb.sv

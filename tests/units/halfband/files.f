@@ -1,0 +1,2 @@
+rtl/psa_halfband.sv
+tests/units/halfband/psa_halfband_tb.sv
