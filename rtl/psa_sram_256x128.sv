@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------------------
+// psa_sram_256x128.sv : state bank, 256 words of 128 bits
+// ------------------------------------------------------------------------------
+
+module psa_sram_256x128 (
+  input  logic         clk_i,
+  input  logic         ce_i,
+  input  logic         we_i,
+  input  logic [7:0]   addr_i,
+  input  logic [127:0] wd_i,
+  output logic [127:0] rd_o
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk_i),
+    .ce_in   (ce_i),
+    .we_in   (we_i),
+    .addr_in (addr_i),
+    .wd_in   (wd_i),
+    .rd_out  (rd_o)
+  );
+
+endmodule

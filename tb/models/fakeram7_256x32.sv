@@ -1,0 +1,27 @@
+// ------------------------------------------------------------------------------
+// fakeram7_256x32.sv : behavioural model of the fakeram7_256x32 macro
+// ------------------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [256];
+
+  // Every access returns the word held before the edge, and a write replaces
+  // the whole word. The output keeps its value while the macro is disabled.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
