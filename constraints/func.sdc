@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------------------
+# func.sdc : functional mode, scan enable low
+# ------------------------------------------------------------------------------
+
+set core_period 714
+set apb_period  10000
+source constraints/clocks.tcl
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
+    # The layout flow leaves the scan enable free so that shift paths get hold
+    # repair. Their setup at the shift clock is judged in the shift mode.
+    set_false_path -setup -from [get_ports {scan_en_i scan_in_i[*]}]
+    # Scan outputs are timed at the shift clock in the shift mode.
+    set_false_path -setup -to [get_ports {scan_out_o[*]}]
+} else {
+    # Functional mode: the scan enable is held low.
+    set_case_analysis 0 [get_ports scan_en_i]
+}
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+array set budget {
+    dig  464
+    res  321
+    apb  5000
+    scan 5000
+}
+source constraints/ports.tcl

@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# config.mk : layout flow settings for pomelo_psa on ASAP7
+# ------------------------------------------------------------------------------
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = pomelo_psa
+export DESIGN_NICKNAME = pomelo_psa
+export WORK_HOME       = $(PROJECT)/build/flow
+export FLOW_SCRIPTS    = $(FLOW_DIR)/scripts
+
+# Fixed thread count and seed, so that a run repeats exactly
+export NUM_CORES = 8
+export OR_SEED   = 1
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# LVT gives the flip-flops, taps and fill. RVT is loaded for the constraints'
+# port drivers and the wrapper's clock gate only, and is barred below.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER       = WC
+
+MACRO_NAMES          = fakeram7_256x32 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The SRAM views are typical only; the same view serves both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list outright, so the project's list overrides it.
+#   *xp* *x1p*      congestion, as the platform has it
+#   SDF* ICG*       scan flip-flops and clock gates are placed by script only
+#   DFFHQx4 ...     flip-flops without a scan twin
+#   *_R             RVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+    DFFHQx4* DFFLQ* DFFASRHQN* ASYNC_DFF* DHL* DLL* *_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/synth/pomelo_psa.v
+export SDC_FILE            = $(PROJECT)/constraints/func.sdc
+
+# The flow times shift paths too, for hold repair; sign-off holds the scan
+# enable in each mode by case analysis.
+export SCAN_ENABLE_FREE = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the first synthesis of the full RTL (run 01), at 62% of the
+# core for cells, taps and macros:
+#   standard cells   13,313 um2   87,703 cells
+#   banks            14,045 um2   8 x 8.36 x 42 + 8 x 16.72 x 84
+#   taps, end caps      270 um2
+#   sum              27,628 um2 / 0.62 = 44,561 um2 = 298.5 x 149.3 um at 2:1
+# Core sides are multiples of 2.16 um, which rows (0.27), sites (0.054) and
+# the M4 track pitch (0.048) all divide: 298.08 x 149.04 um, 62.2%. The die
+# adds 2.16 um on every side for the pins.
+export CORE_AREA = 2.16 2.16 300.24 151.20
+export DIE_AREA  = 0 0 302.40 153.36
+
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Scripts that later work adds after the floorplan (scan swap) and after
+# global placement (chain stitching, slice placement), in order
+export FLOORPLAN_STEPS =
+export PLACE_STEPS     =
+
+# Rows are cut this far round every macro
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again
+# after it and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export PROJECT_SDC            = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -1,0 +1,489 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_floorplan.py : floorplan, pins and density against the plan
+# ------------------------------------------------------------------------------
+"""Holds a floorplanned and a placed DEF of pomelo_psa, and the layout flow's
+settings, to the floorplan targets of the pomelo-psa specification, section 5.
+
+Exits 1 on any miss and 2 when an input can't be read."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.02
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 1.0
+DENSITY_LIMIT = 65.0
+
+# Regions from the west core edge: the port column, the datapath rows, the
+# 48 um reference region and the state zone of four pairs at the east edge.
+PORT_COLUMN_EAST = 6.0
+REFERENCE_WIDTH = 48.0
+STATE_CHANNEL = 8.0
+STATE_SPARE = 0.4
+EDGE_TOLERANCE = 0.1
+
+MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
+                      "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
+STATE_ORDER = [(0, 0), (1, 0), (0, 2), (1, 2)]
+
+NORTH_PORTS = ("apb_", "scan_")
+NORTH_SINGLES = ("clk_i", "rst_ni")
+
+BANK = re.compile(r"^g_path\[(\d+)\]\.u_path\.u_(compare|welford)\.g_bank\[(\d)\]\.u_bank\.u_macro$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as lef:
+            macro = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Die, rows, components, pins, blockages, regions and groups of a DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [],
+              "regions": {}, "groups": {}, "special_layers": defaultdict(float)}
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not match:
+        raise Unreadable(f"{path}: no UNITS")
+    dbu = float(match.group(1))
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not match:
+        raise Unreadable(f"{path}: no DIEAREA")
+    design["die"] = [int(value) / dbu for value in match.groups()]
+
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in row.groups())
+        design["rows"].append((x / dbu, y / dbu, (x + count * step) / dbu))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise Unreadable(f"{path}: no COMPONENTS")
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name, master = unescape(words[1]), words[2]
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if place:
+            status, x, y, orient = place.group(1), int(place.group(2)) / dbu, int(place.group(3)) / dbu, place.group(4)
+        else:
+            status, x, y, orient = "UNPLACED", None, None, None
+        design["components"][name] = (master, status, x, y, orient)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise Unreadable(f"{path}: no PINS")
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or "+ SPECIAL" in entry:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"][unescape(words[1])] = (
+            layer.group(1) if layer else None,
+            int(place.group(2)) / dbu if place else None,
+            int(place.group(3)) / dbu if place else None)
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            if "- PLACEMENT" not in entry:
+                continue
+            box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if box:
+                design["blockages"].append((
+                    "+ SOFT" in entry, [int(value) / dbu for value in box.groups()]))
+
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            boxes = [[int(value) / dbu for value in box] for box in
+                     re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)]
+            design["regions"][words[1]] = boxes
+
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            region = re.search(r"\+ REGION (\S+)", entry)
+            members = [unescape(word) for word in words[2:] if not word.startswith("+")
+                       and (not region or word != region.group(1))]
+            design["groups"][words[1]] = (region.group(1) if region else None, members)
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for wire in re.finditer(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+                                section.group(1)):
+            layer, width = wire.group(1), int(wire.group(2)) / dbu
+            x0, y0 = int(wire.group(3)), int(wire.group(4))
+            x1 = x0 if wire.group(5) == "*" else int(wire.group(5))
+            y1 = y0 if wire.group(6) == "*" else int(wire.group(6))
+            length = (abs(x1 - x0) + abs(y1 - y0)) / dbu
+            design["special_layers"][(layer, width >= 0.5)] += length
+    return design
+
+
+def read_make_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"^(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.checks = 0
+
+    def check(self, ok, text):
+        self.checks += 1
+        if not ok:
+            self.failures += 1
+        print(f"{'ok  ' if ok else 'FAIL'} {text}")
+
+
+def core_box(design):
+    rows = design["rows"]
+    if not rows:
+        raise Unreadable("the DEF has no rows")
+    height = 0.27
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + height)
+
+
+def utilization(design, sizes, core):
+    area = 0.0
+    for master, _, _, _, _ in design["components"].values():
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master}")
+        width, height = sizes[master]
+        area += width * height
+    return 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def bank_placements(design, sizes, report):
+    banks = {}
+    for name, (master, status, x, y, orient) in design["components"].items():
+        match = BANK.match(name)
+        if not match:
+            if master.startswith("fakeram"):
+                report.check(False, f"macro {name} is no reference or state bank")
+            continue
+        width, height = sizes[master]
+        banks[(int(match.group(1)), match.group(2), int(match.group(3)))] = {
+            "name": name, "status": status, "orient": orient,
+            "box": (x, y, x + width, y + height) if x is not None else None}
+    return banks
+
+
+def check_outline(report, core, settings):
+    width, height = core[2] - core[0], core[3] - core[1]
+    report.check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                 f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT} +-{ASPECT_TOLERANCE})")
+    report.check(width > height, "long edges north and south")
+    configured = [float(value) for value in settings.get("CORE_AREA", "").split()]
+    report.check(len(configured) == 4 and all(abs(a - b) < 0.01 for a, b in zip(configured, core)),
+                 f"rows span the configured core area {settings.get('CORE_AREA')}")
+
+
+def state_west(core, sizes, paths):
+    """West edge of the state zone, from the west core edge."""
+    width = sizes["fakeram_256x128"][0]
+    return core[2] - core[0] - 2 * len(paths) * (2 * width + STATE_CHANNEL) - STATE_SPARE
+
+
+def check_banks(report, banks, core, sizes):
+    paths = sorted({key[0] for key in banks})
+    state = state_west(core, sizes, paths)
+    reference = state - REFERENCE_WIDTH
+    report.check(len(banks) == 8 * len(paths) and len(paths) >= 1,
+                 f"{len(banks)} banks for {len(paths)} path(s), 8 each")
+    for key, bank in sorted(banks.items()):
+        orient = MACRO_ORIENTATIONS.get(bank["orient"], bank["orient"])
+        report.check(orient in ("R0", "MY") and bank["status"] in ("FIXED", "FIRM", "COVER"),
+                     f"{bank['name']} placed {orient} ({bank['status']})")
+    for (path, unit, index), bank in sorted(banks.items()):
+        if bank["box"] is None:
+            continue
+        x0, y0, x1, y1 = bank["box"]
+        west, east = x0 - core[0], x1 - core[0]
+        on_edge = abs(y0 - core[1]) <= EDGE_TOLERANCE if path == 0 else abs(y1 - core[3]) <= EDGE_TOLERANCE
+        if unit == "compare":
+            inside = west >= reference - EDGE_TOLERANCE and east <= state + EDGE_TOLERANCE
+            span = f"{reference:.2f}..{state:.2f}"
+        else:
+            inside = west >= state - EDGE_TOLERANCE and x1 <= core[2] + EDGE_TOLERANCE
+            span = f"{state:.2f}..east edge"
+        report.check(inside and on_edge,
+                     f"path {path} {unit} bank {index} at x {west:.2f}..{east:.2f} within {span}, "
+                     f"on the {'south' if path == 0 else 'north'} edge")
+
+    # Face-to-face pairs: MY to the west, R0 to the east, pins across one channel
+    for path in paths:
+        for unit in ("compare", "welford"):
+            for first in (0, 2):
+                west, east = banks.get((path, unit, first)), banks.get((path, unit, first + 1))
+                if not west or not east or not west["box"] or not east["box"]:
+                    report.check(False, f"path {path} {unit} pair {first}-{first + 1} incomplete")
+                    continue
+                channel = east["box"][0] - west["box"][2]
+                facing = MACRO_ORIENTATIONS.get(west["orient"]) == "MY" and MACRO_ORIENTATIONS.get(east["orient"]) == "R0"
+                wanted = channel >= 6.9 if unit == "compare" else abs(channel - STATE_CHANNEL) <= 0.15
+                report.check(facing and wanted,
+                             f"path {path} {unit} banks {first}-{first + 1} face each other across {channel:.2f} um")
+
+    # State pairs from west to east in the planned order
+    state_pairs = [(path, first) for path, first in STATE_ORDER if path in paths]
+    order = sorted(state_pairs, key=lambda pair: banks[(pair[0], "welford", pair[1])]["box"][0])
+    report.check(order == state_pairs, f"state pairs from west to east {order}, planned {state_pairs}")
+
+
+def check_pins(report, design, core, die, banks):
+    pins = design["pins"]
+    unplaced = [name for name, (_, x, _) in pins.items() if x is None]
+    report.check(not unplaced, f"every pin placed ({len(unplaced)} not)")
+
+    def edge(name):
+        _, x, y = pins[name]
+        if x is None:
+            return None
+        if abs(x - die[0]) < 1.0:
+            return "west"
+        if abs(x - die[2]) < 1.0:
+            return "east"
+        if abs(y - die[3]) < 1.0:
+            return "north"
+        if abs(y - die[1]) < 1.0:
+            return "south"
+        return "inside"
+
+    wanted = {}
+    for name in pins:
+        if name.startswith("dig_"):
+            wanted[name] = "west"
+        elif name.startswith("res_"):
+            wanted[name] = "east"
+        elif name.startswith(NORTH_PORTS) or name in NORTH_SINGLES or name.startswith("apb_"):
+            wanted[name] = "north"
+    missed = [name for name, side in wanted.items() if edge(name) != side]
+    report.check(not missed and len(wanted) == len(pins),
+                 f"pins on their edges ({len(missed)} off, {len(pins) - len(wanted)} without a rule)"
+                 + (f": {', '.join(sorted(missed)[:6])}" if missed else ""))
+
+    # Digitizer channels from the south, with each channel's trigger and enable
+    def channel(name):
+        bit = int(re.search(r"\[(\d+)\]", name).group(1))
+        if name.startswith("dig_data_i"):
+            return bit // 24
+        if name.startswith("dig_frac_i"):
+            return bit // 12
+        return bit
+    digitizer = sorted((pins[name][2], channel(name), name) for name in pins
+                       if name.startswith("dig_") and pins[name][2] is not None)
+    channels = [entry[1] for entry in digitizer]
+    report.check(channels == sorted(channels) and len(set(channels)) == 4,
+                 f"digitizer pins in channel order from the south ({len(digitizer)} pins)")
+    data = [entry[2] for entry in digitizer if entry[2].startswith("dig_data_i")]
+    bits = [int(re.search(r"\[(\d+)\]", name).group(1)) for name in data]
+    report.check(bits == sorted(bits), "sample bits 24c+12s+b in rising order from the south")
+
+    # Results below the last state pair, which stands on the north edge
+    welford = [bank["box"] for bank in banks.values() if bank["box"] and BANK.match(bank["name"]).group(2) == "welford"]
+    if welford:
+        last = max(welford, key=lambda box: box[0])
+        results = [pins[name][2] for name in pins if name.startswith("res_") and pins[name][2] is not None]
+        report.check(bool(results) and max(results) < last[1],
+                     f"results pins below the last state pair (up to y {max(results or [0]):.2f}, pair from y {last[1]:.2f})")
+
+    middle = (core[0] + core[2]) / 2
+    if "clk_i" in pins and pins["clk_i"][1] is not None:
+        report.check(abs(pins["clk_i"][1] - middle) <= 0.05 * (core[2] - core[0]),
+                     f"clk_i at x {pins['clk_i'][1]:.2f}, the middle of the north edge is {middle:.2f}")
+
+    layers = {"west": ("M4", "M6"), "east": ("M4", "M6"), "north": ("M5", "M7"), "south": ("M5", "M7")}
+    wrong = [name for name in pins if edge(name) in layers and pins[name][0] not in layers[edge(name)]]
+    report.check(not wrong, f"pin layers cross their edge ({len(wrong)} not)")
+
+
+def check_layers(report, settings, design, pdn_script):
+    report.check(settings.get("MIN_ROUTING_LAYER") == "M2" and settings.get("MAX_ROUTING_LAYER") == "M7",
+                 f"signal routing {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')} (M2 to M7)")
+    with open(pdn_script) as script:
+        text = script.read()
+    stripes = re.findall(r"^add_pdn_stripe\b(.*)$", text, re.M)
+    layers = [(re.search(r"-layer (\S+)", line).group(1), "-followpins" in line) for line in stripes]
+    straps = sorted({layer for layer, rail in layers if not rail})
+    rails = sorted({layer for layer, rail in layers if rail})
+    report.check(straps == ["M8", "M9"] and set(rails) <= {"M1", "M2"},
+                 f"power straps on {straps}, rails on {rails} (straps M8 and M9 only)")
+    wide = sorted({layer for (layer, is_wide), length in design["special_layers"].items() if is_wide and length > 0})
+    report.check(wide == ["M8", "M9"], f"wide supply wires in the layout on {wide} (M8 and M9 only)")
+
+
+def check_keepouts(report, design, banks, core):
+    soft = [box for is_soft, box in design["blockages"] if is_soft]
+    pairs = 0
+    covered = 0
+    for (path, unit, first), west in banks.items():
+        if first not in (0, 2) or (path, unit, first + 1) not in banks:
+            continue
+        east = banks[(path, unit, first + 1)]
+        if not west["box"] or not east["box"]:
+            continue
+        pairs += 1
+        x0, x1 = west["box"][2], east["box"][0]
+        if any(box[0] <= x0 + 0.06 and box[2] >= x1 - 0.06 and box[1] <= west["box"][1] + 0.06
+               and box[3] >= west["box"][3] - 0.06 for box in soft):
+            covered += 1
+    report.check(pairs > 0 and covered == pairs, f"soft blockage over {covered} of {pairs} pin channels")
+
+    column = design["regions"].get("port_column")
+    group = design["groups"].get("port_column")
+    fenced = bool(column) and all(box[2] - core[0] <= PORT_COLUMN_EAST + EDGE_TOLERANCE for box in column)
+    members = [name for name in (group[1] if group else []) if name.startswith("u_dig_if.")]
+    report.check(fenced and bool(members),
+                 f"port column fence holds {len(members)} digitizer port cells within {PORT_COLUMN_EAST:g} um of the west edge")
+    port_cells = [(name, entry) for name, entry in design["components"].items() if name.startswith("u_dig_if.")]
+    outside = [name for name, (_, _, x, _, _) in port_cells if x is None or x - core[0] > PORT_COLUMN_EAST]
+    report.check(bool(port_cells) and not outside,
+                 f"{len(port_cells) - len(outside)} of {len(port_cells)} digitizer port cells placed in the port column")
+
+
+def region_density(design, sizes, box):
+    """Cell area over row area inside box, cells by their centres."""
+    x0, y0, x1, y1 = box
+    capacity = 0.0
+    for row_x0, row_y, row_x1 in design["rows"]:
+        if y0 <= row_y + 0.135 < y1:
+            capacity += max(0.0, min(row_x1, x1) - max(row_x0, x0)) * 0.27
+    area = 0.0
+    for master, _, x, y, _ in design["components"].values():
+        if x is None or master.startswith("fakeram"):
+            continue
+        width, height = sizes[master]
+        if x0 <= x + width / 2 < x1 and y0 <= y + height / 2 < y1:
+            area += width * height
+    return (100.0 * area / capacity if capacity else 0.0), capacity
+
+
+def check_density(report, design, sizes, banks, core):
+    state = state_west(core, sizes, sorted({key[0] for key in banks}))
+    unplaced = [name for name, entry in design["components"].items() if entry[1] == "UNPLACED"]
+    report.check(not unplaced, f"every cell placed ({len(unplaced)} not)")
+    regions = {
+        "port column": (core[0], core[1], core[0] + PORT_COLUMN_EAST, core[3]),
+        "datapath rows": (core[0] + PORT_COLUMN_EAST, core[1], core[0] + state, core[3]),
+        "state zone": (core[0] + state, core[1], core[2], core[3]),
+    }
+    # The pocket that each state pair leaves in the other half
+    for (path, unit, first), west in sorted(banks.items()):
+        if unit != "welford" or first not in (0, 2) or (path, unit, first + 1) not in banks:
+            continue
+        east = banks[(path, unit, first + 1)]
+        if path == 0:
+            box = (west["box"][0], west["box"][3], east["box"][2], core[3])
+        else:
+            box = (west["box"][0], core[1], east["box"][2], west["box"][1])
+        regions[f"pocket over path {path} banks {first}-{first + 1}"] = box
+    east_pair = max((bank["box"][2] for bank in banks.values() if bank["box"]), default=core[2])
+    if core[2] - east_pair > 1.0:
+        regions["east column"] = (east_pair, core[1], core[2], core[3])
+    for name, box in regions.items():
+        density, capacity = region_density(design, sizes, box)
+        report.check(density <= DENSITY_LIMIT,
+                     f"{name}: cell density {density:.1f}% of {capacity:.0f} um2 of rows (limit {DENSITY_LIMIT:g}%)")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan-def", required=True, help="DEF after the floorplan stage")
+    parser.add_argument("--def", dest="placed_def", required=True, help="DEF after placement")
+    parser.add_argument("--config", required=True, help="layout flow settings (make)")
+    parser.add_argument("--pdn", required=True, help="power grid script")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    arguments = parser.parse_args()
+
+    try:
+        lefs = [path for path in glob.glob(os.path.join(arguments.lef_dir, "*.lef"))
+                if "tech" not in os.path.basename(path)]
+        if not lefs:
+            raise Unreadable(f"no LEF in {arguments.lef_dir}")
+        sizes = read_lef_sizes(lefs)
+        settings = read_make_settings(arguments.config)
+        floorplan = read_def(arguments.floorplan_def)
+        placed = read_def(arguments.placed_def)
+    except (OSError, Unreadable) as error:
+        print(f"FAIL cannot check: {error}")
+        return 2
+
+    report = Report()
+    try:
+        core = core_box(floorplan)
+        check_outline(report, core, settings)
+        fill = utilization(floorplan, sizes, core)
+        report.check(abs(fill - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"utilization at floorplan {fill:.1f}% (target {UTILIZATION:g} +-{UTILIZATION_TOLERANCE:g})")
+        banks = bank_placements(placed, sizes, report)
+        check_banks(report, banks, core, sizes)
+        check_pins(report, placed, core, placed["die"], banks)
+        check_layers(report, settings, floorplan, arguments.pdn)
+        check_keepouts(report, placed, banks, core)
+        check_density(report, placed, sizes, banks, core)
+    except (KeyError, Unreadable) as error:
+        print(f"FAIL cannot check: {error}")
+        return 2
+
+    print(f"{report.checks - report.failures} passed, {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
