@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# sim.mk : testbench runs in Verilator and in Poppy
+# ------------------------------------------------------------------------------
+
+# The runs are the plusargs entries of design.json, each with the core clock
+# period appended last, as the sign-off command runs them.
+
+SIM_DIR     ?= build/bench
+SIM_THREADS ?= 3
+SIM_SEED    ?= 1
+SIM_PERIOD  ?= 0.714
+RTL_LIST    ?= tests/rtl.f
+SIM_MODELS  ?= $(wildcard tb/models/*.sv) \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+BENCH_QUERY  = python3 -c 'import json, sys; bench = json.load(open("design.json"))["bench"]; print("\n".join(bench[sys.argv[1]]))'
+BENCH_FILES  = $(shell $(BENCH_QUERY) files)
+BENCH_BINARY = $(SIM_DIR)/verilator/Vpomelo_psa_tb
+
+.PHONY: sim-rtl sim-poppy
+
+# ------------------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------------------
+
+$(BENCH_BINARY): $(RTL_LIST) $(BENCH_FILES) $(SIM_MODELS) design.json
+	mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-ZERODLY -j $(SIM_THREADS) \
+	  --top-module pomelo_psa_tb -Mdir $(SIM_DIR)/verilator \
+	  -f $(RTL_LIST) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  || (tail -30 $(SIM_DIR)/verilator/build.log; exit 1)
+
+# A run passes when the last line that the bench printed is BENCH PASS and
+# no line holds BENCH FAIL. Lines that Verilator adds start with "- ".
+sim-rtl: $(BENCH_BINARY)
+	@status=0; \
+	$(BENCH_QUERY) plusargs > $(SIM_DIR)/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$name.log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	    printf 'pass  %-24s %6.2f s\n' "$$name" "$$seconds"; \
+	  else \
+	    printf 'FAIL  %-24s %6.2f s  (%s)\n' "$$name" "$$seconds" "$(SIM_DIR)/$$name.log"; \
+	    grep 'BENCH FAIL' $(SIM_DIR)/$$name.log | head -5; \
+	    status=1; \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Poppy, four-state
+# ------------------------------------------------------------------------------
+
+$(SIM_DIR)/poppy/files.f: $(RTL_LIST) design.json
+	mkdir -p $(SIM_DIR)/poppy
+	(cat $(RTL_LIST); for file in $(SIM_MODELS) $(BENCH_FILES); do echo $$file; done) > $@
+
+sim-poppy: $(SIM_DIR)/poppy/files.f
+	@status=0; \
+	$(BENCH_QUERY) plusargs > $(SIM_DIR)/poppy/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  poppy sim -f $(SIM_DIR)/poppy/files.f --top pomelo_psa_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
+	    --cache $(SIM_DIR)/poppy/cache $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/$$name.log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$(tail -1 $(SIM_DIR)/poppy/$$name.log); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/poppy/$$name.log; then \
+	    printf 'pass  %s\n' "$$name"; \
+	  else \
+	    printf 'FAIL  %s  (%s)\n' "$$name" "$(SIM_DIR)/poppy/$$name.log"; \
+	    grep 'BENCH FAIL' $(SIM_DIR)/poppy/$$name.log | head -5; \
+	    status=1; \
+	  fi; \
+	done < $(SIM_DIR)/poppy/runs.txt; \
+	exit $$status

@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------------------
+# tools.mk : commands of the synthesis, layout, equivalence and simulation tools
+# ------------------------------------------------------------------------------
+
+# Synthesis: $(SYNTHESIZE) OUT_DIR SDC RTL_FILES...
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: the flow scripts run on this executable, which takes OpenROAD's
+# commands and reads only its own databases.
+PNR_EXE   = $(shell command -v laypnr)
+FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+PNR_RUN   = $(PNR_EXE) -no_init -exit
+
+# Equivalence and simulation
+EQUIVALENCE = eqcheck
+SIMULATOR   = poppy
