@@ -161,12 +161,24 @@ module psa_recip #(
 
   // A start is allowed in the last step of the previous division, and the
   // queue depth must cover every burst between its trigger and its last point.
+  // The checks wait for the first reset, since the state means nothing before
+  // it, and the flag's declared start value holds under a random start.
+// synthesis translate_off
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_i) begin
-    if (!rst_i && !clear_i) begin
+    if (rst_i) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (reset_seen && !rst_i && !clear_i) begin
       assert (!(start_i && busy_q && !last_step));
       assert (!(push && !pop && count_q == (PTR_WIDTH+1)'(DEPTH)));
       assert (!(take_i && count_q == '0));
     end
   end
+// synthesis translate_on
 
 endmodule

@@ -77,6 +77,19 @@ module psa_welford #(
     return magnitude ^ {22{control[2]}};
   endfunction
 
+  // The controls of a digit come in two copies, one for the low half of the
+  // row and one for the high half, which halves the fanout of their flops.
+  localparam int COPIES = 2;
+
+  function automatic logic [21:0] booth_row_split(input logic [20:0] multiplicand,
+                                                  input logic [2:0] low, input logic [2:0] high);
+    logic [21:0] low_row;
+    logic [21:0] high_row;
+    low_row  = booth_row(multiplicand, low);
+    high_row = booth_row(multiplicand, high);
+    return {high_row[21:11], low_row[10:0]};
+  endfunction
+
   // Sum of 2^(21 + 2k) for k below the row count, negated. Every Booth row
   // carries its sign bit inverted, which adds 2^21 at its own weight, and
   // this constant takes those weights back, so that no row needs sign
@@ -217,6 +230,7 @@ module psa_welford #(
   // QUEUE_DEPTH - 1 queue entries behind it, so QUEUE_DEPTH must be 2 or more.
   localparam int ENTRIES = QUEUE_DEPTH - 1;
 
+
   logic         port_ce_q   [BANKS];
   logic         port_we_q   [BANKS];
   logic [7:0]   port_addr_q [BANKS];
@@ -240,7 +254,6 @@ module psa_welford #(
     logic [7:0]   oldest_addr;
     logic [127:0] oldest_word;
     logic         w1_here;
-    logic         w1_hit;
 
     logic         shift_valid [ENTRIES];
     logic         shift_last  [ENTRIES];
@@ -303,11 +316,24 @@ module psa_welford #(
 
     // The queue depth comes from a sweep of window lengths and gaps, so an
     // overflow means that the schedule broke the plan.
+// synthesis translate_off
+    // The queue state means nothing before the first reset, whatever start
+    // state the simulator gives it, so the check waits for this flag. Its
+    // declared start value makes it clear also under a random start.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk_i) begin
-      if (!rst_i) begin
+      if (rst_i) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk_i) begin
+      if (reset_seen && !rst_i) begin
         assert (!overflow);
       end
     end
+// synthesis translate_on
 
     // Bank port
     always_ff @(posedge clk_i) begin
@@ -346,14 +372,93 @@ module psa_welford #(
       .rd_o   (bank_rd[b])
     );
 
-    // W1: the read data is registered at the bank. A write of the same point
-    // in this cycle is newer than the word just read and replaces it.
+    // W1: the read data is registered at the bank, merged with every newer
+    // word of the point that waits at this bank. The merge takes the port and
+    // queue contents of the next cycle, so that W2 finds the bank's newest
+    // word in the bank register alone. Sources from oldest to newest: the
+    // read data, the write of this cycle, the oldest waiting word, then the
+    // queue entries in order.
+    localparam int SOURCE_READ  = 0;
+    localparam int SOURCE_PORT  = 1;
+    localparam int SOURCE_NEW   = 2;
+    localparam int SOURCE_QUEUE = 3;
+    localparam int SOURCES      = SOURCE_QUEUE + ENTRIES;
+
+    logic [7:0]         w1_addr;
+    logic               write_match;
+    logic               held_match;
+    logic               new_match;
+    logic               entry_match [ENTRIES];
+    logic [SOURCES-1:0] pick;
+    logic [127:0]       merged;
+
     assign w1_here = (w1_update_q || w1_readout_q) && w1_point_q[1:0] == 2'(b);
-    assign w1_hit  = port_ce_q[b] && port_we_q[b] && port_addr_q[b] == w1_point_q[9:2];
+    assign w1_addr = w1_point_q[9:2];
+
+    assign write_match = port_ce_q[b] && port_we_q[b] && port_addr_q[b] == w1_addr;
+    assign held_match  = held_addr_q[b] == w1_addr;
+    assign new_match   = w12_point_q[9:2] == w1_addr;
+
+    always_comb begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_match[i] = queue_valid_q[b][i] && queue_addr_q[b][i] == w1_addr;
+      end
+    end
+
+    always_comb begin
+      pick = '0;
+      pick[SOURCE_READ] = 1'b1;
+
+      if (write_match) begin
+        pick = '0;
+        pick[SOURCE_PORT] = 1'b1;
+      end
+
+      if (held_q[b]) begin
+        if (held_match) begin
+          pick = '0;
+          pick[SOURCE_PORT] = 1'b1;
+        end
+      end else if (queue_valid_q[b][0]) begin
+        if (entry_match[0]) begin
+          pick = '0;
+          pick[SOURCE_QUEUE] = 1'b1;
+        end
+      end else if (bank_write && new_match) begin
+        pick = '0;
+        pick[SOURCE_NEW] = 1'b1;
+      end
+
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (enqueue && shift_last[i]) begin
+          if (new_match) begin
+            pick = '0;
+            pick[SOURCE_NEW] = 1'b1;
+          end
+        end else if (pop && i + 1 < ENTRIES) begin
+          if (entry_match[(i+1)%ENTRIES]) begin
+            pick = '0;
+            pick[SOURCE_QUEUE+(i+1)%ENTRIES] = 1'b1;
+          end
+        end else if (shift_valid[i] && entry_match[i]) begin
+          pick = '0;
+          pick[SOURCE_QUEUE+i] = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      merged = ({128{pick[SOURCE_READ]}} & bank_rd[b])
+             | ({128{pick[SOURCE_PORT]}} & port_wd_q[b])
+             | ({128{pick[SOURCE_NEW]}} & w12_word_q);
+      for (int i = 0; i < ENTRIES; i++) begin
+        merged = merged | ({128{pick[SOURCE_QUEUE+i]}} & queue_word_q[b][i]);
+      end
+    end
 
     always_ff @(posedge clk_i) begin
       if (w1_here) begin
-        bank_data_q[b] <= w1_hit ? port_wd_q[b] : bank_rd[b];
+        bank_data_q[b] <= merged;
       end
     end
   end
@@ -362,66 +467,63 @@ module psa_welford #(
   // W2: operand select and delta
   // ------------------------------------------------------------------------------
 
-  // Sources from oldest to newest: the bank register, the bank write of this
-  // cycle or the held word, the queue in order, then W12, W11 and W10.
-  logic [1:0]         w2_bank;
-  logic [7:0]         w2_addr;
-  logic [127:0]       w2_word;
+  // The bank register holds the bank's newest word of the point, and an
+  // update still in W10, W11 or W12 is newer. The pipeline never stalls, so
+  // the choice is made in W1 against W9 to W11 and registered one-hot. Burst
+  // 1 takes x as its mean and no word, which loads the state. Every field of
+  // each statistic has its own copy of the selects, to keep their fanout low.
+  localparam int FIELDS       = 2;
+  localparam int PICK_W10     = BANKS;
+  localparam int PICK_W11     = BANKS + 1;
+  localparam int PICK_W12     = BANKS + 2;
+  localparam int PICK_SOURCES = BANKS + 3;
+
+  logic [PICK_SOURCES-1:0] w1_pick;
+  logic [PICK_SOURCES-1:0] w2_pick_q   [STATS][FIELDS];
+  logic                    w2_pick_x_q [STATS];
+
+  always_comb begin
+    w1_pick = '0;
+    if (w9_update_q && w9_point_q == w1_point_q) begin
+      w1_pick[PICK_W10] = 1'b1;
+    end else if (w10_update_q && w10_point_q == w1_point_q) begin
+      w1_pick[PICK_W11] = 1'b1;
+    end else if (w11_update_q && w11_point_q == w1_point_q) begin
+      w1_pick[PICK_W12] = 1'b1;
+    end else begin
+      for (int b = 0; b < BANKS; b++) w1_pick[b] = w1_point_q[1:0] == 2'(b);
+    end
+    if (w1_first_q) begin
+      w1_pick = '0;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    for (int s = 0; s < STATS; s++) begin
+      for (int f = 0; f < FIELDS; f++) w2_pick_q[s][f] <= w1_pick;
+      w2_pick_x_q[s] <= w1_first_q;
+    end
+  end
+
   mean_t              w2_mean  [STATS];
   m2_t                w2_m2    [STATS];
   logic signed [19:0] w2_x     [STATS];
   logic signed [20:0] w2_delta [STATS];
 
-  assign w2_bank = w2_point_q[1:0];
-  assign w2_addr = w2_point_q[9:2];
-
-  // The pipeline never stalls, so the stage compares are made one cycle
-  // early against W9 to W11 and registered.
-  logic w2_hit_w10_q;
-  logic w2_hit_w11_q;
-  logic w2_hit_w12_q;
-
-  always_ff @(posedge clk_i) begin
-    w2_hit_w10_q <= w9_update_q && w9_point_q == w1_point_q;
-    w2_hit_w11_q <= w10_update_q && w10_point_q == w1_point_q;
-    w2_hit_w12_q <= w11_update_q && w11_point_q == w1_point_q;
-  end
-
   always_comb begin
-    w2_word = bank_data_q[w2_bank];
-    if (port_ce_q[w2_bank] && port_we_q[w2_bank] && port_addr_q[w2_bank] == w2_addr) begin
-      w2_word = port_wd_q[w2_bank];
-    end
-    if (held_q[w2_bank] && held_addr_q[w2_bank] == w2_addr) begin
-      w2_word = port_wd_q[w2_bank];
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (queue_valid_q[w2_bank][i] && queue_addr_q[w2_bank][i] == w2_addr) begin
-        w2_word = queue_word_q[w2_bank][i];
-      end
-    end
-    if (w2_hit_w12_q) begin
-      w2_word = w12_word_q;
-    end
-    if (w2_hit_w11_q) begin
-      w2_word = w11_word_q;
-    end
-    if (w2_hit_w10_q) begin
-      w2_word = w10_word_q;
-    end
-  end
-
-  // Burst 1 starts from mean = x and M2 = 0, so that delta and the product
-  // terms are zero and the update loads the state.
-  always_comb begin
+    logic [STAT_WIDTH-1:0] source [PICK_SOURCES];
     for (int s = 0; s < STATS; s++) begin
-      w2_x[s] = {w2_dev_q[s], 4'b0000};
-      if (w2_first_q) begin
-        w2_mean[s] = w2_x[s];
-        w2_m2[s]   = '0;
-      end else begin
-        w2_mean[s] = w2_word[STAT_WIDTH*s +: MEAN_WIDTH];
-        w2_m2[s]   = w2_word[STAT_WIDTH*s + MEAN_WIDTH +: M2_WIDTH];
+      for (int b = 0; b < BANKS; b++) source[b] = bank_data_q[b][STAT_WIDTH*s +: STAT_WIDTH];
+      source[PICK_W10] = w10_word_q[STAT_WIDTH*s +: STAT_WIDTH];
+      source[PICK_W11] = w11_word_q[STAT_WIDTH*s +: STAT_WIDTH];
+      source[PICK_W12] = w12_word_q[STAT_WIDTH*s +: STAT_WIDTH];
+
+      w2_x[s]    = {w2_dev_q[s], 4'b0000};
+      w2_mean[s] = {MEAN_WIDTH{w2_pick_x_q[s]}} & w2_x[s];
+      w2_m2[s]   = '0;
+      for (int i = 0; i < PICK_SOURCES; i++) begin
+        w2_mean[s] = w2_mean[s] | ({MEAN_WIDTH{w2_pick_q[s][0][i]}} & source[i][MEAN_WIDTH-1:0]);
+        w2_m2[s]   = w2_m2[s] | ({M2_WIDTH{w2_pick_q[s][1][i]}} & source[i][STAT_WIDTH-1:MEAN_WIDTH]);
       end
       w2_delta[s] = 21'(w2_x[s]) - 21'(w2_mean[s]);
     end
@@ -440,7 +542,7 @@ module psa_welford #(
   logic               w3_update_q;
   logic               w3_readout_q;
   logic [9:0]         w3_point_q;
-  logic [2:0]         w3_booth_q [STATS][RECIP_DIGITS];
+  logic [2:0]         w3_booth_q [STATS][COPIES][RECIP_DIGITS];
   mean_t              w3_mean_q  [STATS];
   m2_t                w3_m2_q    [STATS];
   logic signed [20:0] w3_delta_q [STATS];
@@ -455,11 +557,12 @@ module psa_welford #(
     end
   end
 
-  // Each statistic gets its own copy of the Booth controls, which halves
-  // their fanout.
+  // Each statistic gets its own copies of the Booth controls.
   always_ff @(posedge clk_i) begin
     w3_point_q <= w2_point_q;
-    for (int s = 0; s < STATS; s++) w3_booth_q[s] <= w2_booth;
+    for (int s = 0; s < STATS; s++) begin
+      for (int c = 0; c < COPIES; c++) w3_booth_q[s][c] <= w2_booth;
+    end
     w3_mean_q  <= w2_mean;
     w3_m2_q    <= w2_m2;
     w3_delta_q <= w2_delta;
@@ -501,10 +604,10 @@ module psa_welford #(
     logic [21:0]             partial;
     for (int s = 0; s < STATS; s++) begin
       for (int k = 0; k < RECIP_DIGITS; k++) begin
-        partial            = booth_row(w3_delta_q[s], w3_booth_q[s][k]);
+        partial            = booth_row_split(w3_delta_q[s], w3_booth_q[s][0][k], w3_booth_q[s][1][k]);
         mean_tree[s][0][k] = MEAN_PRODUCT'({!partial[21], partial[20:0]}) << (2 * k);
         if (k > 0) begin
-          mean_tree[s][0][k][2*k-2] = w3_booth_q[s][k-1][2];
+          mean_tree[s][0][k][2*k-2] = w3_booth_q[s][0][k-1][2];
         end
       end
       mean_tree[s][0][RECIP_DIGITS] = MEAN_SIGN_FIX | MEAN_PRODUCT'(w3_delta_q[s][20] ? 18'h1FFFF : 18'h20000);
@@ -615,7 +718,7 @@ module psa_welford #(
   mean_t              w6_mean_new_q [STATS];
   m2_t                w6_m2_q       [STATS];
   logic signed [20:0] w6_delta_q    [STATS];
-  logic [2:0]         w6_booth_q    [STATS][DELTA2_DIGITS];
+  logic [2:0]         w6_booth_q    [STATS][COPIES][DELTA2_DIGITS];
 
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
@@ -630,7 +733,9 @@ module psa_welford #(
     w6_mean_new_q <= w5_mean_new;
     w6_m2_q       <= w5_m2_q;
     w6_delta_q    <= w5_delta_q;
-    w6_booth_q    <= w5_booth;
+    for (int s = 0; s < STATS; s++) begin
+      for (int c = 0; c < COPIES; c++) w6_booth_q[s][c] <= w5_booth[s];
+    end
   end
 
   // ------------------------------------------------------------------------------
@@ -657,13 +762,13 @@ module psa_welford #(
     logic [21:0]       partial;
     for (int s = 0; s < STATS; s++) begin
       for (int k = 0; k < DELTA2_DIGITS; k++) begin
-        partial          = booth_row(w6_delta_q[s], w6_booth_q[s][k]);
+        partial          = booth_row_split(w6_delta_q[s], w6_booth_q[s][0][k], w6_booth_q[s][1][k]);
         m2_tree[s][0][k] = M2_SUM'({!partial[21], partial[20:0]}) << (2 * k);
         if (k > 0) begin
-          m2_tree[s][0][k][2*k-2] = w6_booth_q[s][k-1][2];
+          m2_tree[s][0][k][2*k-2] = w6_booth_q[s][0][k-1][2];
         end
       end
-      m2_tree[s][0][DELTA2_DIGITS]   = M2_SIGN_FIX | (M2_SUM'(w6_booth_q[s][DELTA2_DIGITS-1][2]) << 20);
+      m2_tree[s][0][DELTA2_DIGITS]   = M2_SIGN_FIX | (M2_SUM'(w6_booth_q[s][0][DELTA2_DIGITS-1][2]) << 20);
       m2_tree[s][0][DELTA2_DIGITS+1] = M2_SUM'(w6_m2_q[s]) << 6;
       for (int l = 0; l < M2_LEVELS; l++) begin
         for (int g = 0; g < M2_ROWS / 3; g++) begin
