@@ -1,0 +1,506 @@
+// ------------------------------------------------------------------------------
+// psa_apb_regs_tb.sv : register file and crossings under random resets
+// ------------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module psa_apb_regs_tb;
+
+  localparam int PATHS      = 2;
+  localparam int OPERATIONS = 4000;
+  localparam int TIMEOUT    = 200;
+
+  // Reset pulses must reach the other domain before an endpoint leaves reset,
+  // so this is the shortest legal pulse.
+  localparam real RESET_MIN_NS = 80.0;
+
+  // A reset counts for an access from its start until both views of it have
+  // settled again.
+  localparam real RESET_SETTLE_NS = 60.0;
+
+  // ------------------------------------------------------------------------------
+  // Clocks, resets and the unit
+  // ------------------------------------------------------------------------------
+
+  logic clk  = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n;
+  logic presetn;
+
+  always #0.357 clk = ~clk;
+  always #5.0 pclk = ~pclk;
+
+  logic core_rst;
+  logic apb_rst;
+
+  psa_reset_sync u_core_reset_sync (
+    .clk_i  (clk),
+    .rst_ni (rst_n),
+    .rst_o  (core_rst)
+  );
+
+  psa_reset_sync u_apb_reset_sync (
+    .clk_i  (pclk),
+    .rst_ni (presetn),
+    .rst_o  (apb_rst)
+  );
+
+  logic                   psel;
+  logic                   penable;
+  logic                   pwrite;
+  logic [11:0]            paddr;
+  logic [31:0]            pwdata;
+  logic [31:0]            prdata;
+  logic                   pready;
+  logic                   pslverr;
+  logic                   apb_rst_seen;
+  logic [PATHS-1:0]       cmd_valid;
+  logic                   cmd_arm;
+  logic                   cmd_abort;
+  logic [1:0]             cmd_channel;
+  logic [31:0]            cmd_tuning;
+  logic [10:0]            cmd_window;
+  logic [11:0]            cmd_bursts;
+  logic [PATHS-1:0]       cmd_accept;
+  logic [PATHS-1:0]       busy;
+  logic [PATHS-1:0]       ref_done;
+  logic [PATHS-1:0]       done;
+  logic [PATHS-1:0][11:0] bursts;
+  logic [PATHS-1:0][15:0] missed;
+
+  psa_apb_regs #(
+    .PATHS (PATHS)
+  ) dut (
+    .apb_clk_i         (pclk),
+    .apb_rst_i         (apb_rst),
+    .rst_ni            (rst_n),
+    .apb_psel_i        (psel),
+    .apb_penable_i     (penable),
+    .apb_pwrite_i      (pwrite),
+    .apb_paddr_i       (paddr[11:2]),
+    .apb_pwdata_i      (pwdata),
+    .apb_prdata_o      (prdata),
+    .apb_pready_o      (pready),
+    .apb_pslverr_o     (pslverr),
+    .clk_i             (clk),
+    .rst_i             (core_rst),
+    .apb_presetn_i     (presetn),
+    .apb_rst_seen_o    (apb_rst_seen),
+    .cmd_valid_o       (cmd_valid),
+    .cmd_arm_o         (cmd_arm),
+    .cmd_abort_o       (cmd_abort),
+    .cmd_channel_o     (cmd_channel),
+    .cmd_tuning_o      (cmd_tuning),
+    .cmd_window_o      (cmd_window),
+    .cmd_bursts_o      (cmd_bursts),
+    .cmd_accept_i      (cmd_accept),
+    .status_busy_i     (busy),
+    .status_ref_done_i (ref_done),
+    .status_done_i     (done),
+    .status_bursts_i   (bursts),
+    .status_missed_i   (missed)
+  );
+
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR %0t ns: %s", $time, text);
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Path models in the core domain
+  // ------------------------------------------------------------------------------
+
+  // Each accepted arm makes the path busy for a random time. The status
+  // words carry the number of accepted arms, so a snapshot from before the
+  // last arm is recognised when it reaches a STATUS read.
+  int  arms      [PATHS];
+  int  finished  [PATHS];
+  real finish_at [PATHS];
+
+  typedef struct {
+    int  path;
+    bit  arm;
+    bit  abort;
+    bit  accepted;
+    bit  config_ok;
+    real time_ns;
+  } event_t;
+
+  event_t events [$];
+
+  logic [1:0]  config_channel [PATHS];
+  logic [31:0] config_tuning  [PATHS];
+  logic [10:0] config_window  [PATHS];
+  logic [11:0] config_bursts  [PATHS];
+  bit          config_unknown [PATHS];
+
+  for (genvar p = 0; p < PATHS; p++) begin : g_model
+    assign cmd_accept[p] = cmd_valid[p] & ((cmd_arm & ~busy[p]) | (cmd_abort & busy[p]));
+    assign ref_done[p]   = done[p];
+    assign bursts[p]     = 12'(arms[p]);
+    assign missed[p]     = 16'(arms[p]);
+  end
+
+  initial begin
+    for (int p = 0; p < PATHS; p++) begin
+      arms[p]     = 0;
+      finished[p] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      if (core_rst | apb_rst_seen) begin
+        busy[p] <= 1'b0;
+        done[p] <= core_rst ? 1'b0 : done[p];
+      end else if (cmd_valid[p]) begin
+        event_t record;
+        record.path      = p;
+        record.arm       = cmd_arm;
+        record.abort     = cmd_abort;
+        record.accepted  = cmd_accept[p];
+        record.config_ok = (cmd_channel === config_channel[p]) && (cmd_tuning === config_tuning[p])
+                           && (cmd_window === config_window[p]) && (cmd_bursts === config_bursts[p]);
+        record.time_ns   = $realtime;
+        events.push_back(record);
+        if (cmd_accept[p] & cmd_arm) begin
+          busy[p]      <= 1'b1;
+          done[p]      <= 1'b0;
+          arms[p]      = arms[p] + 1;
+          finish_at[p] = $realtime + 50.0 + $urandom_range(0, 3000);
+        end else if (cmd_accept[p]) begin
+          busy[p] <= 1'b0;
+          done[p] <= 1'b0;
+        end
+      end else if (busy[p] && $realtime >= finish_at[p]) begin
+        busy[p]     <= 1'b0;
+        done[p]     <= 1'b1;
+        finished[p] = arms[p];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------------
+
+  real core_reset_start = -1.0e9;
+  real core_reset_end   = -1.0e9;
+  real apb_reset_start  = -1.0e9;
+  real apb_reset_end    = -1.0e9;
+  bit  resets_on        = 1'b0;
+
+  function automatic bit core_reset_near(input real from_ns, input real to_ns);
+    return (core_reset_start <= to_ns) && (core_reset_end + RESET_SETTLE_NS >= from_ns);
+  endfunction
+
+  function automatic bit apb_reset_near(input real from_ns, input real to_ns);
+    return (apb_reset_start <= to_ns) && (apb_reset_end + RESET_SETTLE_NS >= from_ns);
+  endfunction
+
+  // Pulses start at any time, so they fall in every phase of both handshakes.
+  initial begin
+    real length;
+    int  kind;
+    wait (resets_on);
+    forever begin
+      #($urandom_range(2000, 20000) * 1.0 + $urandom_range(0, 999) * 0.001);
+      kind   = $urandom_range(0, 2);
+      length = RESET_MIN_NS + $urandom_range(0, 120);
+      if (kind != 1) begin
+        rst_n            = 1'b0;
+        core_reset_start = $realtime;
+        core_reset_end   = 1.0e12;
+      end
+      if (kind != 0) begin
+        presetn         = 1'b0;
+        apb_reset_start = $realtime;
+        apb_reset_end   = 1.0e12;
+      end
+      #(length);
+      if (kind != 1) begin
+        rst_n          = 1'b1;
+        core_reset_end = $realtime;
+      end
+      if (kind != 0) begin
+        presetn       = 1'b1;
+        apb_reset_end = $realtime;
+      end
+    end
+  end
+
+  // The response register takes the reset at the edge after the reset
+  // synchronizer asserts, so PREADY is checked one edge later.
+  logic apb_rst_taken = 1'b0;
+
+  always @(posedge pclk) begin
+    #1;
+    if (apb_rst_taken && (pready !== 1'b0)) begin
+      fail("PREADY high while the APB side is in reset");
+    end
+    apb_rst_taken = apb_rst;
+    if (apb_rst) begin
+      for (int p = 0; p < PATHS; p++) begin
+        config_channel[p] = 2'd0;
+        config_tuning[p]  = 32'd0;
+        config_window[p]  = 11'd8;
+        config_bursts[p]  = 12'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------------------
+
+  logic [31:0] read_data;
+  logic        read_error;
+  bit          abandoned;
+  real         access_start;
+  real         access_end;
+  bit          command_open = 1'b0;
+
+  bit started = 1'b0;
+
+  // A command that the APB side holds while it sees the core in reset must
+  // fail. The unit's own view of the core reset is sampled mid-cycle.
+  bit core_seen_in_command = 1'b0;
+
+  always @(negedge pclk) begin
+    if (command_open && !apb_rst && dut.core_rst_seen && (dut.pending_q || dut.transfer_start)) begin
+      core_seen_in_command = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (started && |cmd_valid && !command_open) begin
+      fail("command reached the core with no ARM or ABORT access open");
+    end
+  end
+
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data);
+    int waits;
+    @(posedge pclk);
+    #1;
+    psel         = 1'b1;
+    penable      = 1'b0;
+    pwrite       = write;
+    paddr        = address;
+    pwdata       = data;
+    access_start = $realtime;
+    abandoned    = 1'b0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    waits   = 0;
+    while (pready !== 1'b1) begin
+      @(posedge pclk);
+      #1;
+      waits++;
+      if (presetn === 1'b0) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (waits > TIMEOUT) begin
+        fail($sformatf("access to %h never completed", address));
+        abandoned = 1'b1;
+        break;
+      end
+    end
+    read_data  = prdata;
+    read_error = pslverr;
+    @(posedge pclk);
+    #1;
+    psel       = 1'b0;
+    penable    = 1'b0;
+    access_end = $realtime;
+  endtask
+
+  // ------------------------------------------------------------------------------
+  // Operations
+  // ------------------------------------------------------------------------------
+
+  task automatic command(input int path, input logic [1:0] bits);
+    bit     arm;
+    bit     abort;
+    bit     quiet;
+    event_t record;
+    arm          = bits[0] & ~bits[1];
+    abort        = bits[1];
+    events.delete();
+    core_seen_in_command = 1'b0;
+    command_open         = 1'b1;
+    access(1'b1, 12'h100 + 12'(64 * path), {30'd0, bits});
+    command_open = 1'b0;
+    if (abandoned) begin
+      return;
+    end
+    quiet = !core_reset_near(access_start - 100.0, access_end) && !apb_reset_near(access_start - 100.0, access_end);
+    checks++;
+    if (events.size() > 1) begin
+      fail($sformatf("%0d commands reached the core for one access", events.size()));
+      return;
+    end
+    if (events.size() == 1) begin
+      record = events[0];
+      if ((record.path != path) || (record.arm != arm) || (record.abort != abort)) begin
+        fail("command fields changed across the crossing");
+      end
+      if (record.arm && !record.config_ok) begin
+        fail("configuration changed across the crossing");
+      end
+    end
+    if (core_seen_in_command && !read_error) begin
+      fail("command completed without PSLVERR while the core was seen in reset");
+    end
+    if (!read_error) begin
+      if (events.size() != 1) begin
+        fail("command completed without reaching the core");
+      end else if (arm && !events[0].accepted) begin
+        fail("refused arm completed without PSLVERR");
+      end
+    end else if (quiet) begin
+      if (events.size() != 1) begin
+        fail("PSLVERR on a command that never reached the core, with no reset near");
+      end else if (!(arm && !events[0].accepted)) begin
+        fail("PSLVERR on an accepted command, with no reset near");
+      end
+    end
+  endtask
+
+  task automatic check_status(input int path);
+    bit quiet;
+    access(1'b0, 12'h114 + 12'(64 * path), 32'd0);
+    if (abandoned) begin
+      return;
+    end
+    quiet = !core_reset_near(access_start - 100.0, access_end);
+    checks++;
+    if (quiet && read_error) begin
+      fail("STATUS read failed with no core reset near");
+    end
+    if (!read_error && read_data[3]) begin
+      fail("STATUS shows the core in reset without PSLVERR");
+    end
+    if (read_error && (read_data !== 32'h0000_0008) && core_reset_near(access_start - 100.0, access_end)) begin
+      fail($sformatf("STATUS in core reset reads %h", read_data));
+    end
+    if (!read_error && (read_data[27:16] != 12'd0) && (read_data[27:16] != 12'(arms[path]))) begin
+      fail($sformatf("stale STATUS on path %0d: count %0d after %0d arms", path, read_data[27:16], arms[path]));
+    end
+    if (!read_error && read_data[2] && (finished[path] != arms[path])) begin
+      fail($sformatf("STATUS on path %0d shows done before the measurement of arm %0d ended", path, arms[path]));
+    end
+  endtask
+
+  task automatic check_config(input int path);
+    logic [31:0] value;
+    int          register;
+    register = $urandom_range(1, 4);
+    value    = $urandom();
+    case ($urandom_range(0, 3))
+      0: value = 32'($urandom_range(0, 1100));
+      1: value = 32'($urandom_range(0, 4200));
+      default: ;
+    endcase
+    access(1'b1, 12'h100 + 12'(64 * path + 4 * register), value);
+    if (abandoned) begin
+      return;
+    end
+
+    // A write just ahead of an APB reset may or may not be wiped by it, so
+    // the model takes the next read back as it comes.
+    if (apb_reset_near(access_start - 100.0, access_end)) begin
+      config_unknown[path] = 1'b1;
+    end
+    checks++;
+    case (register)
+      1: begin
+        if (read_error) fail("CHANNEL write failed");
+        config_channel[path] = value[1:0];
+      end
+      2: begin
+        if (read_error) fail("TUNING write failed");
+        config_tuning[path] = value;
+      end
+      3: begin
+        if (read_error !== ((value < 8) || (value > 1024))) fail($sformatf("WINDOW write of %0d: PSLVERR %b", value, read_error));
+        if (!read_error) config_window[path] = value[10:0];
+      end
+      default: begin
+        if (read_error !== ((value < 1) || (value > 4095))) fail($sformatf("BURSTS write of %0d: PSLVERR %b", value, read_error));
+        if (!read_error) config_bursts[path] = value[11:0];
+      end
+    endcase
+    access(1'b0, 12'h100 + 12'(64 * path + 4 * register), 32'd0);
+    if (abandoned) begin
+      return;
+    end
+    if (config_unknown[path] || apb_reset_near(access_start - 100.0, access_end)) begin
+      case (register)
+        1: config_channel[path] = read_data[1:0];
+        2: config_tuning[path] = read_data;
+        3: config_window[path] = read_data[10:0];
+        default: config_bursts[path] = read_data[11:0];
+      endcase
+      config_unknown[path] = 1'b0;
+      return;
+    end
+    checks++;
+    case (register)
+      1: if (read_data !== {30'd0, config_channel[path]}) fail("CHANNEL read back");
+      2: if (read_data !== config_tuning[path]) fail("TUNING read back");
+      3: if (read_data !== {21'd0, config_window[path]}) fail("WINDOW read back");
+      default: if (read_data !== {20'd0, config_bursts[path]}) fail("BURSTS read back");
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------------------------
+
+  initial begin
+    int path;
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = 12'd0;
+    pwdata  = 32'd0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #200;
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #100;
+    started = 1'b1;
+
+    access(1'b0, 12'h000, 32'd0);
+    if ((read_data !== 32'h5053_4102) || read_error) fail("ID");
+    access(1'b0, 12'h180, 32'd0);
+    if (!read_error) fail("unmapped path block read without PSLVERR");
+
+    resets_on = 1'b1;
+    for (int n = 0; n < OPERATIONS; n++) begin
+      path = $urandom_range(0, PATHS - 1);
+      case ($urandom_range(0, 5))
+        0, 1: command(path, 2'b01);
+        2: command(path, 2'($urandom_range(1, 3)));
+        3, 4: check_status(path);
+        default: check_config(path);
+      endcase
+      repeat ($urandom_range(0, 3)) @(posedge pclk);
+    end
+
+    $display("checked %0d accesses, %0d and %0d arms", checks, arms[0], arms[1]);
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
