@@ -32,7 +32,7 @@
   "bench": {"top": "pomelo_psa_tb",
             "files": ["tb/psa_tb_pkg.sv", "tb/psa_tb_apb.sv", "tb/psa_tb_digitizer.sv",
                       "tb/psa_tb_stream.sv", "tb/pomelo_psa_tb.sv"],
-            "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 40,
+            "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 10,
             "plusargs": ["+test=workload", "+test=windows", "+test=long", "+test=saturation",
                          "+test=triggers", "+test=abort", "+test=backpressure", "+test=reset_core",
                          "+test=reset_apb", "+test=reset_both", "+test=registers",
