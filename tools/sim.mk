@@ -10,8 +10,6 @@ SIM_THREADS ?= 3
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 0.714
 RTL_LIST    ?= tests/rtl.f
-SIM_MODELS  ?= $(wildcard tb/models/*.sv) \
-               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 BENCH_QUERY  = python3 -c 'import json, sys; bench = json.load(open("design.json"))["bench"]; print("\n".join(bench[sys.argv[1]]))'
 BENCH_FILES  = $(shell $(BENCH_QUERY) files)
@@ -23,11 +21,11 @@ BENCH_BINARY = $(SIM_DIR)/verilator/Vpomelo_psa_tb
 # Verilator
 # ------------------------------------------------------------------------------
 
-$(BENCH_BINARY): $(RTL_LIST) $(BENCH_FILES) $(SIM_MODELS) design.json
+$(BENCH_BINARY): $(RTL_LIST) $(shell grep -v '^//' $(RTL_LIST) | grep -v FLOW_HOME) $(BENCH_FILES) design.json
 	mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-ZERODLY -j $(SIM_THREADS) \
 	  --top-module pomelo_psa_tb -Mdir $(SIM_DIR)/verilator \
-	  -f $(RTL_LIST) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  -f $(RTL_LIST) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || (tail -30 $(SIM_DIR)/verilator/build.log; exit 1)
 
 # A run passes when the last line that the bench printed is BENCH PASS and
@@ -56,9 +54,10 @@ sim-rtl: $(BENCH_BINARY)
 # Poppy, four-state
 # ------------------------------------------------------------------------------
 
+# The list is written with FLOW_HOME expanded and without comments
 $(SIM_DIR)/poppy/files.f: $(RTL_LIST) design.json
 	mkdir -p $(SIM_DIR)/poppy
-	(cat $(RTL_LIST); for file in $(SIM_MODELS) $(BENCH_FILES); do echo $$file; done) > $@
+	(grep -v '^//' $(RTL_LIST) | sed 's#$${FLOW_HOME}#$(FLOW_HOME)#'; for file in $(BENCH_FILES); do echo $$file; done) > $@
 
 sim-poppy: $(SIM_DIR)/poppy/files.f
 	@status=0; \
