@@ -41,7 +41,7 @@ The findings on the architecture are listed below.
      - A core reset mid-measurement left STATUS armed, and a re-arm ran on reset defaults.
      - Serious
      - STATUS reads idle with bit 3 and an error, arm and abort refused, arms carry all settings.
-     - Bench run resets (core reset mid-run, then STATUS read, arm and re-arm as written)
+     - Bench run reset_core (core reset mid-run, then STATUS read, arm and re-arm as written)
    * - R5
      - Trigger one cycle after the arm. Reference points 0 to 5 mixed in samples from before it.
      - Serious
@@ -66,7 +66,7 @@ The findings on the architecture are listed below.
      - A core reset in mid-packet left no last beat, and done preceded the packet.
      - Minor
      - Done on the accepted last beat, early arms refused, header marker.
-     - Bench run readout (core reset mid-packet, arm at done under long back-pressure)
+     - Bench runs reset_core (core reset mid-packet) and abort (arm at done under long back-pressure)
    * - R10
      - A path clock gate enabled only by activity blocked its own reset.
      - Minor
@@ -76,7 +76,7 @@ The findings on the architecture are listed below.
      - The output latency after a reset pin was not stated.
      - Minor
      - Outputs follow at edge 4, and ``apb_pready_o`` is 0 in reset.
-     - Bench run resets (each output checked at edge 4)
+     - Bench runs reset_core, reset_apb and reset_both (each output checked at edge 4)
    * - R12
      - The stage budget lacked clock OCV, the port skew target was loose, the SRAM hold was
        both 50 and 55 ps, and the units summed to 82,100 cells, not 84,000.
@@ -103,7 +103,7 @@ are settled as the pomelo-psa interface now specifies.
      - Abort or APB reset during readout
      - No packet before the header is offered. After it, the packet completes, STATUS stays busy
        (even after an APB reset) and arms fail until the last beat. An aborted path re-arms at once.
-     - Bench run readout
+     - Bench runs abort and reset_apb
    * - 2
      - Stale done after a second arm
      - The APB copy takes busy 1, done 0 and counts 0 at the arm and ignores older snapshots.
@@ -111,7 +111,7 @@ are settled as the pomelo-psa interface now specifies.
    * - 3
      - Arm accepted while the core is already in reset
      - Arm and abort wait for the core. If its reset is seen first, they fail with no effect.
-     - Bench run resets
+     - Bench runs reset_core and reset_both
    * - 4
      - Header marker in a data beat
      - Cannot occur. Data beats carry M2[43:28] there, and M2 is at most 4,095 x 65,535^2 =
