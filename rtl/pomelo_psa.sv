@@ -139,6 +139,7 @@ module pomelo_psa #(
   // ------------------------------------------------------------------------------
 
   logic [PATHS-1:0]        stream_req;
+  logic [PATHS-1:0]        stream_send;
   logic [PATHS-1:0]        stream_grant;
   logic [PATHS-1:0]        stream_sent;
   logic [PATHS-1:0][10:0]  path_window;
@@ -167,6 +168,7 @@ module pomelo_psa #(
       .dig_frac_i     (port_frac),
       .trig_en_o      (path_trig_en[4*p +: 4]),
       .stream_req_o   (stream_req[p]),
+      .stream_send_o  (stream_send[p]),
       .stream_grant_i (stream_grant[p]),
       .stream_sent_i  (stream_sent[p]),
       .window_o       (path_window[p]),
@@ -193,6 +195,7 @@ module pomelo_psa #(
     .clk_i          (clk_i),
     .rst_i          (core_rst),
     .stream_req_i   (stream_req),
+    .stream_send_i  (stream_send),
     .stream_grant_o (stream_grant),
     .stream_sent_o  (stream_sent),
     .window_i       (path_window),

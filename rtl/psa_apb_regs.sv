@@ -112,10 +112,12 @@ module psa_apb_regs #(
   logic [1:0]        path_index;
   logic [3:0]        reg_index;
   logic              control_command;
+  logic              status_read;
 
   // A transfer is taken in its first selected cycle, normally the setup
   // phase. One whose setup phase fell in a reset is taken in its access phase.
   assign transfer_start = apb_psel_i & ~in_transfer_q;
+  assign status_read    = block_hit & ~apb_pwrite_i & ((reg_index == REG_STATUS) | (reg_index == REG_MISSED));
   assign path_index     = apb_paddr_i[7:6];
   assign reg_index      = apb_paddr_i[5:2];
   assign id_hit         = apb_paddr_i[11:2] == 10'd0;
@@ -227,6 +229,19 @@ module psa_apb_regs #(
     end
   end
 
+  // The copy comes out of an APB reset empty, so STATUS and MISSED reads wait
+  // for the first snapshot after it. A core reset leaves the flag alone,
+  // because the empty copy is then the true state.
+  logic status_fresh_q;
+
+  always_ff @(posedge apb_clk_i) begin
+    if (apb_rst_i) begin
+      status_fresh_q <= 1'b0;
+    end else if (status_capture & ~core_rst_seen) begin
+      status_fresh_q <= 1'b1;
+    end
+  end
+
   // ------------------------------------------------------------------------------
   // Read data and access errors
   // ------------------------------------------------------------------------------
@@ -265,13 +280,10 @@ module psa_apb_regs #(
               read_data    = core_rst_seen ? 32'h0000_0008 : {4'd0, copy_bursts_q[p], 13'd0, copy_done_q[p], copy_ref_done_q[p], copy_busy_q[p]};
               access_error = apb_pwrite_i | core_rst_seen;
             end
-            REG_MISSED: begin
+            // MISSED, the last index that block_hit lets through
+            default: begin
               read_data    = core_rst_seen ? 32'd0 : {16'd0, copy_missed_q[p]};
               access_error = apb_pwrite_i | core_rst_seen;
-            end
-            default: begin
-              read_data    = 32'd0;
-              access_error = 1'b1;
             end
           endcase
         end
@@ -287,19 +299,24 @@ module psa_apb_regs #(
 
   // Responses are registered in the setup phase, so a plain access completes
   // in its first access cycle. ARM and ABORT hold PREADY low until the core
-  // has answered through the command handshake.
+  // has answered through the command handshake, and a STATUS or MISSED read
+  // waits while the copy is not yet fresh.
   logic        ready_q;
   logic        error_q;
   logic [31:0] rdata_q;
   logic        pending_q;
+  logic        waiting_q;
+  logic        status_answer;
 
+  assign status_answer = waiting_q & (status_fresh_q | core_rst_seen);
+
+  // The transfer flag follows the bus, so a transfer that the bus drops
+  // without completing can never block the next one.
   always_ff @(posedge apb_clk_i) begin
     if (apb_rst_i) begin
       in_transfer_q <= 1'b0;
-    end else if (transfer_start) begin
-      in_transfer_q <= 1'b1;
-    end else if (apb_psel_i & apb_penable_i & ready_q) begin
-      in_transfer_q <= 1'b0;
+    end else begin
+      in_transfer_q <= apb_psel_i & ~(apb_penable_i & ready_q);
     end
   end
 
@@ -308,6 +325,7 @@ module psa_apb_regs #(
       ready_q   <= 1'b0;
       error_q   <= 1'b0;
       pending_q <= 1'b0;
+      waiting_q <= 1'b0;
     end else if (pending_q & core_rst_seen) begin
       ready_q   <= 1'b1;
       error_q   <= 1'b1;
@@ -316,12 +334,19 @@ module psa_apb_regs #(
       ready_q   <= 1'b1;
       error_q   <= cmd_arm_q & ~cmd_abort_q & ~cmd_result_q;
       pending_q <= 1'b0;
+    end else if (status_answer) begin
+      ready_q   <= 1'b1;
+      error_q   <= access_error;
+      waiting_q <= 1'b0;
     end else if (transfer_start & control_command & core_rst_seen) begin
       ready_q <= 1'b1;
       error_q <= 1'b1;
     end else if (transfer_start & control_command) begin
       ready_q   <= 1'b0;
       pending_q <= 1'b1;
+    end else if (transfer_start & status_read & ~status_fresh_q & ~core_rst_seen) begin
+      ready_q   <= 1'b0;
+      waiting_q <= 1'b1;
     end else if (transfer_start) begin
       ready_q <= 1'b1;
       error_q <= access_error;
@@ -332,7 +357,7 @@ module psa_apb_regs #(
   end
 
   always_ff @(posedge apb_clk_i) begin
-    if (transfer_start) begin
+    if (transfer_start | status_answer) begin
       rdata_q <= apb_pwrite_i ? 32'd0 : read_data;
     end
   end

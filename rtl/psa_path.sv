@@ -26,6 +26,7 @@ module psa_path (
 
   // Results
   output logic          stream_req_o,
+  output logic          stream_send_o,
   input  logic          stream_grant_i,
   input  logic          stream_sent_i,
   output logic [10:0]   window_o,
@@ -121,6 +122,7 @@ module psa_path (
     .last_done_i         (last_done),
     .pipeline_idle_i     (pipeline_idle),
     .stream_req_o        (stream_req_o),
+    .stream_send_o       (stream_send_o),
     .stream_grant_i      (stream_grant_i),
     .stream_sent_i       (stream_sent_i),
     .busy_o              (busy_o),
@@ -320,7 +322,6 @@ module psa_path (
 
   // The reference burst never reaches the Welford unit, so it takes no 1/n.
   logic [17:0] recip;
-  logic        recip_ready;
 
   psa_recip u_recip (
     .clk_i   (gclk),
@@ -329,7 +330,7 @@ module psa_path (
     .start_i (burst_start & (burst_start_index != 12'd0)),
     .burst_i (burst_start_index),
     .take_i  (burst_end),
-    .ready_o (recip_ready),
+    .ready_o (),
     .recip_o (recip)
   );
 

@@ -41,6 +41,7 @@ module psa_window #(
   input  logic        pipeline_idle_i,
 
   output logic        stream_req_o,
+  output logic        stream_send_o,
   input  logic        stream_grant_i,
   input  logic        stream_sent_i,
 
@@ -74,8 +75,8 @@ module psa_window #(
   assign arm           = cmd_valid_i & cmd_arm_i & (state_q == IDLE);
   assign abort_request = (cmd_valid_i & cmd_abort_i) | abort_i;
 
-  // Once the results port has granted the path, its header is offered and
-  // the packet has to complete, so an abort in the grant cycle loses.
+  // A grant seen in STREAM commits the path to its packet, and the header is
+  // offered only after the commit, so an abort in the grant cycle loses.
   assign abortable = (state_q == FILL) | (state_q == RUN) | (state_q == DRAIN) | ((state_q == STREAM) & ~stream_grant_i);
   assign abort     = abort_request & abortable;
 
@@ -303,7 +304,8 @@ module psa_window #(
   end
 
   assign active_o     = state_q != IDLE;
-  assign stream_req_o = state_q == STREAM;
+  assign stream_req_o  = state_q == STREAM;
+  assign stream_send_o = state_q == SEND;
 
   // ------------------------------------------------------------------------------
   // Status

@@ -8,6 +8,7 @@ module psa_apb_regs_tb;
 
   localparam int PATHS      = 2;
   localparam int OPERATIONS = 4000;
+  localparam int RESET_RUNS = 400;
   localparam int TIMEOUT    = 200;
 
   // Reset pulses must reach the other domain before an endpoint leaves reset,
@@ -116,9 +117,10 @@ module psa_apb_regs_tb;
   // Each accepted arm makes the path busy for a random time. The status
   // words carry the number of accepted arms, so a snapshot from before the
   // last arm is recognised when it reaches a STATUS read.
-  int  arms      [PATHS];
-  int  finished  [PATHS];
-  real finish_at [PATHS];
+  int  arms        [PATHS];
+  int  finished    [PATHS];
+  real finish_at   [PATHS];
+  real accepted_at [PATHS];
 
   typedef struct {
     int  path;
@@ -146,8 +148,9 @@ module psa_apb_regs_tb;
 
   initial begin
     for (int p = 0; p < PATHS; p++) begin
-      arms[p]     = 0;
-      finished[p] = 0;
+      arms[p]        = 0;
+      finished[p]    = 0;
+      accepted_at[p] = -1.0e9;
     end
   end
 
@@ -169,8 +172,9 @@ module psa_apb_regs_tb;
         if (cmd_accept[p] & cmd_arm) begin
           busy[p]      <= 1'b1;
           done[p]      <= 1'b0;
-          arms[p]      = arms[p] + 1;
-          finish_at[p] = $realtime + 50.0 + $urandom_range(0, 3000);
+          arms[p]        = arms[p] + 1;
+          accepted_at[p] = $realtime;
+          finish_at[p]   = $realtime + 50.0 + $urandom_range(0, 3000);
         end else if (cmd_accept[p]) begin
           busy[p] <= 1'b0;
           done[p] <= 1'b0;
@@ -208,6 +212,9 @@ module psa_apb_regs_tb;
     wait (resets_on);
     forever begin
       #($urandom_range(2000, 20000) * 1.0 + $urandom_range(0, 999) * 0.001);
+      if (!resets_on) begin
+        continue;
+      end
       kind   = $urandom_range(0, 2);
       length = RESET_MIN_NS + $urandom_range(0, 120);
       if (kind != 1) begin
@@ -261,6 +268,8 @@ module psa_apb_regs_tb;
   bit          abandoned;
   real         access_start;
   real         access_end;
+  real         setup_edge;
+  real         done_edge;
   bit          command_open = 1'b0;
 
   bit started = 1'b0;
@@ -281,10 +290,15 @@ module psa_apb_regs_tb;
     end
   end
 
-  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data);
+  // An immediate access starts its setup phase at once instead of after the
+  // next edge. A held access stays on the bus through an APB reset.
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                        input bit immediate = 1'b0, input bit hold = 1'b0);
     int waits;
-    @(posedge pclk);
-    #1;
+    if (!immediate) begin
+      @(posedge pclk);
+      #1;
+    end
     psel         = 1'b1;
     penable      = 1'b0;
     pwrite       = write;
@@ -293,6 +307,7 @@ module psa_apb_regs_tb;
     access_start = $realtime;
     abandoned    = 1'b0;
     @(posedge pclk);
+    setup_edge = $realtime;
     #1;
     penable = 1'b1;
     waits   = 0;
@@ -300,7 +315,7 @@ module psa_apb_regs_tb;
       @(posedge pclk);
       #1;
       waits++;
-      if (presetn === 1'b0) begin
+      if (!hold && (presetn === 1'b0)) begin
         abandoned = 1'b1;
         break;
       end
@@ -313,6 +328,7 @@ module psa_apb_regs_tb;
     read_data  = prdata;
     read_error = pslverr;
     @(posedge pclk);
+    done_edge = $realtime;
     #1;
     psel       = 1'b0;
     penable    = 1'b0;
@@ -367,7 +383,22 @@ module psa_apb_regs_tb;
         fail("PSLVERR on a command that never reached the core, with no reset near");
       end else if (!(arm && !events[0].accepted)) begin
         fail("PSLVERR on an accepted command, with no reset near");
+      end else if (accepted_at[path] < access_start - 400.0) begin
+        check_refused(path);
       end
+    end
+  endtask
+
+  // A refused arm leaves the copy alone. The last accepted arm lies so far
+  // back that the copy already holds a snapshot taken after it.
+  task automatic check_refused(input int path);
+    access(1'b0, 12'h114 + 12'(64 * path), 32'd0);
+    if (abandoned || core_reset_near(access_start - 100.0, access_end) || apb_reset_near(access_start - 100.0, access_end)) begin
+      return;
+    end
+    checks++;
+    if (read_error || (read_data[27:16] != 12'(arms[path]))) begin
+      fail($sformatf("STATUS after a refused arm on path %0d reads %h with PSLVERR %b, %0d arms", path, read_data, read_error, arms[path]));
     end
   endtask
 
@@ -459,6 +490,161 @@ module psa_apb_regs_tb;
   endtask
 
   // ------------------------------------------------------------------------------
+  // Accesses around an APB reset
+  // ------------------------------------------------------------------------------
+
+  // The pin is released 0.5 ns after a falling edge, so edge 1 follows 4.5 ns
+  // later and edge 4, the first at which the APB side acts, 34.5 ns later.
+  // Timing 0 holds the access on the bus through the reset, started once the
+  // APB side is in reset or, for a command, started before the pin falls.
+  // Timing k from 1 to 5 places its setup phase on edge k.
+  task automatic reset_access(input int path, input int kind, input int timing);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [1:0]  bits;
+    bit          write;
+    bit          plain;
+    bit          reset_first;
+    int          lead;
+    real         release_time;
+    real         edge4;
+    real         earliest;
+
+    write = (kind >= 3);
+    value = 32'd0;
+    bits  = 2'd0;
+    case (kind)
+      0: address = 12'h000;
+      1: address = 12'h114 + 12'(64 * path);
+      2: address = 12'h118 + 12'(64 * path);
+      3: begin
+        address = 12'h104 + 12'(64 * path);
+        value   = $urandom();
+      end
+      default: begin
+        address = 12'h100 + 12'(64 * path);
+        bits    = 2'($urandom_range(1, 3));
+        value   = {30'd0, bits};
+      end
+    endcase
+    plain       = (kind == 0) || (kind == 3);
+    reset_first = (timing != 0) || (kind != 4) || ($urandom_range(0, 1) == 1);
+    lead        = $urandom_range(3, 6);
+
+    events.delete();
+    core_seen_in_command = 1'b0;
+    command_open         = (kind == 4);
+    @(posedge pclk);
+    #3;
+    fork
+      begin
+        if (!reset_first) begin
+          wait (psel);
+          repeat (lead) @(posedge pclk);
+          #3;
+        end
+        presetn         = 1'b0;
+        apb_reset_start = $realtime;
+        apb_reset_end   = 1.0e12;
+        #(RESET_MIN_NS + $urandom_range(0, 40));
+        @(negedge pclk);
+        #0.5;
+        presetn       = 1'b1;
+        apb_reset_end = $realtime;
+        release_time  = $realtime;
+        if (timing != 0) begin
+          repeat (timing - 1) @(posedge pclk);
+          if (timing > 1) #1;
+          access(write, address, value, 1'b1, 1'b1);
+        end
+      end
+      begin
+        if (timing == 0) begin
+          if (reset_first) begin
+            repeat (lead) @(posedge pclk);
+            #1;
+            access(write, address, value, 1'b1, 1'b1);
+          end else begin
+            access(write, address, value, 1'b0, 1'b1);
+          end
+        end
+      end
+    join
+    command_open = 1'b0;
+    edge4        = release_time + 34.5;
+
+    if (abandoned) begin
+      fail($sformatf("access to %h around an APB reset never completed", address));
+      return;
+    end
+    checks++;
+
+    // An arm or abort can finish before its own reset acts
+    if (done_edge < release_time) begin
+      if (reset_first || (kind != 4)) begin
+        fail($sformatf("access to %h completed during the APB reset", address));
+      end
+      return;
+    end
+
+    if (done_edge < edge4 + 1.0) begin
+      fail($sformatf("access to %h completed %0.1f ns after the release, before edge 4", address, done_edge - release_time));
+    end
+    earliest = (setup_edge > edge4) ? setup_edge : edge4;
+    if (plain && (done_edge > earliest + 10.5)) begin
+      fail($sformatf("access to %h with setup on edge %0d completed %0.0f ns after edge 4", address, timing, done_edge - edge4));
+    end
+    if (!plain && (done_edge > earliest + 170.5)) begin
+      fail($sformatf("access to %h completed %0.0f ns after edge 4", address, done_edge - edge4));
+    end
+
+    case (kind)
+      0: begin
+        if (read_error || (read_data !== 32'h5053_4102)) fail($sformatf("ID after an APB reset reads %h, PSLVERR %b", read_data, read_error));
+      end
+      1: begin
+        expected = {4'd0, 12'(arms[path]), 13'd0, done[path], ref_done[path], busy[path]};
+        if (read_error || (read_data !== expected)) begin
+          fail($sformatf("STATUS of path %0d after an APB reset reads %h, PSLVERR %b, expected %h", path, read_data, read_error, expected));
+        end
+      end
+      2: begin
+        expected = {16'd0, 16'(arms[path])};
+        if (read_error || (read_data !== expected)) begin
+          fail($sformatf("MISSED of path %0d after an APB reset reads %h, PSLVERR %b, expected %h", path, read_data, read_error, expected));
+        end
+      end
+      3: begin
+        if (read_error) fail("CHANNEL write around an APB reset failed");
+        config_channel[path] = value[1:0];
+        access(1'b0, address, 32'd0);
+        if (read_error || (read_data !== {30'd0, value[1:0]})) fail($sformatf("CHANNEL written around an APB reset reads %h", read_data));
+        access(1'b0, address + 12'h008, 32'd0);
+        if (read_error || (read_data !== 32'd8)) fail($sformatf("WINDOW after an APB reset reads %h", read_data));
+      end
+      default: begin
+        event_t last;
+        int     after;
+        after = 0;
+        foreach (events[i]) begin
+          if (events[i].time_ns > release_time) begin
+            after++;
+            last = events[i];
+          end
+        end
+        if (after != 1) begin
+          fail($sformatf("%0d commands reached the core after the APB reset for one access", after));
+        end else if (read_error !== (last.arm && !last.accepted)) begin
+          fail($sformatf("command %b after an APB reset: PSLVERR %b, accepted %b", bits, read_error, last.accepted));
+        end else if (last.arm && !last.config_ok) begin
+          fail("arm after an APB reset carried other than the reset configuration");
+        end
+      end
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------------
 
@@ -491,6 +677,15 @@ module psa_apb_regs_tb;
         3, 4: check_status(path);
         default: check_config(path);
       endcase
+      repeat ($urandom_range(0, 3)) @(posedge pclk);
+    end
+
+    // Directed resets need a quiet start
+    resets_on = 1'b0;
+    wait ((rst_n === 1'b1) && (presetn === 1'b1));
+    #300;
+    for (int n = 0; n < RESET_RUNS; n++) begin
+      reset_access($urandom_range(0, PATHS - 1), $urandom_range(0, 4), $urandom_range(0, 5));
       repeat ($urandom_range(0, 3)) @(posedge pclk);
     end
 
