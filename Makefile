@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/equiv.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -15,8 +16,7 @@ FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 FLOW_RESULTS := $(CURDIR)/$(BUILD)/flow/results/asap7/pomelo_psa/base
 FLOW_LOGS    := $(CURDIR)/$(BUILD)/flow/logs/asap7/pomelo_psa/base
 FLOW_REPORTS := $(CURDIR)/$(BUILD)/flow/reports/asap7/pomelo_psa/base
-FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.def
-PLACED_DEF   := $(FLOW_RESULTS)/3_place.def
+SIGNOFF_OUT  := $(BUILD)/signoff
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -25,8 +25,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) $(FLOW_VARS) \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place early check-floorplan bench model-test ci FORCE
-all: place
+# A DEF copy of a saved stage, for the checks and pictures
+WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def \
+            $(PNR_RUN) flow/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
+
+.PHONY: all synth floorplan place cts grt route final checks check-route early slack bench model-test \
+        check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
+        check-utilization test-scan test-reset-x ci FORCE
+all: final
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -42,13 +48,23 @@ $(STAMPS)/$(1).sha256: FORCE
 endef
 
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl constraints/*.sdc constraints/*.tcl design.json
-FLOORPLAN_INPUTS = flow/config.mk flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl \
-                   flow/scripts/taps.tcl flow/scripts/pdn.tcl flow/scripts/write_def.tcl constraints/*.sdc constraints/*.tcl
-PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/report_timing.tcl
+FLOORPLAN_INPUTS = flow/config.mk tools/tools.mk flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
+                   flow/scripts/macros.tcl flow/scripts/taps.tcl flow/scripts/pdn.tcl \
+                   flow/scripts/scan_swap.tcl
+PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/slices.tcl flow/scripts/place_around_slices.tcl \
+                   flow/scripts/scan_stitch.tcl
+CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl
+GRT_INPUTS       = flow/scripts/global_route.tcl
+ROUTE_INPUTS     = flow/scripts/detail_route.tcl flow/scripts/report_timing.tcl
+FINAL_INPUTS     = flow/scripts/final_report.tcl flow/scripts/report_timing.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,grt,$(GRT_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -64,41 +80,110 @@ $(NETLIST): $(STAMPS)/synth.sha256
 	cat $(SYNTH_DIR)/units.txt
 
 # ------------------------------------------------------------------------------
-# Floorplan and placement
+# Layout stages
 # ------------------------------------------------------------------------------
 
-# Each stage also leaves a DEF of its database for the checks.
-floorplan: $(FLOORPLAN_DEF)
+# Every stage keeps its database, and a stage runs again only when its own
+# inputs or an earlier stage changed; its results and all later ones are
+# removed first.
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place:     $(FLOW_RESULTS)/3_place.def
+cts:       $(FLOW_RESULTS)/4_cts.def
+grt:       $(FLOW_RESULTS)/5_1_grt.def
+route:     $(FLOW_RESULTS)/5_route.def
+final:     $(FLOW_RESULTS)/6_final.gds
 
-$(FLOORPLAN_DEF): $(NETLIST) $(STAMPS)/floorplan.sha256
-	rm -f $(FLOW_RESULTS)/[1-6]_*
-	mkdir -p $(FLOW_RESULTS)
+$(FLOW_RESULTS)/2_floorplan.def: $(NETLIST) $(STAMPS)/floorplan.sha256
+	rm -f $(FLOW_RESULTS)/[1-6]_* $(FLOW_LOGS)/[1-6]_*
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) floorplan
-	LAYOUT_DB=$(FLOW_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/scripts/write_def.tcl \
-	    > $(FLOW_LOGS)/2_floorplan_def.log 2>&1
+	$(call WRITE_DEF,2_floorplan)
 
-place: $(PLACED_DEF)
-
-$(PLACED_DEF): $(FLOORPLAN_DEF) $(STAMPS)/place.sha256
-	rm -f $(FLOW_RESULTS)/3_*
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def $(STAMPS)/place.sha256
+	rm -f $(FLOW_RESULTS)/[3-6]_* $(FLOW_LOGS)/[3-6]_*
 	$(FLOW) place
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_DB=3_place \
 	    > $(FLOW_REPORTS)/3_place_timing.txt 2>&1
-	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/scripts/write_def.tcl \
-	    > $(FLOW_LOGS)/3_place_def.log 2>&1
+	$(call WRITE_DEF,3_place)
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def $(STAMPS)/cts.sha256
+	rm -f $(FLOW_RESULTS)/[4-6]_* $(FLOW_LOGS)/[4-6]_*
+	$(FLOW) cts
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_DB=4_cts \
+	    > $(FLOW_REPORTS)/4_cts_timing.txt 2>&1
+	$(call WRITE_DEF,4_cts)
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/4_cts.def $(STAMPS)/grt.sha256
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_* $(FLOW_LOGS)/6_*
+	$(FLOW) grt
+	$(call WRITE_DEF,5_1_grt)
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_1_grt.def $(STAMPS)/route.sha256
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
+	$(FLOW) route
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_DB=5_route TIMING_EXTRACT=1 \
+	    > $(FLOW_REPORTS)/5_route_timing.txt 2>&1
+	$(call WRITE_DEF,5_route)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def $(STAMPS)/final.sha256
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW) finish
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_DB=6_final \
+	    TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef > $(FLOW_REPORTS)/6_final_timing.txt 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) --def $(PLACED_DEF) \
-	    --config flow/config.mk --pdn flow/scripts/pdn.tcl
+# The project's own checks of the routed design, each corner and mode of the
+# port skew and clock slew in a session of its own
+CHECK_RUN = CHECK_RESULTS=$(FLOW_RESULTS) $(PNR_RUN)
 
-early: $(PLACED_DEF)
-	signoff run signoff/pomelo_psa.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+# Router violations, errors in the route logs and routed slack not listed
+# as pending
+check-route: $(FLOW_RESULTS)/5_route.def
+	python3 tools/check_route.py --reports $(FLOW_REPORTS) --logs $(FLOW_LOGS)
+
+checks: check-floorplan check-slices check-port-skew check-clock-slew check-vt-share check-utilization
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
+	    --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --pdn flow/scripts/pdn.tcl \
+	    --chains $(FLOW_RESULTS)/scan_chains.txt
+
+check-slices: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/check_slices.py --sites $(FLOW_RESULTS)/slices.txt --def $(FLOW_RESULTS)/6_final.def
+
+check-port-skew: $(FLOW_RESULTS)/6_final.gds
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_RUN) scripts/check_port_skew.tcl 2>&1 \
+	    | grep '^check_port_skew' || status=1; \
+	done; done; exit $$status
+
+check-clock-slew: $(FLOW_RESULTS)/6_final.gds
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_RUN) scripts/check_clock_slew.tcl 2>&1 \
+	    | grep '^check_clock_slew' || status=1; \
+	done; done; exit $$status
+
+check-vt-share: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/check_vt_share.py --def $(FLOW_RESULTS)/6_final.def
+
+check-utilization: $(FLOW_RESULTS)/2_floorplan.def
+	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/pomelo_psa.toml --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)-early
+
+# Timing and electrical checks alone, between layouts
+slack: $(FLOW_RESULTS)/6_final.gds
+	signoff run signoff/pomelo_psa.toml --only slack,electrical --out $(SIGNOFF_OUT)-slack
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -108,6 +193,14 @@ model-test:
 	python3 model/test_psa_model.py
 
 bench:
-	$(MAKE) -f tools/sim.mk bench
+	$(MAKE) -f tools/sim.mk sim-rtl
 
-ci: model-test check-floorplan early
+test-scan: $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) -f tools/dft.mk test-scan FLOW_RESULTS=$(FLOW_RESULTS)
+
+test-reset-x:
+	$(MAKE) -f tools/dft.mk test-reset-x
+
+# The flow through detailed routing, its checks and the proof of its
+# last netlist
+ci: model-test check-floorplan early check-route equiv-final

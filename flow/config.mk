@@ -74,10 +74,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 
-# Scripts that later work adds after the floorplan (scan swap) and after
-# global placement (chain stitching, slice placement), in order
-export FLOORPLAN_STEPS =
-export PLACE_STEPS     =
+# Every flip-flop becomes a scan flip-flop once the floorplan stands
+export FLOORPLAN_STEPS = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Rows are cut this far round every macro
 export MACRO_ROWS_HALO_X = 1.08
@@ -92,9 +90,25 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place.tcl
 
+# After the first global placement the slices are fixed at its x positions,
+# the rest is placed again around them, and the chains are stitched last so
+# that they follow the final places.
+export PLACE_STEPS = $(FLOW_SCRIPTS)/slices.tcl \
+                     $(FLOW_SCRIPTS)/place_around_slices.tcl \
+                     $(FLOW_SCRIPTS)/scan_stitch.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+
+# BUFx12 throughout, SLVT for a short insertion delay, since the on-chip
+# variation of the clock paths grows with it. A leaf cluster of 24 sinks
+# keeps the clock-pin slew under 60 ps at the typical corner. The tool's own
+# skew bound is added in tools/tools.mk.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL \
+                  -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+                  -repair_clock_nets $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
 # after it and timing is repaired there.
@@ -102,12 +116,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export PROJECT_SDC            = $(SDC_FILE)
 
+# Repair aims (ps)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 8
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -115,3 +136,9 @@ export MAX_ROUTING_LAYER = M7
 
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+
+# The flow's own drop analysis stops at the first supply pin that is cut
+# off and then writes no GDS. Sign-off checks the grid and the static drop
+# with the workload's power, so the flow leaves both to it.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

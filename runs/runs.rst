@@ -33,3 +33,27 @@ rest on a typical-only model and are estimates.
      - 0.0995 (global placement)
      - not routed
      - 13,505
+   * - `03 <run-03.rst>`_
+     - placement, scan and slices
+     - -123.7
+     - -1,304
+     - n/a (ideal clocks)
+     - n/a
+     - not routed
+     - n/a
+   * - `04 <run-04.rst>`_
+     - detailed route, no GDS
+     - +0.3 (placement estimate)
+     - 0
+     - +8.0
+     - 427
+     - 12
+     - n/a
+   * - `05 <run-05.rst>`_
+     - GDS
+     - +3.8
+     - 0
+     - +6.8 (fast)
+     - 322
+     - 0
+     - 15,089

@@ -3,13 +3,13 @@
 # ------------------------------------------------------------------------------
 
 # One corner and mode a session, from the project's root:
-#   CHECK_CORNER=slow|fast CHECK_MODE=func|shift openroad -exit scripts/check_clock_slew.tcl
+#   CHECK_CORNER=slow|typical|fast CHECK_MODE=func|shift openroad -exit scripts/check_clock_slew.tcl
 
 set corner [expr { [info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow" }]
 set mode [expr { [info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func" }]
 set results [expr { [info exists ::env(CHECK_RESULTS)] ? $::env(CHECK_RESULTS) : "build/flow/results/asap7/pomelo_psa/base" }]
 set sdc [expr { [info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc" }]
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 
 # ------------------------------------------------------------------------------
 # Final layout at one corner

@@ -29,12 +29,18 @@ DENSITY_LIMIT = 65.0
 PORT_COLUMN_EAST = 6.0
 REFERENCE_WIDTH = 48.0
 STATE_CHANNEL = 8.0
-STATE_SPARE = 0.4
+STATE_SPARE = 0.75
+BANK_GAP = 0.1
 EDGE_TOLERANCE = 0.1
 
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                       "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
 STATE_ORDER = [(0, 0), (1, 0), (0, 2), (1, 2)]
+
+# Scan: chains 0 to 14 on the core clock, chain 15 on the APB clock, and
+# the core chains within 2% of their mean length
+CHAIN_CLOCKS = ["clk_i"] * 15 + ["apb_pclk_i"]
+CHAIN_BALANCE = 0.02
 
 NORTH_PORTS = ("apb_", "scan_")
 NORTH_SINGLES = ("clk_i", "rst_ni")
@@ -196,8 +202,12 @@ def core_box(design):
 
 
 def utilization(design, sizes, core):
+    """Cells, taps and macros over the core, each scan flip-flop counted at
+    the size of the plain flip-flop that synthesis gave, since the outline
+    was derived from the synthesized netlist."""
     area = 0.0
     for master, _, _, _, _ in design["components"].values():
+        master = re.sub(r"^SDFHx(\d)", r"DFFHQNx\1", master)
         if master not in sizes:
             raise Unreadable(f"no LEF size for {master}")
         width, height = sizes[master]
@@ -275,6 +285,13 @@ def check_banks(report, banks, core, sizes):
                 wanted = channel >= 6.9 if unit == "compare" else abs(channel - STATE_CHANNEL) <= 0.15
                 report.check(facing and wanted,
                              f"path {path} {unit} banks {first}-{first + 1} face each other across {channel:.2f} um")
+
+    # Banks that stand back to back must not touch
+    boxes = sorted((bank["box"], bank["name"]) for bank in banks.values() if bank["box"])
+    touching = [f"{first[1]} and {second[1]}" for index, first in enumerate(boxes) for second in boxes[index + 1:]
+                if second[0][0] - first[0][2] < BANK_GAP and first[0][0] < second[0][2]
+                and second[0][1] < first[0][3] and first[0][1] < second[0][3]]
+    report.check(not touching, f"banks at least {BANK_GAP} um apart ({len(touching)} pairs touch)")
 
     # State pairs from west to east in the planned order
     state_pairs = [(path, first) for path, first in STATE_ORDER if path in paths]
@@ -410,6 +427,35 @@ def region_density(design, sizes, box):
     return (100.0 * area / capacity if capacity else 0.0), capacity
 
 
+def check_chains(report, design, path):
+    chains = defaultdict(list)
+    clocks = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            chain, position, clock, name = int(words[0]), int(words[1]), words[2], words[3]
+            chains[chain].append((position, name))
+            clocks.setdefault(chain, set()).add(clock)
+    report.check(sorted(chains) == list(range(len(CHAIN_CLOCKS))),
+                 f"{len(chains)} scan chains (planned {len(CHAIN_CLOCKS)})")
+    wrong = [chain for chain in chains
+             if chain >= len(CHAIN_CLOCKS) or clocks[chain] != {CHAIN_CLOCKS[chain]}]
+    report.check(not wrong, f"each chain on its planned clock ({len(wrong)} not)")
+    core = [len(cells) for chain, cells in chains.items() if chain < len(CHAIN_CLOCKS) - 1]
+    if core:
+        mean = sum(core) / len(core)
+        report.check(max(abs(length - mean) for length in core) <= CHAIN_BALANCE * mean,
+                     f"core chains of {min(core)} to {max(core)} flip-flops (within {100 * CHAIN_BALANCE:g}% of the mean)")
+    stitched = [name for cells in chains.values() for _, name in cells]
+    flops = {name for name, entry in design["components"].items() if entry[0].startswith("SDFH")}
+    plain = [name for name, entry in design["components"].items() if re.match(r"(DFF|DHL|DLL)", entry[0])]
+    report.check(not plain, f"every flip-flop a scan flip-flop ({len(plain)} not)")
+    report.check(len(stitched) == len(set(stitched)) and set(stitched) == flops,
+                 f"{len(set(stitched))} stitched of {len(flops)} scan flip-flops, none twice")
+
+
 def check_density(report, design, sizes, banks, core):
     state = state_west(core, sizes, sorted({key[0] for key in banks}))
     unplaced = [name for name, entry in design["components"].items() if entry[1] == "UNPLACED"]
@@ -448,6 +494,7 @@ def main():
     parser.add_argument("--def", dest="placed_def", required=True, help="DEF after placement")
     parser.add_argument("--config", required=True, help="layout flow settings (make)")
     parser.add_argument("--pdn", required=True, help="power grid script")
+    parser.add_argument("--chains", required=True, help="scan chain order from the stitch")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -477,7 +524,8 @@ def main():
         check_layers(report, settings, floorplan, arguments.pdn)
         check_keepouts(report, placed, banks, core)
         check_density(report, placed, sizes, banks, core)
-    except (KeyError, Unreadable) as error:
+        check_chains(report, placed, arguments.chains)
+    except (KeyError, OSError, Unreadable) as error:
         print(f"FAIL cannot check: {error}")
         return 2
 

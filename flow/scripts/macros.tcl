@@ -17,6 +17,11 @@ set reference_width   48.0
 set reference_channel 7.0
 set state_channel     8.0
 
+# Banks that stand back to back keep two sites apart, since their
+# obstructions reach their edges and would break the spacing rules on M1
+# to M4 where they touch.
+set pair_gap 0.108
+
 # ------------------------------------------------------------------------------
 # Banks by path, unit and index
 # ------------------------------------------------------------------------------
@@ -94,7 +99,8 @@ set grid [list $core_x0 $site_width]
 set master [[lindex [array get banks welford,*] 1] getMaster]
 set state_width  [expr {[$master getWidth] / double($dbu)}]
 set state_pairs  [expr {2 * [llength $paths]}]
-set state_west   [expr {$core_x1 - $state_pairs * (2 * $state_width + $state_channel) - 6 * $site_width}]
+set state_west   [expr {$core_x1 - $state_pairs * (2 * $state_width + $state_channel) \
+                          - ($state_pairs - 1) * $pair_gap - 6 * $site_width}]
 set state_west   [expr {$core_x0 + floor(($state_west - $core_x0) / $site_width) * $site_width}]
 
 # ------------------------------------------------------------------------------
@@ -108,14 +114,14 @@ set master [[lindex [array get banks compare,*] 1] getMaster]
 set ref_width  [expr {[$master getWidth] / double($dbu)}]
 set ref_height [expr {[$master getHeight] / double($dbu)}]
 set ref_pair   [expr {2 * $ref_width + $reference_channel}]
-set ref_x      [expr {$state_west - 2 * $ref_pair - 3 * $site_width}]
+set ref_x      [expr {$state_west - 2 * $ref_pair - 2 * $pair_gap - 3 * $site_width}]
 if {$ref_x < $state_west - $reference_width} {
     error "macros.tcl: the reference pairs do not fit the [format %.0f $reference_width] um region"
 }
 foreach path $paths {
     set y [expr {$path == 0 ? $core_y0 : [under_edge $core_y1 $ref_height $m4_pitch]}]
     set x [place_pair $banks(compare,$path,0) $banks(compare,$path,1) $ref_x $y $reference_channel $grid]
-    place_pair $banks(compare,$path,2) $banks(compare,$path,3) $x $y $reference_channel $grid
+    place_pair $banks(compare,$path,2) $banks(compare,$path,3) [expr {$x + $pair_gap}] $y $reference_channel $grid
 }
 
 # ------------------------------------------------------------------------------
@@ -133,11 +139,12 @@ foreach first {0 2} {
         lappend pairs [list $path $first]
     }
 }
-set x $state_west
+set x [expr {$state_west - $pair_gap}]
 foreach pair $pairs {
     lassign $pair path first
     set y [expr {$path == 0 ? $core_y0 : [under_edge $core_y1 $state_height $m4_pitch]}]
-    set x [place_pair $banks(welford,$path,$first) $banks(welford,$path,[expr {$first + 1}]) $x $y $state_channel $grid]
+    set x [place_pair $banks(welford,$path,$first) $banks(welford,$path,[expr {$first + 1}]) \
+        [expr {$x + $pair_gap}] $y $state_channel $grid]
 }
 if {$x > $core_x1} {
     error "macros.tcl: the state banks end at x = [format %.2f $x] um, past the core"

@@ -1,5 +1,182 @@
 # ------------------------------------------------------------------------------
-# post_cts.tcl : constraints on the built tree, then timing repair
+# post_cts.tcl : bank branches, port register balance, timing repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        return ""
+    }
+    return $arrival
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ------------------------------------------------------------------------------
+# Bank branches
+# ------------------------------------------------------------------------------
+
+# The banks of each path take their clock from the root of their path's gated
+# tree, through a branch buffer beside the path's clock gate and one buffer
+# in the channel of each face-to-face pair. That puts them well ahead of the
+# registers, whose arrival comes after the full tree: the lead meets the
+# banks' input hold (55 ps derated, 8 ps uncertainty) by skew, and stays well
+# inside the read path's own hold, since a read takes 196 ps at the least.
+set branch_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set pair_master   [$db findMaster BUFx12_ASAP7_75t_SL]
+set pair_reach    [expr {20 * $dbu}]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc new_buffer {master name input location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+set roots [dict create]
+foreach entry $::bank_clocks {
+    lassign $entry bank_name root_name
+    dict lappend roots $root_name [$block findInst $bank_name]
+}
+set path_index 0
+dict for {root_name banks} $roots {
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+        error "post_cts.tcl: bank clock net $root_name is gone"
+    }
+    set gate_location {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate_location [[$iterm getInst] getLocation]
+        }
+    }
+    if {$gate_location eq {}} {
+        error "post_cts.tcl: bank clock net $root_name has no driver"
+    }
+    set branch [new_buffer $branch_master "bank_clock_branch_$path_index" $root $gate_location]
+
+    # Pairs: banks whose clock pins face each other across a channel
+    set pairs {}
+    foreach bank $banks {
+        set pin [$bank findITerm clk]
+        lassign [pin_centre $pin] x y
+        set joined 0
+        for {set index 0} {$index < [llength $pairs]} {incr index} {
+            lassign [lindex $pairs $index] pair_x pair_y pins
+            if {abs($pair_x - $x) + abs($pair_y - $y) < $pair_reach} {
+                lset pairs $index [list $pair_x $pair_y [concat $pins [list $pin]]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend pairs [list $x $y [list $pin]]
+        }
+    }
+    set pair_index 0
+    foreach pair $pairs {
+        lassign $pair x y pins
+        set tap [new_buffer $pair_master "bank_clock_pair_${path_index}_$pair_index" $branch [list $x $y]]
+        foreach pin $pins {
+            $pin connect $tap
+        }
+        incr pair_index
+    }
+    puts "post_cts.tcl: $root_name drives [llength $banks] banks in [llength $pairs] pairs"
+    incr path_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $::bank_clocks {
+    lassign $entry bank_name root_name
+    set pin [[$block findInst $bank_name] findITerm clk]
+    puts [format "post_cts.tcl: %s clocked at %.1f ps" [string map {\\ {}} $bank_name] \
+        [clock_arrival [sta::db_to_sta_pin $pin]]]
+}
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# The digitizer and results registers lie 300 um apart at opposite edges, and
+# their budgets count from their mean arrival, so they are held within 15 ps
+# of it (half the 30 ps limit). Early registers are delayed by a buffer ahead
+# of them on their own leaf net, round by round, until the spread fits.
+set port_target 12.0
+set port_buffer BUFx2_ASAP7_75t_SL
+
+proc port_clock_pins {} {
+    set owner [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        dict set owner [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set pins [dict create]
+    set inputs [get_ports -filter "direction == input" {dig_* res_*}]
+    set outputs [get_ports -filter "direction == output" {dig_* res_*}]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $owner $name]} {
+            dict set pins $name [dict get $owner $name]
+        }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $owner $name]} {
+            dict set pins $name [dict get $owner $name]
+        }
+    }
+    return [dict values $pins]
+}
+
+set port_pins [port_clock_pins]
+for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [dict create]
+    foreach pin $port_pins {
+        dict set arrivals $pin [clock_arrival $pin]
+    }
+    set port_mean [mean [dict values $arrivals]]
+    set early [dict create]
+    set worst 0.0
+    dict for {pin arrival} $arrivals {
+        set worst [expr {max($worst, abs($arrival - $port_mean))}]
+        if {$arrival < $port_mean - $port_target} {
+            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    puts [format "post_cts.tcl: round %d, %d port registers, mean arrival %.1f ps, largest deviation %.1f ps" \
+        $round [llength $port_pins] $port_mean $worst]
+    if {$worst <= $port_target || ![dict size $early]} {
+        break
+    }
+    dict for {net pins} $early {
+        insert_buffer -buffer_cell $port_buffer -load_pins $pins -buffer_name port_clock_delay \
+            -net_name port_clock_delay
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree and timing repair
 # ------------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the port registers, which only
@@ -7,7 +184,13 @@
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1

@@ -377,6 +377,7 @@ set and_master [$db findMaster AND2x2_ASAP7_75t_$and_vt]
 if { $and_master == "NULL" } {
   error "scan_stitch: no AND2x2_ASAP7_75t_$and_vt"
 }
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$and_vt]
 
 set results_dir .
 if { [info exists ::env(RESULTS_DIR)] } {
@@ -399,9 +400,19 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
     error "scan_stitch: chain $chain is empty"
   }
 
-  # Never end on a synchronizer's first stage
+  # Never end on a synchronizer's first stage: the last cell that is none
+  # moves to the end instead
   if { [dict exists $first_stages [lindex $cells end]] } {
-    error "scan_stitch: chain $chain ends on the first stage [[lindex $cells end] getName]"
+    for { set index [expr { [llength $cells] - 2 }] } { $index >= 0 } { incr index -1 } {
+      if { ![dict exists $first_stages [lindex $cells $index]] } {
+        break
+      }
+    }
+    if { $index < 0 } {
+      error "scan_stitch: chain $chain holds first stages only"
+    }
+    set moved [lindex $cells $index]
+    set cells [concat [lreplace $cells $index $index] [list $moved]]
   }
 
   set scan_in_bterm [$block findBTerm "scan_in_i\[$chain\]"]
@@ -438,13 +449,21 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
       $scan_out_bterm connect $port_net
     }
   }
+  # The gate drives the port through a buffer of its own, as every other
+  # output port has
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_en
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
   set last [lindex $cells end]
   $gate setLocation {*}[$last getLocation]
   $gate setPlacementStatus PLACED
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
 
   lappend lengths [llength $cells]
   puts [format "scan_stitch: chain %2d %-10s %6d flops" $chain $clock [llength $cells]]

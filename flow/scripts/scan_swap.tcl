@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
 
   $inst rename "${name}__dff"
   set scan_inst [odb::dbInst_create $block $scan_master $name]
@@ -50,6 +51,11 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm QN] connect $q_net
   [$scan_inst findITerm SI] connect $q_net
   [$scan_inst findITerm SE] connect $scan_en
+
+  # The port column's fence holds the digitizer registers
+  if { $group != "NULL" } {
+    $group addInst $scan_inst
+  }
   if { $status != "NONE" } {
     $scan_inst setOrient $orient
     $scan_inst setLocation {*}$location

@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------------
-# slices.tcl : place datapath pipeline registers as bit slices
+# slices.tcl : place datapath stage registers as bit slices
 # ------------------------------------------------------------------------------
 
 # Run alone on a placed database:
 #   SLICES_DB=placed.odb SLICES_OUT=sliced.odb RESULTS_DIR=out openroad -exit slices.tcl
-# In the flow it runs on the loaded block after global placement, and the placer
-# then places the rest of the logic round the fixed registers.
+# In the flow it runs on the loaded block after the first global placement,
+# and the rest of the logic is then placed again around the fixed registers.
 
 if { [ord::get_db_block] == "NULL" } {
   if { ![info exists ::env(SLICES_DB)] } {
@@ -20,16 +20,22 @@ set dbu [$block getDbUnitsPerMicron]
 # Units in data-flow order
 set units [list u_nco u_mixer u_halfband u_farrow u_cordic u_welford]
 
-# Pipeline registers by name, without their array indices
+# Stage registers end in _q. Tag, valid and control pipes, the trigger
+# fraction's delay line and the Welford unit's bank ports and write queue are
+# left to the placer, since their bits do not line up with the data bits.
 set name_pattern {_q$}
 if { [info exists ::env(SLICES_NAME_PATTERN)] } {
   set name_pattern $::env(SLICES_NAME_PATTERN)
 }
+set excluded {(^|\.)(tag|valid|frac[a-z_]*|[a-z0-9]*_?point|[a-z0-9]*_?addr|queue_[a-z]+|port_[a-z]+|bank_[a-z]+|held|iss_[a-z]+)_q$}
 
-# Registers narrower than this are control bits, which the placer keeps free
+# Narrower registers are control bits
 set min_bits 4
-if { [info exists ::env(SLICES_MIN_BITS)] } {
-  set min_bits $::env(SLICES_MIN_BITS)
+
+# Rows between neighbouring bits of a register
+set bit_pitch 1
+if { [info exists ::env(SLICES_BIT_PITCH)] } {
+  set bit_pitch $::env(SLICES_BIT_PITCH)
 }
 
 # ------------------------------------------------------------------------------
@@ -47,12 +53,6 @@ proc slice_is_flop { inst } {
 proc slice_median { values } {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr { [llength $sorted] / 2 }]]
-}
-
-proc slice_percentile { values fraction } {
-  set sorted [lsort -real $values]
-  set index [expr { int($fraction * ([llength $sorted] - 1)) }]
-  return [lindex $sorted $index]
 }
 
 # Registers of the unit that a register's outputs reach through logic
@@ -97,7 +97,8 @@ proc slice_successors { bits register_of } {
   return [dict keys $found]
 }
 
-# The feed graph without the edges that a depth-first search finds closing a loop
+# The feed graph without the edges that a depth-first search finds closing a
+# loop (an accumulator or a forwarding path)
 proc slice_drop_loops { feeds } {
   set state [dict create]
   set forward [dict create]
@@ -142,44 +143,38 @@ proc slice_longest { forward node depth stage_name } {
   }
 }
 
-# First free x from x in one direction (1 east, -1 west) where a column of a
-# width fits in every row of a list, on the site grid; -1 if none
-proc slice_scan { occupied rows x width low high grid direction } {
-  lassign $grid origin site
-  set x [expr { max($low, min($x, $high - $width)) }]
-  while { 1 } {
-    if { $direction > 0 } {
-      set x [expr { $origin + (($x - $origin + $site - 1) / $site) * $site }]
-    } else {
-      set x [expr { $origin + (($x - $origin) / $site) * $site }]
-    }
-    if { $x < $low || $x + $width > $high } {
-      return -1
-    }
-    set clash {}
-    foreach row $rows {
-      if { ![dict exists $occupied $row] } {
-        return -1
+# Nearest x to a target, on the site grid, where a column of a width is free
+# in every row of a list; -1 if none lies within reach
+proc slice_nearest_x { occupied rows target width low high site reach } {
+  set target [expr { $low + round(($target - $low) / double($site)) * $site }]
+  set target [expr { max($low, min($target, $high - $width)) }]
+  for { set step 0 } { $step * $site <= $reach } { incr step } {
+    foreach x [list [expr { $target + $step * $site }] [expr { $target - $step * $site }]] {
+      if { $x < $low || $x + $width > $high } {
+        continue
       }
-      foreach span [dict get $occupied $row] {
-        if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
-          set clash $span
+      set clash 0
+      foreach row $rows {
+        if { ![dict exists $occupied $row] } {
+          set clash 1
+          break
+        }
+        foreach span [dict get $occupied $row] {
+          if { [lindex $span 0] < $x + $width && [lindex $span 1] > $x } {
+            set clash 1
+            break
+          }
+        }
+        if { $clash } {
           break
         }
       }
-      if { $clash != {} } {
-        break
+      if { !$clash } {
+        return $x
       }
     }
-    if { $clash == {} } {
-      return $x
-    }
-    if { $direction > 0 } {
-      set x [lindex $clash 1]
-    } else {
-      set x [expr { [lindex $clash 0] - $width }]
-    }
   }
+  return -1
 }
 
 proc slice_block { occupied_name row low high } {
@@ -191,32 +186,15 @@ proc slice_block { occupied_name row low high } {
 # Registers by path and unit
 # ------------------------------------------------------------------------------
 
-set paths {}
-foreach inst [$block getInsts] {
-  if { [regexp {^g_path\[([0-9]+)\]\.u_path\.} [slice_plain_name $inst] -> path] } {
-    if { [lsearch -exact $paths $path] < 0 } {
-      lappend paths $path
-    }
-  }
-}
-set paths [lsort -integer $paths]
-if { [llength $paths] == 0 } {
-  error "slices: no instance lies under g_path\[*\].u_path"
-}
-
-set unit_cells [dict create]
 set registers [dict create]
 set candidates [dict create]
+set left_out [dict create]
 foreach inst [$block getInsts] {
   set name [slice_plain_name $inst]
   if { ![regexp {^g_path\[([0-9]+)\]\.u_path\.(u_[a-z]+)\.(.*)$} $name -> path unit rest] } {
     continue
   }
-  if { [lsearch -exact $units $unit] < 0 } {
-    continue
-  }
-  dict lappend unit_cells "$path $unit" $inst
-  if { ![slice_is_flop $inst] } {
+  if { [lsearch -exact $units $unit] < 0 || ![slice_is_flop $inst] } {
     continue
   }
   regsub {\$.*$} $rest {} rest
@@ -224,11 +202,21 @@ foreach inst [$block getInsts] {
     continue
   }
   regsub {(\[[0-9]+\])+$} $base {} stem
-  if { [regexp $name_pattern $stem] } {
-    dict set registers "$path $unit" $base $bit $inst
-    dict set candidates $inst 1
+  if { ![regexp $name_pattern $stem] } {
+    continue
   }
+  if { [regexp $excluded $stem] } {
+    dict set left_out "$unit.$stem" 1
+    continue
+  }
+  dict set registers "$path $unit" $base $bit $inst
+  dict set candidates $inst 1
 }
+set paths [lsort -integer -unique [lmap key [dict keys $registers] { lindex $key 0 }]]
+if { [llength $paths] == 0 } {
+  error "slices: no stage register found under g_path\[*\].u_path"
+}
+puts "slices: left to the placer: [join [lsort [dict keys $left_out]] {, }]"
 
 # ------------------------------------------------------------------------------
 # Row grid
@@ -259,7 +247,6 @@ if { $row_height == 0 } {
   error "slices: the block has no rows"
 }
 set row_count [expr { ($core_y_high - $core_y_low) / $row_height }]
-set grid [list $core_x_low $site_width]
 set occupied [dict create]
 foreach index [dict keys $row_spans] {
   set spans [lsort -integer -index 0 [dict get $row_spans $index]]
@@ -277,8 +264,8 @@ foreach index [dict keys $row_spans] {
   }
 }
 
-# Fixed cells, macros and blockages
-# Registers that an earlier run fixed are freed first, since they move again.
+# Fixed cells, macros and blockages. Registers that an earlier run fixed are
+# freed first, since they move again.
 foreach inst [$block getInsts] {
   if { ![$inst isFixed] && ![[$inst getMaster] isBlock] } {
     continue
@@ -320,6 +307,7 @@ puts $out "# Bit slice sites, generated by flow/scripts/slices.tcl"
 puts $out [format "# %-10s %-10s %-6s %s" x_um y_um orient instance]
 
 set placed_total 0
+set moved_total 0.0
 foreach path $paths {
 
   # Path 0 takes the south half, path 1 the north half
@@ -334,10 +322,10 @@ foreach path $paths {
   foreach unit $units {
     set key "$path $unit"
     if { ![dict exists $registers $key] } {
-      error "slices: path $path $unit has no register that matches $name_pattern"
+      error "slices: path $path $unit has no stage register"
     }
 
-    # Bit slices of the unit, bit 0 first
+    # Bit columns of the unit, bit 0 first
     set slices [dict create]
     set register_of [dict create]
     dict for {base bits} [dict get $registers $key] {
@@ -351,13 +339,9 @@ foreach path $paths {
       }
       dict set slices $base $column
     }
-    if { [dict size $slices] == 0 } {
-      error "slices: path $path $unit has no register of $min_bits bits or more"
-    }
 
-    # Stage of each register: its longest feed-forward distance from the registers
-    # that no other register of the unit feeds. Edges that close a loop (an
-    # accumulator or a forwarding path) are dropped first.
+    # Stage of each register: its longest feed-forward distance from the
+    # registers that no other register of the unit feeds
     set feeds [dict create]
     dict for {base column} $slices {
       dict set feeds $base [lsearch -all -inline -not -exact \
@@ -377,123 +361,76 @@ foreach path $paths {
       }
     }
 
-    # Placed x of each register, as the mean of its bits
-    set mean_x [dict create]
+    # The Welford pipeline forwards between its stages, which hides their
+    # order from the feed graph, but its registers carry the stage number.
+    dict for {base column} $slices {
+      if { [regexp {^w([0-9]+)_} $base -> number] } {
+        dict set stage_of $base [scan $number %d]
+      }
+    }
+
+    # Placed centre of each register
+    set centre [dict create]
     dict for {base column} $slices {
       set xs [lmap inst $column { lindex [$inst getLocation] 0 }]
-      dict set mean_x $base [expr { [tcl::mathop::+ {*}$xs] / double([llength $xs]) }]
+      set ys [lmap inst $column { lindex [$inst getLocation] 1 }]
+      dict set centre $base [list [slice_median $xs] [slice_median $ys]]
     }
-    set stage_x [dict create]
+
+    # Stages take the placed x positions of their registers in data-flow
+    # order, from west to east. Each register keeps its offset from its
+    # stage's median, so the placer's grouping within a stage stays.
+    set stage_xs [dict create]
     dict for {base stage} $stage_of {
-      dict lappend stage_x $stage [dict get $mean_x $base]
+      dict lappend stage_xs $stage [lindex [dict get $centre $base] 0]
+    }
+    set stages [lsort -integer [dict keys $stage_xs]]
+    set medians [lsort -real [lmap stage $stages { slice_median [dict get $stage_xs $stage] }]]
+    set shift [dict create]
+    foreach stage $stages target $medians {
+      dict set shift $stage [expr { $target - [slice_median [dict get $stage_xs $stage]] }]
     }
 
-    # Registers in no feed-forward order take the stage nearest to them in x
+    # Columns, west to east, each register's bits in rows from south to north
+    # about the register's placed centre, inside the path's half
+    set order {}
     dict for {base column} $slices {
-      if { [dict exists $stage_of $base] } {
-        continue
+      lassign [dict get $centre $base] x y
+      set stage [expr { [dict exists $stage_of $base] ? [dict get $stage_of $base] : -1 }]
+      if { $stage >= 0 } {
+        set x [expr { $x + [dict get $shift $stage] }]
       }
-      set best 0
-      set best_distance inf
-      dict for {stage xs} $stage_x {
-        set distance [expr { abs([slice_median $xs] - [dict get $mean_x $base]) }]
-        if { $distance < $best_distance } {
-          set best $stage
-          set best_distance $distance
-        }
-      }
-      dict set stage_of $base $best
+      lappend order [list $base $x $y]
     }
-
-    # Stages take the placed x positions in data-flow order, from west to east
-    set stages [lsort -integer -unique [dict values $stage_of]]
-    set targets {}
-    foreach stage $stages {
-      set xs {}
-      dict for {base s} $stage_of {
-        if { $s == $stage } {
-          lappend xs [dict get $mean_x $base]
-        }
-      }
-      lappend targets [slice_median $xs]
-    }
-    set targets [lsort -real $targets]
-
-    # Row band: the rows that the unit's registers took, inside the path's half,
-    # and never fewer than its widest register needs
-    set ys [lmap inst [dict get $unit_cells $key] { lindex [$inst getLocation] 1 }]
-    set band_low [expr { ([slice_percentile $ys 0.1] - $core_y_low) / $row_height }]
-    set band_high [expr { ([slice_percentile $ys 0.9] - $core_y_low) / $row_height }]
-    set half_rows [expr { $half_last - $half_first + 1 }]
-    set widest [tcl::mathfunc::max {*}[lmap column [dict values $slices] { llength $column }]]
-    set band_rows [expr { min($half_rows, max($widest, $band_high - $band_low + 1)) }]
-    set base_row [expr { int(($band_low + $band_high) / 2 - $band_rows / 2) }]
-    set base_row [expr { max($half_first, min($base_row, $half_last - $band_rows + 1)) }]
-
-    # Columns, stage by stage from west to east. Registers of a stage are stacked
-    # from south to north in the order of their placed y, each in bit order, and
-    # a column holds at most a band of rows.
-    set edge $core_x_low
     set unit_low $core_x_high
     set unit_high $core_x_low
     set unit_flops 0
-    set columns_total 0
-    set splits 0
-    foreach stage $stages target $targets {
-      set members {}
-      dict for {base s} $stage_of {
-        if { $s == $stage } {
-          set column [dict get $slices $base]
-          set ys [lmap inst $column { lindex [$inst getLocation] 1 }]
-          lappend members [list $base [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) }]]
-        }
-      }
-      set columns {}
-      set current {}
-      foreach member [lsort -real -index 1 $members] {
-        set bits [dict get $slices [lindex $member 0]]
-        if { [llength $current] + [llength $bits] > $band_rows && [llength $current] > 0 } {
-          lappend columns $current
-          set current {}
-        }
-        while { [llength $bits] > $band_rows } {
-          lappend columns [lrange $bits 0 [expr { $band_rows - 1 }]]
-          set bits [lrange $bits $band_rows end]
-        }
-        lappend current {*}$bits
-      }
-      if { [llength $current] > 0 } {
-        lappend columns $current
-      }
+    set unit_moved 0.0
+    foreach item [lsort -real -index 1 $order] {
+      lassign $item base x y
+      set column [dict get $slices $base]
+      set width [tcl::mathfunc::max {*}[lmap inst $column { [$inst getMaster] getWidth }]]
+      set span [expr { ([llength $column] - 1) * $bit_pitch + 1 }]
+      set centre_row [expr { int(($y - $core_y_low) / $row_height) }]
+      set first [expr { $centre_row - $span / 2 }]
+      set first [expr { max($half_first, min($first, $half_last - $span + 1)) }]
 
-      set stage_width 0
-      foreach column $columns {
-        incr stage_width [tcl::mathfunc::max {*}[lmap inst $column { [$inst getMaster] getWidth }]]
-      }
-      set x [expr { max($edge, int($target - $stage_width / 2)) }]
-
-      while { [llength $columns] > 0 } {
-        set part [lindex $columns 0]
-        set columns [lrange $columns 1 end]
-        set width [tcl::mathfunc::max {*}[lmap inst $part { [$inst getMaster] getWidth }]]
-
-        # East of the previous column first, then west, then other rows
-        set x_found -1
-        for { set shift 0 } { $shift <= $half_rows } { incr shift } {
-          foreach offset [list $shift [expr { -$shift }]] {
-            set first [expr { $base_row + $offset }]
-            set last [expr { $first + [llength $part] - 1 }]
-            if { $first < $half_first || $last > $half_last } {
+      # The nearest free column, moving the rows up or down if none is near.
+      # The search widens step by step over the half.
+      set x_found -1
+      foreach reach_um {10 30 100 400} {
+        set reach [expr { $reach_um * $dbu }]
+        set reach_rows [expr { min($half_last - $half_first, $reach / $row_height) }]
+        for { set offset 0 } { $offset <= $reach_rows } { incr offset } {
+          foreach start [list [expr { $first + $offset }] [expr { $first - $offset }]] {
+            if { $start < $half_first || $start + $span - 1 > $half_last } {
               continue
             }
             set rows {}
-            for { set row $first } { $row <= $last } { incr row } {
-              lappend rows $row
+            for { set bit 0 } { $bit < [llength $column] } { incr bit } {
+              lappend rows [expr { $start + $bit * $bit_pitch }]
             }
-            set x_found [slice_scan $occupied $rows $x $width $core_x_low $core_x_high $grid 1]
-            if { $x_found < 0 } {
-              set x_found [slice_scan $occupied $rows $x $width $core_x_low $core_x_high $grid -1]
-            }
+            set x_found [slice_nearest_x $occupied $rows $x $width $core_x_low $core_x_high $site_width $reach]
             if { $x_found >= 0 } {
               break
             }
@@ -502,48 +439,41 @@ foreach path $paths {
             break
           }
         }
-        # A column with no room anywhere in the half is split in two
-        if { $x_found < 0 } {
-          if { [llength $part] == 1 } {
-            error "slices: no room for [slice_plain_name $part] of path $path $unit"
-          }
-          set middle [expr { [llength $part] / 2 }]
-          set columns [linsert $columns 0 [lrange $part 0 [expr { $middle - 1 }]] [lrange $part $middle end]]
-          incr splits
-          continue
+        if { $x_found >= 0 } {
+          break
         }
-        set x $x_found
-
-        foreach inst $part row $rows {
-          set y [expr { $core_y_low + $row * $row_height }]
-          $inst setOrient [dict get $row_orient $row]
-          $inst setLocation $x $y
-          $inst setPlacementStatus FIRM
-          slice_block occupied $row $x [expr { $x + [[$inst getMaster] getWidth] }]
-          puts $out [format "  %-10.3f %-10.3f %-6s %s" [expr { $x / double($dbu) }] \
-            [expr { $y / double($dbu) }] [dict get $row_orient $row] [slice_plain_name $inst]]
-        }
-        set unit_low [expr { min($unit_low, $x) }]
-        set x [expr { $x + $width }]
-        set unit_high [expr { max($unit_high, $x) }]
-        incr unit_flops [llength $part]
-        incr columns_total
       }
-      set edge $x
+      if { $x_found < 0 } {
+        error "slices: no room for $base of path $path $unit"
+      }
+
+      foreach inst $column row $rows {
+        set row_y [expr { $core_y_low + $row * $row_height }]
+        lassign [$inst getLocation] old_x old_y
+        set unit_moved [expr { $unit_moved + (abs($old_x - $x_found) + abs($old_y - $row_y)) / double($dbu) }]
+        $inst setOrient [dict get $row_orient $row]
+        $inst setLocation $x_found $row_y
+        $inst setPlacementStatus FIRM
+        slice_block occupied $row $x_found [expr { $x_found + [[$inst getMaster] getWidth] }]
+        puts $out [format "  %-10.3f %-10.3f %-6s %s" [expr { $x_found / double($dbu) }] \
+          [expr { $row_y / double($dbu) }] [dict get $row_orient $row] [slice_plain_name $inst]]
+      }
+      set unit_low [expr { min($unit_low, $x_found) }]
+      set unit_high [expr { max($unit_high, $x_found + $width) }]
+      incr unit_flops [llength $column]
     }
 
     incr placed_total $unit_flops
-    puts [format "slices: path %d %-11s %3d registers %3d stages %3d columns %5d flops  x %6.1f to %6.1f um  rows %3d to %3d" \
-      $path $unit [dict size $slices] [llength $stages] $columns_total $unit_flops \
+    set moved_total [expr { $moved_total + $unit_moved }]
+    puts [format "slices: path %d %-11s %3d registers %3d stages %5d flops  x %6.1f to %6.1f um  mean move %5.1f um" \
+      $path $unit [dict size $slices] [llength $stages] $unit_flops \
       [expr { $unit_low / double($dbu) }] [expr { $unit_high / double($dbu) }] \
-      $base_row [expr { $base_row + $band_rows - 1 }]]
-    if { $splits > 0 } {
-      puts "slices: path $path $unit: $splits columns split for want of room"
-    }
+      [expr { $unit_moved / max(1, $unit_flops) }]]
   }
 }
 close $out
-puts "slices: $placed_total flops placed as bit slices, sites written to $site_file"
+puts [format "slices: %d flops placed as bit slices, mean move %.1f um, sites written to %s" \
+  $placed_total [expr { $moved_total / max(1, $placed_total) }] $site_file]
 
 if { [info exists ::env(SLICES_OUT)] } {
   write_db $::env(SLICES_OUT)
