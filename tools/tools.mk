@@ -8,7 +8,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout: the flow scripts run on this executable, which takes OpenROAD's
 # commands and reads only its own databases.
 PNR_EXE   = $(shell command -v laypnr)
-FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# The router's tree builder spends skew on timing unless a bound is given (ps)
+CTS_TOOL_ARGS = -max_skew 25
 PNR_RUN   = $(PNR_EXE) -no_init -exit
 
 # Equivalence and simulation
