@@ -9,8 +9,12 @@
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_i apb_pclk_i}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views for chip integration are written without the drivers,
+# because a timing model would count the driver's delay into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_i apb_pclk_i}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
