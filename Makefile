@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization test-scan test-reset-x ci FORCE
+        check-utilization test-scan test-reset-x ci picture FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -173,6 +173,14 @@ check-vt-share: $(FLOW_RESULTS)/6_final.gds
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
+
+# Picture of the routed cells, banks and pins, without the supply grid
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+picture: $(FLOW_RESULTS)/6_final.gds
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
+	    $(PNR_RUN) flow/scripts/picture_boxes.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# layout_picture.py : picture of cells, banks and pins by path
+# ------------------------------------------------------------------------------
+
+"""Draw the boxes written by picture_boxes.tcl into a PNG with KLayout."""
+
+import argparse
+
+import klayout.db as db
+import klayout.lay as lay
+
+COLOURS = {
+    "shared": 0x9e9e9e,
+    "path0":  0x2e7dd1,
+    "path1":  0x2aa35a,
+    "bank":   0xd9822b,
+    "pin":    0xd42020,
+    "die":    0x000000,
+}
+
+# Pins are a fraction of a micron, so they are drawn larger to be seen
+PIN_GROWTH_UM = 1.2
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("boxes", help="box list from picture_boxes.tcl")
+    parser.add_argument("png", help="picture to write")
+    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--height", type=int, default=830)
+    arguments = parser.parse_args()
+
+    layout = db.Layout()
+    top = layout.create_cell("pomelo_psa")
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(COLOURS, 1)}
+
+    with open(arguments.boxes) as handle:
+        for line in handle:
+            kind, *values = line.split()
+            if kind == "dbu":
+                layout.dbu = 1.0 / int(values[0])
+                continue
+            x0, y0, x1, y1 = (int(value) for value in values)
+            if kind == "die":
+                corners = [db.Point(x0, y0), db.Point(x1, y0), db.Point(x1, y1), db.Point(x0, y1), db.Point(x0, y0)]
+                top.shapes(layers[kind]).insert(db.Path(corners, round(0.3 / layout.dbu)))
+                continue
+            box = db.Box(x0, y0, x1, y1)
+            if kind == "pin":
+                growth = round(PIN_GROWTH_UM / layout.dbu)
+                box = box.enlarged(growth, growth)
+            top.shapes(layers[kind]).insert(box)
+
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    for index, (kind, colour) in enumerate(COLOURS.items(), 1):
+        props = lay.LayerPropertiesNode()
+        props.source = f"{index}/0@1"
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 0
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image_with_options(arguments.png, arguments.width, arguments.height, 0, 0, 0, db.DBox(), False)
+
+
+if __name__ == "__main__":
+    main()
