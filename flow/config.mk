@@ -120,10 +120,6 @@ export PROJECT_SDC            = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 8
 
-# Sign-off's SS slews came out up to 6 ps over the 320 ps limit on nets the
-# flow had just passed, so the repairs aim 10% below the limit.
-export SLEW_MARGIN = 10
-
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

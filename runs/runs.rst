@@ -57,3 +57,11 @@ rest on a typical-only model and are estimates.
      - 322
      - 0
      - 15,089
+   * - `06 <run-06.rst>`_
+     - GDS
+     - +9.7
+     - 0
+     - +7.1 (fast)
+     - 280
+     - 0
+     - 15,089
