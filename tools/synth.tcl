@@ -75,7 +75,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize
+# Stages and hints let the equivalence proofs follow the optimization
+synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # ------------------------------------------------------------------------------
 # Results
