@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization test-scan test-reset-x ci picture FORCE
+        check-utilization test-scan test-reset-x ci picture function signoff views handoff FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -209,6 +209,24 @@ test-scan: $(FLOW_RESULTS)/6_final.gds
 test-reset-x:
 	$(MAKE) -f tools/dft.mk test-reset-x
 
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+
+# Checks of the sign-off command that need only the sources. Coverage
+# joined at RTL freeze.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+function:
+	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
+
 # The flow through detailed routing, its checks and the proof of its
-# last netlist
-ci: model-test check-floorplan early check-route equiv-final
+# last netlist, then the scan shift simulation on the finished netlist
+ci: model-test function check-floorplan early check-route equiv-final test-scan
+
+# The whole block to GDS, the whole sign-off run and the project's own checks
+signoff: final
+	signoff run signoff/pomelo_psa.toml -j 4 --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory checks test-scan test-reset-x
+
+include flow/handoff.mk
