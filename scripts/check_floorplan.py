@@ -495,6 +495,7 @@ def main():
     parser.add_argument("--config", required=True, help="layout flow settings (make)")
     parser.add_argument("--pdn", required=True, help="power grid script")
     parser.add_argument("--chains", required=True, help="scan chain order from the stitch")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -530,7 +531,29 @@ def main():
         return 2
 
     print(f"{report.checks - report.failures} passed, {report.failures} failed")
+
+    # A miss listed as open lets work go on, and a row under which nothing
+    # fails must go.
+    listed = pending_row(arguments.pending, "check_floorplan")
+    if report.failures and listed:
+        print(f"OPEN the misses above are listed in {arguments.pending}: {listed}")
+        return 0
+    if listed and not report.failures:
+        print(f"FAIL {arguments.pending} lists check_floorplan, but nothing fails: remove the row")
+        return 1
     return 1 if report.failures else 0
+
+
+def pending_row(path, key):
+    """The reason of the pending row with this key, or None."""
+    with open(path) as rows:
+        for row in rows:
+            if row.startswith("#") or not row.strip():
+                continue
+            name, _, reason = row.strip().partition(" ")
+            if name == key:
+                return reason.strip() or "(no reason given)"
+    return None
 
 
 if __name__ == "__main__":
