@@ -29,7 +29,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def \
             $(PNR_RUN) flow/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 
-.PHONY: all synth floorplan place cts grt route final checks check-route early slack bench model-test \
+.PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
         check-utilization test-scan test-reset-x ci picture function signoff views handoff FORCE
 all: final
@@ -57,6 +57,7 @@ CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl
 GRT_INPUTS       = flow/scripts/global_route.tcl
 ROUTE_INPUTS     = flow/scripts/detail_route.tcl flow/scripts/report_timing.tcl
 FINAL_INPUTS     = flow/scripts/final_report.tcl flow/scripts/report_timing.tcl
+ECO_INPUTS       = flow/scripts/eco.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -65,6 +66,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -92,6 +94,7 @@ cts:       $(FLOW_RESULTS)/4_cts.def
 grt:       $(FLOW_RESULTS)/5_1_grt.def
 route:     $(FLOW_RESULTS)/5_route.def
 final:     $(FLOW_RESULTS)/6_final.gds
+eco:       $(FLOW_RESULTS)/7_eco.gds
 
 $(FLOW_RESULTS)/2_floorplan.def: $(NETLIST) $(STAMPS)/floorplan.sha256
 	rm -f $(FLOW_RESULTS)/[1-6]_* $(FLOW_LOGS)/[1-6]_*
@@ -132,6 +135,26 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def $(STAMPS)/final.sha256
 	$(FLOW) finish
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_DB=6_final \
 	    TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef > $(FLOW_REPORTS)/6_final_timing.txt 2>&1
+
+# ------------------------------------------------------------------------------
+# Changes on the routed layout
+# ------------------------------------------------------------------------------
+
+# A value of the stock flow's own settings
+FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
+
+# The stock flow streams 6_final.def only, so its merge script is run here
+# on the changed DEF, with the same cell libraries and technology file.
+$(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
+	rm -f $(FLOW_RESULTS)/7_* $(FLOW_LOGS)/7_*
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco > /dev/null
+	$(FLOW) do-klayout_tech do-klayout
+	KLAYOUT_CMD=$(call FLOW_VALUE,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
+	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pomelo_psa \
+	    -rd in_def=$(FLOW_RESULTS)/7_eco.def -rd in_files="$(call FLOW_VALUE,GDSOAS_FILES)" \
+	    -rd seal_file="" -rd out_file=$(FLOW_RESULTS)/7_2_merged.gds -rd tech_file=$(call FLOW_VALUE,OBJECTS_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/7_2_merge.log 2>&1
+	cp $(FLOW_RESULTS)/7_2_merged.gds $@
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -225,7 +248,7 @@ function:
 ci: model-test function check-floorplan early check-route equiv-final test-scan
 
 # The whole block to GDS, the whole sign-off run and the project's own checks
-signoff: final
+signoff: eco
 	signoff run signoff/pomelo_psa.toml -j 4 --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory checks test-scan test-reset-x
 

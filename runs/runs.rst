@@ -65,3 +65,11 @@ rest on a typical-only model and are estimates.
      - 280
      - 0
      - 15,089
+   * - `07 <run-07.rst>`_
+     - GDS, slew repair
+     - +15.3 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 280
+     - 0
+     - 15,089

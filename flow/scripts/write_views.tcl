@@ -6,10 +6,10 @@
 # timing view carries that corner's delays alone. VIEWS_DIR names the output.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb views.sdc
+load_design 7_eco.odb views.sdc
 
 set corner [lindex $::env(CORNERS) 0]
-read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
 
 # Timing model
 write_timing_model -scene $corner $::env(VIEWS_DIR)/pomelo_psa_$corner.lib

@@ -1,0 +1,229 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : slew repair on the routed database
+# ------------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set block [ord::get_db_block]
+
+# Constraints and parasitics
+
+# Port budgets follow the built tree, as in post_cts.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 1
+
+# ------------------------------------------------------------------------------
+# Slew violations
+# ------------------------------------------------------------------------------
+
+# Every library gives the same default limit, so the worst pin's limit
+# stands for all of them.
+set slew_limit [sta::max_slew_check_limit]
+
+proc slew_violators {limit} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $limit} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc net_drivers {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# Next larger cell of the same function and threshold voltage
+proc stronger_cell {inst} {
+    set cell [get_lib_cells -of_objects $inst]
+    set name [get_property $cell name]
+    regexp {_ASAP7_75t_\w+$} $name flavor
+    set area [get_property $cell area]
+    set best ""
+    foreach candidate [sta::find_equiv_cells $cell] {
+        set candidate_area [get_property $candidate area]
+        if {![string match *$flavor [get_property $candidate name]]
+            || [get_property $candidate dont_use]
+            || $candidate_area <= $area} {
+            continue
+        }
+        if {$best eq "" || $candidate_area < [get_property $best area]} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# ------------------------------------------------------------------------------
+# Sizing
+# ------------------------------------------------------------------------------
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set changed [dict create]
+set buffer_master BUFx4_ASAP7_75t_SL
+for {set round 1} {$round <= 4} {incr round} {
+    set violators [slew_violators $slew_limit]
+    puts [format "eco.tcl: round %d, %d pins over %.1f ps" $round [llength $violators] $slew_limit]
+    if {![llength $violators]} {
+        break
+    }
+    set drivers [dict create]
+    foreach pin $violators {
+        foreach driver [net_drivers $pin] {
+            dict set drivers [get_full_name $driver] $driver
+        }
+    }
+    dict for {name driver} $drivers {
+        set inst [get_cells -of_objects $driver]
+        set inst_name [[sta::sta_to_db_inst $inst] getName]
+        set old [get_property $inst ref_name]
+        set new [stronger_cell $inst]
+        if {$new ne ""} {
+            replace_cell $inst $new
+            puts "eco.tcl: $inst_name $old -> [get_property $new name]"
+            dict set changed $inst_name 1
+            continue
+        }
+
+        # No larger cell is left, so the load is split off behind a buffer
+        set net [get_nets -of_objects $driver]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set buffer_name eco_slew_buffer_$round
+        insert_buffer -buffer_cell $buffer_master -load_pins $loads -buffer_name $buffer_name \
+            -net_name eco_slew_net_$round
+        puts "eco.tcl: buffer after $inst_name ($old)"
+        dict set changed $inst_name 1
+    }
+}
+if {[llength [slew_violators $slew_limit]]} {
+    report_check_types -max_slew -violators -digits 1
+    error "eco.tcl: slew violations remain after sizing"
+}
+
+# Buffers made by insert_buffer are new instances, so every instance that is
+# not yet placed counts as changed too.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        dict set changed [$inst getName] 1
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Unchanged cells are locked so that only resized and new cells move
+set locked {}
+set before [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set before $name [$inst getLocation]
+    if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Nets on a resized or moved cell lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $changed $name]
+        && [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco.tcl: [dict size $changed] cells changed, [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set handle [open $drc_report]
+set drc_count [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "eco.tcl: $drc_count routing violations"
+if {$drc_count} {
+    error "eco.tcl: the router left $drc_count violations"
+}
+
+# ------------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set remaining [llength [slew_violators $slew_limit]]
+puts "eco.tcl: $remaining pins over the slew limit after routing"
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/7_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
+
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+
+if {$remaining} {
+    error "eco.tcl: slew violations remain after routing"
+}
