@@ -100,3 +100,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_points_per_cycle"
 min    = 1.0
+
+# Outline fixed at RTL freeze: die 302.40 x 153.36 um around a 298.08 x 149.04 um
+# core at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 46376.0
+max    = 46376.2
