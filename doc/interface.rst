@@ -378,12 +378,15 @@ Output                 Reset                 Value
 =====================  ====================  =======================================
 ``dig_trig_en_o``      ``rst_ni``            0
 ``res_tvalid_o``       ``rst_ni``            0
+``res_tlast_o``        ``rst_ni``            0
+``res_tid_o``          ``rst_ni``            0
 ``apb_pready_o``       ``apb_presetn_i``     0
 ``apb_pslverr_o``      ``apb_presetn_i``     0
 =====================  ====================  =======================================
 
-``res_tdata_o``, ``res_tlast_o``, ``res_tid_o`` and ``apb_prdata_o`` are not
-defined while their valid or ready signal is 0.
+``res_tdata_o`` and ``apb_prdata_o`` are not defined while their valid or
+ready signal is 0. ``res_tlast_o`` and ``res_tid_o`` keep the value of the
+last beat once ``res_tvalid_o`` has fallen.
 
 Accesses at each port during and just after each reset end as listed below.
 "First cycle after" means the cycle in which the pin is first sampled high.

@@ -327,10 +327,19 @@ module psa_results #(
   always_ff @(posedge clk_i) begin
     if (output_free & skid_valid_q) begin
       tdata_q <= skid_data_q;
+    end else if (output_free & beat_take) begin
+      tdata_q <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      tlast_q <= 1'b0;
+      tid_q   <= 1'b0;
+    end else if (output_free & skid_valid_q) begin
       tlast_q <= skid_last_q;
       tid_q   <= skid_id_q;
     end else if (output_free & beat_take) begin
-      tdata_q <= beat_data;
       tlast_q <= beat_last;
       tid_q   <= owner_q;
     end
