@@ -358,9 +358,12 @@ which is more than 2^32 below 2^44. M2[43:28] is therefore at most 0xFFEE.
 5.4  Packet order and done
 --------------------------
 
-The paths are served in turn, one whole packet at a time. When the port is
-free and both paths have a packet waiting, path 0 is sent first and path 1
-directly after it. A path sets done at the edge at which its last beat is
+The paths are served in turn, one whole packet at a time. A path's packet
+starts waiting a fixed number of core cycles after the last window of its
+burst N ends, the same number for both paths. The packet that started waiting
+first is sent first. When both started in the same cycle, path 0 is sent
+first. The other packet's header follows within 8 core cycles of the first
+packet's last beat. A path sets done at the edge at which its last beat is
 transferred.
 
 =========================
@@ -473,7 +476,9 @@ are given, and no mixture of them occurs.
        both paths go on, and only the readout and done of the waiting path
        are delayed.
    * - Both paths finish together
-     - Path 0 is sent first and path 1 after it (section 5.4).
+     - When both last windows end in the same cycle, path 0 is sent first and
+       path 1 after it. Otherwise the path whose last window ended first is
+       sent first (section 5.4).
    * - Marker pattern in a data beat
      - Cannot occur (section 5.3).
    * - Core reset while a packet is sent

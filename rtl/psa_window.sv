@@ -252,10 +252,14 @@ module psa_window #(
 
   logic last_seen_q;
 
+  // The last-point flag comes from the gated datapath, which holds its last
+  // output while the path is stopped. After an abort it can still show the
+  // old measurement's last point in the first fill cycle of the next, so it
+  // is taken in DRAIN only, where it can belong to this measurement alone.
   always_ff @(posedge clk_i) begin
     if (rst_i | arm) begin
       last_seen_q <= 1'b0;
-    end else if (last_done_i) begin
+    end else if (last_done_i & (state_q == DRAIN)) begin
       last_seen_q <= 1'b1;
     end
   end

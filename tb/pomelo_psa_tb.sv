@@ -13,6 +13,8 @@ module pomelo_psa_tb;
   // ------------------------------------------------------------------------------
 
   real  period_ns = 0.714;
+  real  apb_half_ns = APB_PERIOD_NS / 2.0;
+  real  apb_stretch_ns = 0.0;
   logic clk_i = 1'b0;
   logic apb_pclk_i = 1'b0;
   logic rst_ni = 1'b0;
@@ -30,7 +32,13 @@ module pomelo_psa_tb;
       forever #(period_ns / 2.0) clk_i = ~clk_i;
       begin
         #(apb_phase_ns);
-        forever #(APB_PERIOD_NS / 2.0) apb_pclk_i = ~apb_pclk_i;
+        forever begin
+          #(apb_half_ns);
+          apb_pclk_i = 1'b1;
+          #(apb_half_ns + apb_stretch_ns);
+          apb_stretch_ns = 0.0;
+          apb_pclk_i = 1'b0;
+        end
       end
     join_none
   end
@@ -842,6 +850,111 @@ module pomelo_psa_tb;
         end
       join
       check_order(first);
+
+      run_finish_together();
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // Both paths finishing together
+    // ------------------------------------------------------------------------------
+
+    // Port cycles from the enable rise to the end of the last window, by the
+    // trigger rules applied to the case
+    static function automatic int case_end(input int path);
+      int accepted;
+      int last;
+      accepted = 0;
+      last = -slot_case[path].window;
+      for (int i = FILL; i < slot_case[path].lines && accepted <= slot_case[path].bursts; i++) begin
+        if (slot_stim[path][i][36] && i >= last + slot_case[path].window) begin
+          last = i;
+          accepted++;
+        end
+      end
+      return last - FILL + slot_case[path].window;
+    endfunction
+
+    static function automatic longint picoseconds(input real time_ns);
+      return longint'($floor(time_ns * 1000.0 + 0.5));
+    endfunction
+
+    // The APB period becomes exactly APB_LOCKED core periods, with every APB
+    // edge on a falling core edge. A stretch set at a falling APB edge delays
+    // the next falling edge and all later ones.
+    static task automatic lock_apb_clock();
+      longint core_ps;
+      longint edge_ps;
+      @(negedge apb_pclk_i);
+      core_ps = 2 * picoseconds(period_ns / 2.0);
+      edge_ps = picoseconds($realtime + apb_half_ns) + core_ps * APB_LOCKED / 2;
+      apb_half_ns = real'(core_ps * APB_LOCKED / 2) / 1000.0;
+      apb_stretch_ns = real'((core_ps - edge_ps % core_ps) % core_ps) / 1000.0;
+      @(negedge apb_pclk_i);
+      if (picoseconds($realtime) % core_ps != 0)
+        stop_now($sformatf("APB clock not locked to the core clock (falling edge at %0.3f ns)", $realtime));
+    endtask
+
+    static task automatic unlock_apb_clock();
+      @(negedge apb_pclk_i);
+      apb_half_ns = APB_PERIOD_NS / 2.0;
+    endtask
+
+    // Returns at the falling APB edge one APB period before the given cycle,
+    // so that an arm started there begins its transfer in that cycle
+    static task automatic wait_apb_before(input int target);
+      int remaining;
+      forever begin
+        @(negedge apb_pclk_i);
+        remaining = target - cycle;
+        if (remaining == APB_LOCKED)
+          return;
+        if (remaining < APB_LOCKED) begin
+          fail($sformatf("cycle %0d passed before the arm could start", target));
+          return;
+        end
+        apb_stretch_ns = real'(remaining % APB_LOCKED) * period_ns;
+      end
+    endtask
+
+    // The last windows of the two paths end at offsets from -2 to 2 cycles,
+    // path 1 minus path 0. Path 0 runs the longer case and path 1 is armed
+    // so much later that the ends meet.
+    static task automatic run_finish_together();
+      int first;
+      int spread;
+      int count [PATHS];
+      sink.ready_mode = READY_ALWAYS;
+      lock_apb_clock();
+      for (int offset = -2; offset <= 2; offset++) begin
+        scenario = $sformatf("last windows end %0d cycles apart", offset);
+        load(0, "w12_b2b");
+        load(1, "short");
+        configure(0);
+        configure(1);
+        first = sink.order.size();
+        for (int p = 0; p < PATHS; p++)
+          count[p] = sink.packets[p] + 1;
+        arm(0, 0);
+        wait_apb_before(digitizer.arm_cycle[0] + case_end(0) - case_end(1) + offset);
+        arm(1, 0);
+        wait_packet(0, count[0], case_timeout(0));
+        wait_packet(1, count[1], case_timeout(1));
+        check_done(0);
+        check_done(1);
+
+        // Only ends in one cycle have a stated order
+        spread = (digitizer.last_trigger[1] + slot_case[1].window) - (digitizer.last_trigger[0] + slot_case[0].window);
+        if (spread != offset)
+          fail($sformatf("last windows ended %0d cycles apart instead of %0d", spread, offset));
+        else if (sink.order.size() != first + 2)
+          fail($sformatf("%0d packets instead of 2", sink.order.size() - first));
+        else if (offset == 0 && sink.order[first] != 0)
+          fail("both last windows ended in one cycle, but path 1 was served first");
+        if (sink.order.size() == first + 2)
+          note($sformatf("path %0d first, the other header taken %0.0f cycles after its last beat", sink.order[first],
+                         (sink.header_time[sink.order[first + 1]] - sink.end_time[sink.order[first]]) / period_ns));
+      end
+      unlock_apb_clock();
     endtask
 
     // ------------------------------------------------------------------------------
@@ -1027,6 +1140,82 @@ module pomelo_psa_tb;
       scenario = "measurement after APB resets";
       load(1, "short");
       run_pair(1);
+
+      run_reset_drain(0);
+      run_reset_drain(1);
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // APB reset in each cycle of the drain
+    // ------------------------------------------------------------------------------
+
+    // The pin falls in the given core cycle, away from a rising APB edge. A
+    // path that still holds its enable has it checked again once the core
+    // has seen the reset.
+    static task automatic apb_reset_at(input int target);
+      realtime next_rise;
+      if (cycle > target) begin
+        fail($sformatf("cycle %0d passed before the APB reset", target));
+        return;
+      end
+      while (cycle < target)
+        @(negedge clk_i);
+      for (int p = 0; p < PATHS; p++)
+        if (digitizer.measuring(p) && digitizer.enable[p])
+          digitizer.stop(p, int'(CROSS_RESET_NS / period_ns) + 6);
+      next_rise = last_apb_rise + APB_PERIOD_NS;
+      if ($realtime + 0.1 > next_rise - 0.05 && $realtime + 0.1 < next_rise + 0.05)
+        #(0.25);
+      else
+        #(0.1);
+      apb_presetn_i = 1'b0;
+      #(RESET_NS);
+      quiet_point();
+      apb_presetn_i = 1'b1;
+    endtask
+
+    // The path runs phase_wrap, and the pin falls once in each cycle from the
+    // end of its last window up to its header. A packet already offered must
+    // complete, none may appear otherwise, and the case must then run again
+    // exactly. The 18-cycle gap before its last window lets the state update
+    // go idle while the last burst is still on its way.
+    static task automatic run_reset_drain(input int path);
+      int count;
+      int span;
+      int bursts;
+      load(path, "phase_wrap");
+      bursts = slot_case[path].bursts;
+
+      scenario = $sformatf("drain of path %0d without reset", path);
+      count = sink.packets[path] + 1;
+      configure(path);
+      arm(path);
+      wait_accepted(path, bursts + 1, case_timeout(path));
+      wait_offer(path, 0, case_timeout(path));
+      span = cycle - digitizer.last_trigger[path];
+      wait_packet(path, count, case_timeout(path));
+      check_done(path);
+
+      for (int offset = slot_case[path].window; offset <= span; offset++) begin
+        scenario = $sformatf("APB reset %0d cycles after the last trigger of path %0d", offset, path);
+        count = sink.packets[path] + 1;
+        configure(path);
+        arm(path);
+        wait_accepted(path, bursts + 1, case_timeout(path));
+        apb_reset_at(digitizer.last_trigger[path] + offset);
+        if (sink.beat[path] > 0 || sink.packets[path] == count) begin
+          wait_packet(path, count, case_timeout(path));
+          check_done(path);
+        end
+        else begin
+          sink.forget(path);
+          digitizer.stop(path, 0);
+          expect_idle(path, IDLE_STOPPED);
+        end
+        run_one(path);
+        if (errors > 0)
+          break;
+      end
     endtask
 
     // ------------------------------------------------------------------------------
@@ -1308,6 +1497,7 @@ module pomelo_psa_tb;
     // Watchdog in simulated time
     case (test)
       "saturation": limit_us = 120.0;
+      "reset_apb":  limit_us = 800.0;
       "reset_both": limit_us = 600.0;
       default:      limit_us = 100.0;
     endcase

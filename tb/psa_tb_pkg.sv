@@ -52,6 +52,9 @@ package psa_tb_pkg;
   localparam int  COMMAND_APB_CYCLES = 16;
   localparam int  ENABLE_AFTER_ARM   = 8;
 
+  // APB period in core periods while the two clocks are locked
+  localparam int APB_LOCKED = 14;
+
   // APB transfer outcome, and the response that a test expects
   typedef enum int {DONE_OK, DONE_ERROR, ABANDONED} outcome_t;
   typedef enum int {EXPECT_OK, EXPECT_ERROR, EXPECT_ANY} expect_t;

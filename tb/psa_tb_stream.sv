@@ -29,6 +29,10 @@ module psa_tb_stream
   int     cut       [PATHS];
   int     order     [$];
 
+  // Times at which the last header and the last closing beat were taken
+  realtime header_time [PATHS];
+  realtime end_time    [PATHS];
+
   // Stream of the last cycle
   bit          last_valid   = 0;
   bit          last_taken   = 0;
@@ -44,8 +48,10 @@ module psa_tb_stream
     for (int p = 0; p < PATHS; p++) begin
       expecting[p] = 0;
       beat[p]      = 0;
-      packets[p]   = 0;
-      cut[p]       = 0;
+      packets[p]     = 0;
+      cut[p]         = 0;
+      header_time[p] = 0.0;
+      end_time[p]    = 0.0;
     end
   end
 
@@ -162,13 +168,16 @@ module psa_tb_stream
         if (tlast_i !== expected_last)
           fail($sformatf("case %s path %0d beat %0d: res_tlast_o %b, expected %b",
                          slot_case[p].name, p, beat[p], tlast_i, expected_last));
-        if (beat[p] == 0)
+        if (beat[p] == 0) begin
           open_path = p;
+          header_time[p] = $realtime;
+        end
         beat[p]++;
         if (expected_last) begin
           expecting[p] = 0;
           beat[p] = 0;
           packets[p]++;
+          end_time[p] = $realtime;
           open_path = -1;
           order.push_back(p);
         end

@@ -12,7 +12,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD:-$root/build/units}
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
-  units=(dig_if chan_sel nco mixer halfband farrow cordic)
+  units=(dig_if chan_sel nco mixer halfband farrow cordic path)
 fi
 
 modelled=(nco mixer halfband farrow cordic)

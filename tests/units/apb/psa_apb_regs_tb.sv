@@ -645,6 +645,63 @@ module psa_apb_regs_tb;
   endtask
 
   // ------------------------------------------------------------------------------
+  // Late status snapshot
+  // ------------------------------------------------------------------------------
+
+  // A synchronizer can pass a level one or more cycles late, which it never
+  // does in simulation. The APB view of the status request is held low from
+  // before an arm until some APB cycles after the arm completes, so that a
+  // snapshot taken before the core accepted the arm arrives after the arm
+  // has set the copy. That snapshot still shows done from the measurement
+  // before, and STATUS must not show it.
+  localparam int LATE_RUNS = 16;
+
+  bit holding_status = 1'b0;
+  bit stale_held     = 1'b0;
+  int held_path      = 0;
+  int late_checked   = 0;
+
+  // The held snapshot must predate the arm and carry the old done
+  always @(posedge clk) begin
+    if (holding_status && cmd_valid[held_path] && cmd_arm && cmd_accept[held_path]) begin
+      stale_held = dut.status_req_q && dut.status_snapshot_q[held_path][2];
+    end
+  end
+
+  task automatic late_snapshot(input int path, input int extra);
+    wait (!busy[path]);
+    command(path, 2'b01);
+    wait (finished[path] == arms[path]);
+    read_data = '0;
+    for (int i = 0; i < 50 && !read_data[2]; i++) begin
+      access(1'b0, 12'h114 + 12'(64 * path), 32'd0);
+    end
+    if (!read_data[2]) begin
+      fail($sformatf("STATUS of path %0d never showed done", path));
+    end
+
+    // Hold from a cycle with no snapshot on its way
+    do begin
+      @(posedge pclk);
+      #1;
+    end while (dut.status_req_apb || dut.status_ack_q);
+    force dut.status_req_apb = 1'b0;
+    holding_status = 1'b1;
+    held_path      = path;
+    stale_held     = 1'b0;
+    command(path, 2'b01);
+    repeat (extra) @(posedge pclk);
+    #1;
+    holding_status = 1'b0;
+    release dut.status_req_apb;
+    if (!stale_held) begin
+      fail($sformatf("no snapshot from before the arm of path %0d was held back", path));
+    end
+    late_checked++;
+    check_status(path);
+  endtask
+
+  // ------------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------------
 
@@ -689,7 +746,11 @@ module psa_apb_regs_tb;
       repeat ($urandom_range(0, 3)) @(posedge pclk);
     end
 
-    $display("checked %0d accesses, %0d and %0d arms", checks, arms[0], arms[1]);
+    for (int n = 0; n < LATE_RUNS; n++) begin
+      late_snapshot(n % PATHS, n / PATHS % 4);
+    end
+
+    $display("checked %0d accesses, %0d late snapshots, %0d and %0d arms", checks, late_checked, arms[0], arms[1]);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

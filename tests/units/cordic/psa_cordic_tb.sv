@@ -107,6 +107,28 @@ module psa_cordic_tb;
       if (cycle + 1 - latency >= 0 && cycle + 1 - latency < count) check(cycle + 1 - latency);
     end
 
+    // A reset of one cycle, as a path gives in the first cycle of its fill,
+    // clears every point in flight
+    for (int cycle = 0; cycle < latency; cycle++) begin
+      drive(cycle);
+      valid_in = 1'b1;
+      @(posedge clk);
+      #0.1;
+    end
+    rst = 1'b1;
+    valid_in = 1'b0;
+    @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    for (int cycle = 0; cycle < latency + 2; cycle++) begin
+      if (valid_out !== 1'b0) begin
+        errors++;
+        $error("valid output %b %0d cycles after a reset of one cycle", valid_out, cycle);
+      end
+      @(posedge clk);
+      #0.1;
+    end
+
     if (errors == 0 && checked == count) begin
       $display("UNIT PASS cordic: %0d vectors, latency %0d", checked, latency);
     end else begin
