@@ -3,10 +3,18 @@
 # ------------------------------------------------------------------------------
 
 # Run in the flow's environment with CORNERS holding one corner, so that each
-# timing view carries that corner's delays alone. VIEWS_DIR names the output.
+# timing view carries that corner's delays alone. VIEWS_SDC names the
+# constraints and VIEWS_DIR the output.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 7_eco.odb views.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The constraints are read from the project, so that the flow's results are
+# only read
+read_db $::env(RESULTS_DIR)/7_eco.odb
+read_sdc $::env(VIEWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set corner [lindex $::env(CORNERS) 0]
 read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
