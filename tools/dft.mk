@@ -4,7 +4,7 @@
 
 FLOW_RESULTS  ?= build/flow/results/asap7/pomelo_psa/base
 SCAN_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
-SCAN_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST  ?= $(FLOW_RESULTS)/7_eco.v
 SCAN_BUILD    ?= build/scan
 RESET_X_BUILD ?= build/reset_x
 KIT_CELLS      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
