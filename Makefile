@@ -160,8 +160,8 @@ $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 # Checks
 # ------------------------------------------------------------------------------
 
-# The project's own checks of the routed design, each corner and mode of the
-# port skew and clock slew in a session of its own
+# The project's own checks of the final routed design (after the ECO stage),
+# each corner and mode of the port skew and clock slew in a session of its own
 CHECK_RUN = CHECK_RESULTS=$(FLOW_RESULTS) $(PNR_RUN)
 
 # Router violations, errors in the route logs and routed slack not listed
@@ -176,23 +176,23 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	    --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --pdn flow/scripts/pdn.tcl \
 	    --chains $(FLOW_RESULTS)/scan_chains.txt
 
-check-slices: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/check_slices.py --sites $(FLOW_RESULTS)/slices.txt --def $(FLOW_RESULTS)/6_final.def
+check-slices: $(FLOW_RESULTS)/7_eco.gds
+	python3 scripts/check_slices.py --sites $(FLOW_RESULTS)/slices.txt --def $(FLOW_RESULTS)/7_eco.def
 
-check-port-skew: $(FLOW_RESULTS)/6_final.gds
+check-port-skew: $(FLOW_RESULTS)/7_eco.gds
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_RUN) scripts/check_port_skew.tcl 2>&1 \
 	    | grep '^check_port_skew' || status=1; \
 	done; done; exit $$status
 
-check-clock-slew: $(FLOW_RESULTS)/6_final.gds
+check-clock-slew: $(FLOW_RESULTS)/7_eco.gds
 	@status=0; for mode in func shift; do for corner in slow typical fast; do \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_RUN) scripts/check_clock_slew.tcl 2>&1 \
 	    | grep '^check_clock_slew' || status=1; \
 	done; done; exit $$status
 
-check-vt-share: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/check_vt_share.py --def $(FLOW_RESULTS)/6_final.def
+check-vt-share: $(FLOW_RESULTS)/7_eco.gds
+	python3 scripts/check_vt_share.py --def $(FLOW_RESULTS)/7_eco.def
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
@@ -200,8 +200,8 @@ check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 # Picture of the routed cells, banks and pins, without the supply grid
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-picture: $(FLOW_RESULTS)/6_final.gds
-	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
+picture: $(FLOW_RESULTS)/7_eco.gds
+	LAYOUT_DB=$(FLOW_RESULTS)/7_eco.odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
 	    $(PNR_RUN) flow/scripts/picture_boxes.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png
 
@@ -213,7 +213,7 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/pomelo_psa.toml --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)-early
 
 # Timing and electrical checks alone, between layouts
-slack: $(FLOW_RESULTS)/6_final.gds
+slack: $(FLOW_RESULTS)/7_eco.gds
 	signoff run signoff/pomelo_psa.toml --only slack,electrical --out $(SIGNOFF_OUT)-slack
 
 # ------------------------------------------------------------------------------
@@ -226,7 +226,7 @@ model-test:
 bench:
 	$(MAKE) -f tools/sim.mk sim-rtl
 
-test-scan: $(FLOW_RESULTS)/6_final.gds
+test-scan: $(FLOW_RESULTS)/7_eco.gds
 	$(MAKE) -f tools/dft.mk test-scan FLOW_RESULTS=$(FLOW_RESULTS)
 
 test-reset-x:
@@ -247,8 +247,10 @@ function:
 # last netlist, then the scan shift simulation on the finished netlist
 ci: model-test function check-floorplan early check-route equiv-final test-scan
 
-# The whole block to GDS, the whole sign-off run and the project's own checks
-signoff: eco
+# The whole block to GDS and its hand-off views, the whole sign-off run and
+# the project's own checks. The views come first, since sign-off compares the
+# committed abstract and pin order with the ones just built.
+signoff: eco views
 	signoff run signoff/pomelo_psa.toml -j 4 --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory checks test-scan test-reset-x
 

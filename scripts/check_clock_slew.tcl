@@ -8,6 +8,7 @@
 set corner [expr { [info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow" }]
 set mode [expr { [info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func" }]
 set results [expr { [info exists ::env(CHECK_RESULTS)] ? $::env(CHECK_RESULTS) : "build/flow/results/asap7/pomelo_psa/base" }]
+set stage [expr { [info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_eco" }]
 set sdc [expr { [info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc" }]
 set process [dict get {slow SS typical TT fast FF} $corner]
 
@@ -34,8 +35,8 @@ foreach vt {LVT SLVT RVT} {
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_def $results/6_final.def
-read_spef $results/6_final.spef
+read_def $results/$stage.def
+read_spef $results/$stage.spef
 
 # The SDC's clock-path slew limits are noted as it is read
 set ::clock_path_limits {}

@@ -60,7 +60,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description="Compare the final DEF with the bit slice sites.")
     parser.add_argument("--sites", default=f"{RESULTS}/slices.txt")
-    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/6_final.def")
+    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/7_eco.def")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_UM)
     args = parser.parse_args()
 

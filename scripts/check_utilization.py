@@ -85,7 +85,7 @@ def area(masters, sizes, pattern=None, exclude=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the outline to its shape and starting utilization.")
-    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/6_final.def")
+    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/7_eco.def")
     parser.add_argument("--netlist", default=f"{RESULTS}/1_2_yosys.v", help="synthesized netlist")
     parser.add_argument("--target", type=float, default=TARGET_PCT)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT)

@@ -27,7 +27,7 @@ def count_masters(def_file):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the SLVT share of the final cells to its limit.")
-    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/6_final.def")
+    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/7_eco.def")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest SLVT share, percent")
     args = parser.parse_args()
 

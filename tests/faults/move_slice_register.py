@@ -15,7 +15,7 @@ with open(f"{RESULTS}/slices.txt") as handle:
                   if line.strip() and not line.startswith("#"))
 
 # Move it east in the final DEF
-path = f"{RESULTS}/6_final.def"
+path = f"{RESULTS}/7_eco.def"
 with open(path) as handle:
     lines = handle.readlines()
 scale = next(int(match.group(1)) for line in lines

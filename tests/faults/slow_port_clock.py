@@ -10,7 +10,7 @@ RESULTS = "build/flow/results/asap7/pomelo_psa/base"
 VIA_OHM = 20000.0
 
 # First digitizer port register and its clock net
-with open(f"{RESULTS}/6_final.def") as handle:
+with open(f"{RESULTS}/7_eco.def") as handle:
     text = handle.read()
 components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
 register = re.search(r"^\s*- (u_dig_if\.\S+) (?:SDFH|DFFHQN)\S*_ASAP7_75t_\S+ ", components, re.M)
@@ -21,7 +21,7 @@ pin = text.index(f"( {register.group(1)} CLK )", nets)
 net = re.match(r"\s*- (\S+)", text[text.rindex("\n    - ", nets, pin):]).group(1).replace("\\", "")
 del text
 
-path = f"{RESULTS}/6_final.spef"
+path = f"{RESULTS}/7_eco.spef"
 with open(path) as handle:
     lines = handle.readlines()
 

@@ -14,7 +14,7 @@ lef = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/asap7sc7p5t_28_
 with open(lef) as handle:
     slvt = set(re.findall(r"^MACRO (\S+)", handle.read(), re.M))
 
-path = f"{RESULTS}/6_final.def"
+path = f"{RESULTS}/7_eco.def"
 with open(path) as handle:
     lines = handle.readlines()
 component = re.compile(r"^(\s*- \S+ )(\S+)(\s.*)$", re.S)

@@ -19,7 +19,7 @@ position, target = cells[len(cells) // 2]
 target = target.strip()
 
 # Its scan input left unconnected in the final netlist
-path = f"{RESULTS}/6_final.v"
+path = f"{RESULTS}/7_eco.v"
 with open(path) as handle:
     text = handle.read()
 instance = re.search(rf"\s(?:\\{re.escape(target)} |{re.escape(target)}\s)\s*\(", text)
