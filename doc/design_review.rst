@@ -119,3 +119,81 @@ are settled as the pomelo-psa interface now specifies.
      - Cannot occur. Data beats carry M2[43:28] there, and M2 is at most 4,095 x 65,535^2 =
        2^44 - 4,831,703,041, more than 2^32 below 2^44.
      - Model unit test of the bound, bench run saturation
+
+==========================
+3  Review of the bank row
+==========================
+
+The revised floorplan (all banks in one row across the middle of the core,
+section 10 of the pomelo-psa specification) was worked through by a reviewer
+who had no part in it and had only the requirements and the specification.
+The findings and what followed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The coordinates use a 298.08 x 149.04 um core, while the outline section still gave the
+       planned 310 x 155 um; at the planned cell area the core would be 66.5% full.
+     - Serious
+     - None to the outline, which is fixed and locked at 62.2% from the first synthesis. The
+       outline section now gives that derivation, and the growth after the freeze is held by
+       the 65% rule per region.
+     - Floorplan check (utilization at floorplan, density per region), run 10
+   * - F2
+     - The 534 signal pins of a state pair leave its 8 um channel through 513 vertical tracks,
+       if the bank interface registers are sliced into the bands.
+     - Serious
+     - The bank ports, held words and write queues are not sliced and lie in the channels
+       (section 10.5), and buses may also cross over the banks on M5 to M7. Stated in the
+       specification.
+     - Global routing of runs 09 and 10 (no channel over capacity), detailed routing of run 10
+   * - F3
+     - Each path's state banks are 108 to 133 um apart along the row, and the W2 select
+       takes words from both channels in one stage.
+     - Minor
+     - None. The interleaved order spreads each Welford core over its band, which the
+       density needs; no failing slack was shown.
+     - Routed timing of run 10 (setup met at SS)
+   * - F4
+     - The north band is 31.2 um (reference columns 84.24 um tall), not 31.4.
+     - Minor
+     - Band heights and row areas corrected; row areas are those the floorplan check reads.
+     - Floorplan check
+   * - F5
+     - Four 256x32 banks at 3 mW draw 12 mW, not 24.
+     - Minor
+     - The text gives 12 mW at the specification's power and 24 mW as sign-off counts it.
+     - Sign-off ir of run 10
+   * - F6
+     - Section 10.2 cited the grid section for the strap lattice, which it did not give.
+     - Minor
+     - Section 11.2 now gives the straps, their widths and how they meet the bank lines.
+     - Sign-off grid and ir of run 10
+   * - F7
+     - The results pins were said to lie below pair D, which no longer exists; 36 of them face
+       the east column.
+     - Minor
+     - Pins stay as handed off. The east column beside the row is kept free of logic for them.
+     - Floorplan check (pins, keep-outs), detailed routing of run 10
+   * - F8
+     - The SRAM write and read budgets left out 5% OCV on the data path (26 and 24 ps).
+     - Minor
+     - Budgets corrected to 449 and 463 ps (estimates).
+     - Routed timing of run 10
+   * - F9
+     - The sine table check values were one index off (S[127] is 23,099).
+     - Minor
+     - Corrected; the generator and the model agree with the new values.
+     - Model unit tests
+   * - F10
+     - 80 ns is 112.04 core cycles, so 112 cycles fall short.
+     - Minor
+     - Stated as 113 core cycles.
+     - Bench runs reset_core and reset_both (resets of the minimum length)

@@ -205,7 +205,7 @@ q        sine        cosine
 =======  ==========  ==========
 
 The table is written by a committed generator into a package. For a check of
-the generator, S[0] = 101, S[1] = 302, S[127] = 23241, S[128] = 23382,
+the generator, S[0] = 101, S[1] = 302, S[127] = 23099, S[128] = 23241,
 S[254] = 32766 and S[255] = 32767, and the 256 entries sum to 5,340,196.
 
 Each real sample x is mixed to one complex sample::
@@ -600,7 +600,7 @@ Minimum length                                     8 (80 ns)
 =================================================  ===========
 
 Both ``rst_ni`` and ``apb_presetn_i`` must therefore be held low for at least
-80 ns, which is 8 APB periods or 112 core cycles. The core pipelines need no
+80 ns, which is 8 APB periods or 113 core cycles. The core pipelines need no
 more. All valid and control flip-flops are reset in parallel, and the path
 clock gate passes the clock during reset (section 9.2), so one core edge with
 the reset applied clears a pipeline of any depth. The core domain alone needs
@@ -660,57 +660,107 @@ follows:
 * Core: (14,045 + 15,500) / 0.62 = 47,650 um^2. At 2:1 the height is
   (47,650 / 2)^0.5 = 154.4 um.
 
-The core is planned at about 310 x 155 um (574 rows of 0.27 um), which gives
-61.5% utilization. The outline is fixed from the first synthesis at RTL
-freeze.
+The core was planned at about 310 x 155 um (574 rows of 0.27 um). At RTL
+freeze it was fixed from the first synthesis (87,703 cells, 13,313 um^2 of
+standard cells, with plain flip-flops) and 270 um^2 of taps and end caps:
+(14,045 + 13,313 + 270) / 0.62 = 44,561 um^2, which on sides that are
+multiples of 2.16 um gives a core of 298.08 x 149.04 um (552 rows) at 62.2%
+and a die of 302.40 x 153.36 um. The scan flip-flops, the clock tree and
+repair add about 4 points after the freeze, which the density rule of
+section 10.3 holds region by region.
 
 10.2  Macros
 ------------
 
-A state bank (16.72 x 84 um) is taller than half of the core, and two state
-banks cannot share an x range. A reference bank is 8.36 x 42 um. Each macro
-has its pins on its west edge on M4 and blocks M1 to M4 only, so buses cross
-macros on M5 to M7. Macros are placed in R0 or MY only. The banks stand in
-face-to-face pairs, MY on the west and R0 on the east, with their pins facing
-across a channel. A state pair is 16.72 + 8 + 16.72 = 41.44 um wide. A
-reference pair is 8.36 + 6 + 8.36 = 22.72 um wide, and two of them fit the
-48 um of the reference region with 2.56 um between them.
+A state bank (16.72 x 84 um) is taller than half of the core, so the state
+banks of the two paths cannot share an x range. In the first arrangement they
+stood in a south and a north row, staggered, and every space between them was
+closed on three sides by banks. The logic there could be reached only across
+banks on M5 to M7, where the banks' supply stacks need the same tracks, and
+global routing overflowed at the pockets' mouths.
+
+All 16 banks therefore stand in one row across the middle of the core. The
+state banks span y = 34.66 to 118.66 um and the reference columns to
+118.90 um, which leaves bands of 31.4 um (south) and 31.2 um (north) of rows
+along the long edges. A reference bank (8.36 x 42 um) is half as tall,
+so each reference column holds path 0's bank of one index at the bottom and
+path 1's bank of the same index above it, 0.24 um apart. That gap puts the
+supply lines of every bank on one lattice of 0.768 um (section 11.2). Each
+macro has its pins on one vertical edge on M4 and blocks M1 to M4 only. Banks
+are placed in R0 or MY only, in face-to-face pairs, MY on the west and R0 on
+the east, with their pins across an 8 um channel. Neighbouring pairs stand
+back to back, 0.12 um apart.
+
+A reference pair draws 12 mW at the specification's 3 mW a bank, and 24 mW
+as the sign-off counts it (section 11.2), in 25 um of the row: 1.7 times
+the power of a state pair for its width.
+The two reference pairs therefore stand apart, each between two state pairs.
+Back to back with their neighbours, they share those banks' supply straps
+(section 11.2). The pairs stand as follows, from west to east.
+
+=====================  ===================  =========================================
+Pair                   x (um)               Banks
+=====================  ===================  =========================================
+State pair 1           75.82 to 117.27      Path 0 state banks 0 and 1
+Reference pair A       117.40 to 142.12     Reference banks 0 and 1 of both paths
+State pair 2           142.24 to 183.69     Path 1 state banks 0 and 1
+Reference pair B       183.82 to 208.54     Reference banks 2 and 3 of both paths
+State pair 3           208.66 to 250.11     Path 0 state banks 2 and 3
+State pair 4           250.24 to 291.69     Path 1 state banks 2 and 3
+=====================  ===================  =========================================
+
+The row ends 8.55 um from the east core edge. That east column is kept free
+of logic by a soft blockage, so that it serves as a routing channel between
+the bands and as the way in for the results pins that face it.
 
 10.3  Regions
 -------------
 
-The regions below are the first plan, with x measured from the west core
-edge. Path 0 occupies the south half and path 1 the north half, and data
-flows from west to east. Each region is held to at most 65% cell density at
-placement, to leave room for slices, scan and repair buffers where the logic
-is.
-The densities are computed at 0.18 um^2 per cell, before and after the growth
-of about 5% of section 10.1.
+Path 0 occupies the south half and path 1 the north half, and data flows from
+west to east. Every region that holds logic has a channel to its data source
+and sink that crosses no bank: the bands join the west region along their
+whole height, each pin channel opens into both bands, and the east column
+joins the bands at the east edge. Each region is held to at most 65% cell
+density at placement with the scan flip-flops in, to leave room for slices,
+repair and the clock tree where the logic is.
 
-===============  ============  ===============================================  ========  ============
-Region           x (um)        Content                                          Cells     Density
-===============  ============  ===============================================  ========  ============
-Port column      0 to 6        ``psa_dig_if``, within 10 um of the pins            600    12%, 12%
-Datapath rows    6 to 135      Both paths' selector, window, NCO, mixer,        54,000    57%, 59%
-                               halfband, Farrow and reciprocal, path 0's
-                               CORDIC, the APB file under the north edge
-Reference banks  87 to 135     Path 0's two pairs on the south edge, path 1's
-                               on the north edge
-State pair A     135 to 176    Path 0 banks 0 and 1 on the south edge
-Pocket A         135 to 176    Path 1's CORDIC and compare (north)               6,500    40%, 42%
-State pair B     178 to 220    Path 1 banks 0 and 1 on the north edge
-Pocket B         178 to 220    Path 0's compare and Welford core (south)        10,000    61%, 64%
-State pair C     222 to 263    Path 0 banks 2 and 3 on the south edge
-Pocket C         222 to 263    Path 1's Welford core (north)                     9,000    55%, 58%
-State pair D     265 to 307    Path 1 banks 2 and 3 on the north edge
-Pocket D         265 to 307    ``psa_results`` (south-east)                      2,000    12%, 13%
-===============  ============  ===============================================  ========  ============
+The regions and their planned content are listed below. The cell areas are
+those of a placement of this floorplan (run 09, scan flip-flops included),
+and the row areas exclude the rows that the 1.08 um halo round every bank
+removes.
 
-The datapath rows have 129 x 155 - 2,809 = 17,186 um^2 free, and each pocket
-is 41.44 x (155 - 84) = 2,942 um^2. Pocket B is the tightest region. The
-channels of the state pairs on either side of a Welford core hold its bank
-interface registers, which is why each Welford core lies between its own
-two pairs.
+=======================  ==================  ==============================================  ========  =======
+Region                   x (um)              Content                                         Cells     Rows
+                                                                                             (um^2)    (um^2)
+=======================  ==================  ==============================================  ========  =======
+Port column              2.16 to 8.16        ``psa_dig_if``, within 10 um of the pins           150       894
+West region              8.16 to 75.82       Both paths' selector, window, NCO, mixer,        5,700     9,990
+                                             halfband and most of the Farrow aligner, the
+                                             APB file under the north edge
+South band               75.82 to 300.24     Path 0's CORDIC, compare, reciprocal and         4,100     7,080
+                         (y 2.16 to 33.58)   Welford core, ``psa_results`` at the east end
+North band               75.82 to 300.24     The same units of path 1                         4,200     7,060
+                         (y 119.98 to 151.2)
+Pin channels             6 channels, 5.84    Each pair's bank interface logic and the          1,600     2,940
+                         um of rows each     logic next to it that the bands have no room for
+East column              292.77 to 300.24    Routing and repair buffers only                      0       630
+                         (beside the row)
+=======================  ==================  ==============================================  ========  =======
+
+The rows outside the east column hold 27,960 um^2 and the cells about
+15,800 um^2 at placement, 57% on average, so the pin channels must take a
+share of the logic: without them the average would be 63%, with no room
+left for the stretches that draw more than their share. The scripted
+slices keep out of the channels, which leaves them for the banks' interface
+logic and the buses to the pins. The density check also takes every band in
+stretches of one pair's width and every channel alone, so that no stretch
+hides behind the average of its band.
+
+The Welford core of each path spans its band under all four of its banks,
+because consecutive points use different banks (section 5) and each bank's
+interface logic lies in its pin channel. Path 1's results words reach
+``psa_results`` in the south-east through the east column or a pin channel,
+not across a bank.
 
 10.4  Pins
 ----------
@@ -721,14 +771,17 @@ The pins are placed on the edges below.
 Edge     Ports                                         Pins   Layer
 =======  ============================================  =====  =============
 West     ``dig_``, by channel, channel 0 south          152   M4
-East     ``res_``, in y 0 to 71 um below pair D          68   M4
+East     ``res_``, in y 6.2 to 63.2 um                   68   M4
 North    ``clk_i``, resets, ``apb_``, ``scan_``         118   M5
 =======  ============================================  =====  =============
 
-The west edge holds 152 pins in 155 um, about 1 um apart. The digitizer pin
-order is given in the pomelo-psa interface document, section 1.1, and goes to
-the chip team at RTL freeze. ``clk_i`` enters at the middle of the north edge,
-and the APB pins lie above the APB file.
+The west edge holds 152 pins in 149 um, about 1 um apart. The digitizer pin
+order is given in the pomelo-psa interface document, section 1.1, and went
+to the chip team at RTL freeze, when the pins were placed for the first
+arrangement. They stay where they were: the results pins below y = 34.7 um
+face the south band, where ``psa_results`` lies, and the 36 above it face the
+east column, which is kept free of logic. ``clk_i`` enters
+at the middle of the north edge, and the APB pins lie above the APB file.
 
 10.5  Layers and slices
 -----------------------
@@ -737,7 +790,12 @@ Signals use M1 to M7, and power uses M8 and M9. The slice placement script
 places the ``_q`` pipeline registers of ``psa_nco``, ``psa_mixer``,
 ``psa_halfband``, ``psa_farrow``, ``psa_cordic`` and ``psa_welford`` as bit
 slices, in bit order from south to north within each path, and marks them
-fixed. The placer puts the remaining logic around them. After routing, each
+fixed. The tag, valid and trigger fraction pipes and the Welford unit's bank
+ports, held words and write queues are left to the placer, because their
+bits do not line up with the data bits and because the bank interface lies in
+the pin channels, which the slices keep out of. A register wider than the
+116 rows of a band (the Welford unit's 128-bit words) takes two bits to a
+row. The placer puts the remaining logic around the slices. After routing, each
 scripted register must lie within 1 um of its scripted site, as measured by
 the project's slice check.
 
@@ -771,23 +829,141 @@ where the fastest scan flip-flop launches in about 23 ps. Taking the SRAM
 clock from the tree ahead of the interface registers covers the remaining
 63 - 23 = 40 ps by skew rather than by delay buffers. At SS the same branch
 difference grows with the cell delays, about 1.8 times, to about 90 ps. The write path pays it and keeps
-714 - 21 - 55 - 90 - 53 - 20 = 475 ps for wire and buffers (period,
-uncertainty, SRAM setup, advance, clock to Q, clock OCV). The read path gains it
-and keeps 714 - 21 - 240 + 90 - 24 - 32 = 487 ps after the 240 ps read.
+714 - 21 - 55 - 90 - 53 - 20 - 26 = 449 ps for wire and buffers (period,
+uncertainty, SRAM setup, advance, clock to Q, clock OCV, and 5% OCV on the
+data path). The read path gains it and keeps
+714 - 21 - 240 + 90 - 24 - 32 - 24 = 463 ps after the 240 ps read.
 
 11.2  Power grid and IR drop
 ----------------------------
 
-Power straps run on M8 and M9 and join the M1 and M2 followpins and the M4
-power pins of the macros by via stacks. The grid is fed where the chip's grid
-lands on the M9 straps. The feed points (layer, x, y) are listed in the power
-settings of the sign-off configuration.
-
 Static IR drop must stay within 3% of the supply on each rail, which is
 21 mV at 0.7 V in the typical corner. The block is flat, and the whole budget
-belongs to this level. Each 256x32 macro is taken at 3 mW and each 256x128
-at 6 mW, 72 mW for the 16 macros or about 103 mA at 0.7 V (estimate). The
-standard cells' share comes from the activity of the workload run.
+belongs to this level. The grid is built as follows.
+
+=====================  ============================================================
+Part                   Construction
+=====================  ============================================================
+Rails                  M1 and M2 followpins, 0.018 um, on every row boundary
+M9 straps              North to south, 1.6 um wide, 5.4 um apart for each net,
+                       VDD and VSS 2.7 um apart, over the whole core
+Rail stacks            M2 to M9 at every crossing of a rail with an M9 strap of its
+                       net, two cuts wide (0.114 um cut pitch) on every via layer
+M8 over the rows       One strap over every rail, of the rail's net, 0.22 um wide,
+                       so 0.05 um from the straps of the rails beside it
+M8 over the banks      One strap over every supply line of a bank, of the line's
+                       net, 0.30 um wide, reaching 0.2 um past the bank
+Bank stacks            M9 to every M4 supply line of every bank, at each M9 strap
+                       of the line's net that crosses the bank, up to six cuts
+Bank edge vias         M8 to M9 wherever a bank's M8 strap crosses a whole M9
+                       strap of its net that has no stack, at the bank's edges
+Halo spines            M8, up to 0.4 um wide, in the halo at each bank's pin
+                       edge, joining the bank's M8 straps of one net to the M8
+                       straps of the channel's rails: VSS beside a mirrored
+                       bank, VDD beside an upright one
+Feed                   Bumps on a 40 um array, VDD and VSS alternating as on a
+                       chessboard, centred on the core. Every bump whose 16 um
+                       pad lies wholly over the core feeds the M9 straps of its
+                       net under it: 8 x 4 bumps, 16 of each net.
+=====================  ============================================================
+
+M8 runs in the direction of the rails and of the banks' supply lines, so a
+stack passes M8 exactly above its own line. A wide M8 strap would cover lines
+of the other net and cut their stacks off, which left the first grid with
+almost no M8 (run 08). Each M8 strap therefore lies over a line of its own
+net and is joined to every M9 strap that crosses it by that line's stacks.
+M8 then carries current across the M9 straps, of which only those under a
+bump are fed directly. Every bank supply line draws current, so every line
+gets stacks. A reference bank is crossed by only one or two M9 straps of each
+net, and its M8 straps join those of the state bank that stands back to back
+with it (section 10.2), whose lines lie on the same 0.768 um lattice.
+
+Banks that stand back to back share their M8 straps, so the row forms
+islands of bank M8, each a state bank and a reference column or a single
+state bank, 17 to 26 um wide. The rails' M8 follows the rows (0.54 um) and
+the banks' M8 their lines (0.768 um), so an island meets the rest of the
+grid only through the M9 straps that cross it. Three things decide how an
+island is fed. A strap at the edge of a bank crosses the bank's M8 beyond
+its lines and gets no stack, so it gets a via of its own there. A spine in
+the halo joins one net of the island to the channel beside it, whose rail
+straps meet every M9 strap over the channel. And the bumps: with the 40 um
+array, every island but the one of state bank 1 of path 0 and the west
+reference column of path 0 and 1 (x = 100.6 to 125.8 um) has a bump of each
+net over one of its straps. That island drew both nets' current down its
+straps from the bands, 20 to 40 um away, which gave the worst drops of the
+row, 34 mV on VDD and 33 mV on VSS, before the edge vias and spines
+(run 10).
+
+The stacks take routing tracks. A rail stack is about 0.2 um wide on M3 to
+M7, and one stands under every M9 strap, so about 7% of the vertical tracks
+of M3, M5 and M7 are taken, and the horizontal tracks at the rails are
+crossed every 2.7 um. A second cut halves the stack's resistance (from 81 to
+40 ohm over seven via layers), and a third would take another track on each
+layer for a saving of 0.1 mV. The bank stacks take up to six cuts, since no
+signal needs the tracks over the banks. Six is the most for which the
+stack's pads on M5 and M7 stay within the deck's 0.64 um across a vertical
+layer (M7.W.2); twelve broke that rule.
+
+The drop is derived below with the sign-off's sheet and cut resistances
+(0.401 ohm a square on M8 and M9, 17.2 to 6.3 ohm a cut).
+
+* Load. The workload run gives the cells 76 mW. The banks draw their own
+  Liberty power of about 3 mW each and the specification's 3 mW per 256x32
+  and 6 mW per 256x128 on top, 120 mW for the 16 banks as the sign-off
+  counts them (estimate). In all 195 mW, or 279 mA on each rail.
+* Mesh. M9 gives 0.401 x 5.4 / 1.6 = 1.35 ohm a square north to south, and
+  the M8 straps 0.401 x 0.54 / 0.22 = 0.98 ohm a square east to west, about
+  1.15 ohm a square together. Each bump feeds 279 / 16 = 17.4 mA over
+  2,780 um^2 (radius 29.7 um) from a pad of radius 8 um, which gives
+  17.4 mA x 1.15 / (2 pi) x (ln(29.7 / 8) - 0.5) = 2.6 mV.
+* Rail stacks. The cells draw 3.6 uA/um^2 on average, so a stack feeds
+  5.4 x 0.54 um^2 of rows, 10.5 uA, through 40 ohm: 0.4 mV.
+* Rails. 1.95 uA/um along a rail, fed every 5.4 um through 28 ohm/um of M1
+  and M2 together: 1.95 uA x 5.4^2 x 28 / 8 = 0.2 mV.
+* Banks. A 256x128 bank at 9 mW draws 12.9 mA on each rail over its 110
+  lines and three straps of each net: 39 uA a stack through 17.6 ohm (six
+  cuts on V4 and V6 to V8, and one on V5), 0.7 mV. A 256x32 bank at 6 mW
+  draws 8.6 mA over 56 lines and one or two straps: up to 150 uA a stack,
+  2.6 mV, and its line up to 0.3 mV.
+
+The median cell is thus derived at about 3.2 mV. The worst points lie where
+the load is densest, at the reference pairs, which draw 24 mW in 25 um of the
+row (four times the average density of the block), so that the mesh there
+carries about four times the median's current density: about 4 x 2.6 + 1.5 =
+12 mV before the distance from the nearest bump, which adds up to half again,
+18 mV at most. This holds only where each bank island has a bump of each net
+over its straps or is joined to a channel whose straps have one (see above).
+An island without either draws its current down its straps from the bands:
+30 mA on four 1.6 um straps over 20 um is 7.5 mA x 0.25 ohm/um x 20 um / 2 =
+19 mV on top, as run 10 found before the joins.
+
+The measured map of run 10 agrees with this within 1 mV for the median and
+within the stated range for the worst points. The parts of the drop below
+come from the drop analysis repeated with one group of layers made ideal
+(run 10), so that a part is the drop that its group removes. Parts in
+parallel (rails and mesh) add up to more than the whole.
+
+=====================  ========  =====  ======  ===  ====  ===  ==========
+Point                  Drop, mV  Rails  Stacks  V8   Mesh  M4   Derived
+=====================  ========  =====  ======  ===  ====  ===  ==========
+VDD, median cell       3.4       1.1    0.6     0.2  2.7   0.1  3.2
+VSS, median cell       3.5       1.0    0.7     0.3  2.8   0.1  3.2
+VDD, worst bank        13.5      0.8    3.8     0.6  9.0   2.6  12 to 18
+VSS, worst bank        12.8      0.7    4.0     0.7  9.5   1.0  12 to 18
+VDD, worst point       14.0      5.5    3.7     0.1  5.8   0.5  12 to 18
+VSS, worst point       17.9      8.9    5.0     0.7  6.4   0.6  12 to 18
+=====================  ========  =====  ======  ===  ====  ===  ==========
+
+The stacks take 4 mV of the worst banks' drop, more than the 2.6 mV
+derived for one stack, since the lines of a reference bank share one or
+two straps of each net. Every stack has a single cut from M5 to M6: the
+pads that the grid generator draws on M5 and M6 are 0.054 um high, which
+leaves room for one cut of the V5 cut class. The worst points are clock
+buffers in the reference pairs' channels. At the north end of
+the second pair's channel the generator left out the rail stacks under one
+VSS strap (156 stacks at x = 193.3 um, next to the halo), so the rails there
+carry their current to the next strap, which gives the 8.9 mV of rails in
+the worst VSS point.
 
 11.3  Threshold voltage mix
 ---------------------------

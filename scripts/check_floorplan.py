@@ -24,14 +24,15 @@ UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 DENSITY_LIMIT = 65.0
 
-# Regions from the west core edge: the port column, the datapath rows, the
-# 48 um reference region and the state zone of four pairs at the east edge.
+# Regions: the port column at the west edge, the west region up to the bank
+# row, which stands across the middle of the core, the bands south and north
+# of the row, the pin channel of each pair and the east column.
 PORT_COLUMN_EAST = 6.0
-REFERENCE_WIDTH = 48.0
-STATE_CHANNEL = 8.0
-STATE_SPARE = 0.75
+BANK_CHANNEL = 8.0
+EAST_COLUMN = 8.0
 BANK_GAP = 0.1
 EDGE_TOLERANCE = 0.1
+LINE_PITCH = 0.768
 
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                       "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
@@ -128,9 +129,10 @@ def read_def(path):
             if "- PLACEMENT" not in entry:
                 continue
             box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            partial = re.search(r"\+ PARTIAL ([\d.]+)", entry)
+            kind = "soft" if "+ SOFT" in entry else f"partial {float(partial.group(1)):g}" if partial else "hard"
             if box:
-                design["blockages"].append((
-                    "+ SOFT" in entry, [int(value) / dbu for value in box.groups()]))
+                design["blockages"].append((kind, [int(value) / dbu for value in box.groups()]))
 
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
     if section:
@@ -240,51 +242,67 @@ def check_outline(report, core, settings):
                  f"rows span the configured core area {settings.get('CORE_AREA')}")
 
 
-def state_west(core, sizes, paths):
-    """West edge of the state zone, from the west core edge."""
-    width = sizes["fakeram_256x128"][0]
-    return core[2] - core[0] - 2 * len(paths) * (2 * width + STATE_CHANNEL) - STATE_SPARE
+def bank_row(banks):
+    """West, south, east and north edges of the bank row."""
+    boxes = [bank["box"] for bank in banks.values() if bank["box"]]
+    if not boxes:
+        raise Unreadable("no bank is placed")
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def face_to_face(banks):
+    """Pairs keyed by (unit, first index, path), each (west bank, east bank)."""
+    pairs = {}
+    for (path, unit, index), west in banks.items():
+        east = banks.get((path, unit, index + 1))
+        if index in (0, 2) and east and west["box"] and east["box"]:
+            pairs[(unit, index, path)] = (west, east)
+    return pairs
 
 
 def check_banks(report, banks, core, sizes):
     paths = sorted({key[0] for key in banks})
-    state = state_west(core, sizes, paths)
-    reference = state - REFERENCE_WIDTH
     report.check(len(banks) == 8 * len(paths) and len(paths) >= 1,
                  f"{len(banks)} banks for {len(paths)} path(s), 8 each")
     for key, bank in sorted(banks.items()):
         orient = MACRO_ORIENTATIONS.get(bank["orient"], bank["orient"])
         report.check(orient in ("R0", "MY") and bank["status"] in ("FIXED", "FIRM", "COVER"),
                      f"{bank['name']} placed {orient} ({bank['status']})")
-    for (path, unit, index), bank in sorted(banks.items()):
-        if bank["box"] is None:
+    if any(bank["box"] is None for bank in banks.values()):
+        report.check(False, "every bank placed")
+        return
+    row = bank_row(banks)
+
+    # The row across the middle, with the east column free
+    state = [bank["box"] for (path, unit, index), bank in banks.items() if unit == "welford"]
+    low = min(box[1] for box in state)
+    high = max(box[3] for box in state)
+    centre = (core[1] + core[3]) / 2
+    report.check(all(abs(box[1] - low) < 0.01 for box in state) and abs((low + high) / 2 - centre) <= 0.1,
+                 f"state banks in one row from y {low:.2f} to {high:.2f}, centred on the core ({centre:.2f})")
+    report.check(core[2] - row[2] >= EAST_COLUMN - EDGE_TOLERANCE,
+                 f"east column of {core[2] - row[2]:.2f} um beside the row (at least {EAST_COLUMN:g})")
+
+    # Reference columns: path 0 below, path 1 above, on the lines' lattice
+    for index in range(4):
+        below, above = banks.get((0, "compare", index)), banks.get((1, "compare", index))
+        if not below or not above:
             continue
-        x0, y0, x1, y1 = bank["box"]
-        west, east = x0 - core[0], x1 - core[0]
-        on_edge = abs(y0 - core[1]) <= EDGE_TOLERANCE if path == 0 else abs(y1 - core[3]) <= EDGE_TOLERANCE
-        if unit == "compare":
-            inside = west >= reference - EDGE_TOLERANCE and east <= state + EDGE_TOLERANCE
-            span = f"{reference:.2f}..{state:.2f}"
-        else:
-            inside = west >= state - EDGE_TOLERANCE and x1 <= core[2] + EDGE_TOLERANCE
-            span = f"{state:.2f}..east edge"
-        report.check(inside and on_edge,
-                     f"path {path} {unit} bank {index} at x {west:.2f}..{east:.2f} within {span}, "
-                     f"on the {'south' if path == 0 else 'north'} edge")
+        steps = (above["box"][1] - below["box"][1]) / LINE_PITCH
+        report.check(abs(below["box"][0] - above["box"][0]) < 0.01 and above["box"][1] > below["box"][3]
+                     and abs(steps - round(steps)) < 0.01 and abs(below["box"][1] - low) < 0.01,
+                     f"reference banks {index} of both paths in one column, path 0 below, "
+                     f"{above['box'][1] - below['box'][3]:.3f} um apart")
 
     # Face-to-face pairs: MY to the west, R0 to the east, pins across one channel
-    for path in paths:
-        for unit in ("compare", "welford"):
-            for first in (0, 2):
-                west, east = banks.get((path, unit, first)), banks.get((path, unit, first + 1))
-                if not west or not east or not west["box"] or not east["box"]:
-                    report.check(False, f"path {path} {unit} pair {first}-{first + 1} incomplete")
-                    continue
-                channel = east["box"][0] - west["box"][2]
-                facing = MACRO_ORIENTATIONS.get(west["orient"]) == "MY" and MACRO_ORIENTATIONS.get(east["orient"]) == "R0"
-                wanted = channel >= 6.9 if unit == "compare" else abs(channel - STATE_CHANNEL) <= 0.15
-                report.check(facing and wanted,
-                             f"path {path} {unit} banks {first}-{first + 1} face each other across {channel:.2f} um")
+    pairs = face_to_face(banks)
+    for (unit, first, path), (west, east) in sorted(pairs.items()):
+        channel = east["box"][0] - west["box"][2]
+        facing = MACRO_ORIENTATIONS.get(west["orient"]) == "MY" and MACRO_ORIENTATIONS.get(east["orient"]) == "R0"
+        report.check(facing and abs(channel - BANK_CHANNEL) <= 0.15,
+                     f"path {path} {unit} banks {first}-{first + 1} face each other across {channel:.2f} um")
+    report.check(len(pairs) == 4 * len(paths), f"{len(pairs)} face-to-face pairs (planned {4 * len(paths)})")
 
     # Banks that stand back to back must not touch
     boxes = sorted((bank["box"], bank["name"]) for bank in banks.values() if bank["box"])
@@ -293,10 +311,13 @@ def check_banks(report, banks, core, sizes):
                 and second[0][1] < first[0][3] and first[0][1] < second[0][3]]
     report.check(not touching, f"banks at least {BANK_GAP} um apart ({len(touching)} pairs touch)")
 
-    # State pairs from west to east in the planned order
-    state_pairs = [(path, first) for path, first in STATE_ORDER if path in paths]
-    order = sorted(state_pairs, key=lambda pair: banks[(pair[0], "welford", pair[1])]["box"][0])
-    report.check(order == state_pairs, f"state pairs from west to east {order}, planned {state_pairs}")
+    # Pairs from west to east: the reference pairs, then the state pairs
+    state_order = [(f"welford {path}", first) for path, first in STATE_ORDER if path in paths]
+    planned = state_order[:1] + [("compare", 0)] + state_order[1:2] + [("compare", 2)] + state_order[2:]
+    found = sorted(((west["box"][0], "compare" if unit == "compare" else f"welford {path}", first)
+                    for (unit, first, path), (west, _) in pairs.items() if unit == "welford" or path == 0))
+    order = [(name, first) for _, name, first in found]
+    report.check(order == planned, f"pairs from west to east {order}, planned {planned}")
 
 
 def check_pins(report, design, core, die, banks):
@@ -348,13 +369,13 @@ def check_pins(report, design, core, die, banks):
     bits = [int(re.search(r"\[(\d+)\]", name).group(1)) for name in data]
     report.check(bits == sorted(bits), "sample bits 24c+12s+b in rising order from the south")
 
-    # Results below the last state pair, which stands on the north edge
-    welford = [bank["box"] for bank in banks.values() if bank["box"] and BANK.match(bank["name"]).group(2) == "welford"]
-    if welford:
-        last = max(welford, key=lambda box: box[0])
+    # Results pins face the south band or the east column
+    if any(bank["box"] for bank in banks.values()):
+        row = bank_row(banks)
         results = [pins[name][2] for name in pins if name.startswith("res_") and pins[name][2] is not None]
-        report.check(bool(results) and max(results) < last[1],
-                     f"results pins below the last state pair (up to y {max(results or [0]):.2f}, pair from y {last[1]:.2f})")
+        report.check(bool(results) and max(results) < (row[1] + row[3]) / 2,
+                     f"results pins in the south half, beside the south band and the east column "
+                     f"(up to y {max(results or [0]):.2f})")
 
     middle = (core[0] + core[2]) / 2
     if "clk_i" in pins and pins["clk_i"][1] is not None:
@@ -373,30 +394,27 @@ def check_layers(report, settings, design, pdn_script):
         text = script.read()
     stripes = re.findall(r"^add_pdn_stripe\b(.*)$", text, re.M)
     layers = [(re.search(r"-layer (\S+)", line).group(1), "-followpins" in line) for line in stripes]
-    straps = sorted({layer for layer, rail in layers if not rail})
     rails = sorted({layer for layer, rail in layers if rail})
-    report.check(straps == ["M8", "M9"] and set(rails) <= {"M1", "M2"},
-                 f"power straps on {straps}, rails on {rails} (straps M8 and M9 only)")
-    wide = sorted({layer for (layer, is_wide), length in design["special_layers"].items() if is_wide and length > 0})
-    report.check(wide == ["M8", "M9"], f"wide supply wires in the layout on {wide} (M8 and M9 only)")
+    report.check(set(rails) <= {"M1", "M2"} and bool(rails), f"rails on {rails} (M1 and M2 only)")
+    straps = sorted({layer for (layer, _), length in design["special_layers"].items()
+                     if length > 0 and layer not in ("M1", "M2")})
+    report.check(straps == ["M8", "M9"], f"supply straps in the layout on {straps} (M8 and M9 only)")
 
 
 def check_keepouts(report, design, banks, core):
-    soft = [box for is_soft, box in design["blockages"] if is_soft]
-    pairs = 0
-    covered = 0
-    for (path, unit, first), west in banks.items():
-        if first not in (0, 2) or (path, unit, first + 1) not in banks:
-            continue
-        east = banks[(path, unit, first + 1)]
-        if not west["box"] or not east["box"]:
-            continue
-        pairs += 1
-        x0, x1 = west["box"][2], east["box"][0]
-        if any(box[0] <= x0 + 0.06 and box[2] >= x1 - 0.06 and box[1] <= west["box"][1] + 0.06
-               and box[3] >= west["box"][3] - 0.06 for box in soft):
-            covered += 1
-    report.check(pairs > 0 and covered == pairs, f"soft blockage over {covered} of {pairs} pin channels")
+    def covered(kinds, x0, y0, x1, y1):
+        return any(kind in kinds and box[0] <= x0 + 0.06 and box[2] >= x1 - 0.06 and box[1] <= y0 + 0.06
+                   and box[3] >= y1 - 0.06 for kind, box in design["blockages"])
+
+    pairs = face_to_face(banks)
+    blocked = sum(covered(("soft", "hard"), west["box"][2] + 1.5, west["box"][1], east["box"][0] - 1.5, west["box"][3])
+                  for west, east in pairs.values())
+    report.check(bool(pairs) and not blocked, f"pin channels open to placement ({blocked} of {len(pairs)} blocked)")
+    if pairs:
+        row = bank_row(banks)
+        state = [bank["box"] for (_, unit, _), bank in banks.items() if unit == "welford" and bank["box"]]
+        report.check(covered(("soft",), row[2], state[0][1], core[2], state[0][3]),
+                     "soft blockage over the east column beside the row")
 
     column = design["regions"].get("port_column")
     group = design["groups"].get("port_column")
@@ -456,29 +474,35 @@ def check_chains(report, design, path):
                  f"{len(set(stitched))} stitched of {len(flops)} scan flip-flops, none twice")
 
 
-def check_density(report, design, sizes, banks, core):
-    state = state_west(core, sizes, sorted({key[0] for key in banks}))
-    unplaced = [name for name, entry in design["components"].items() if entry[1] == "UNPLACED"]
-    report.check(not unplaced, f"every cell placed ({len(unplaced)} not)")
+def density_regions(banks, core):
+    """The floorplan's regions by name, each a box."""
+    row = bank_row(banks)
+    state = [bank["box"] for (_, unit, _), bank in banks.items() if unit == "welford" and bank["box"]]
+    low, high = min(box[1] for box in state), max(box[3] for box in state)
     regions = {
         "port column": (core[0], core[1], core[0] + PORT_COLUMN_EAST, core[3]),
-        "datapath rows": (core[0] + PORT_COLUMN_EAST, core[1], core[0] + state, core[3]),
-        "state zone": (core[0] + state, core[1], core[2], core[3]),
+        "west region": (core[0] + PORT_COLUMN_EAST, core[1], row[0], core[3]),
+        "east column": (row[2], low, core[2], high),
     }
-    # The pocket that each state pair leaves in the other half
-    for (path, unit, first), west in sorted(banks.items()):
-        if unit != "welford" or first not in (0, 2) or (path, unit, first + 1) not in banks:
-            continue
-        east = banks[(path, unit, first + 1)]
-        if path == 0:
-            box = (west["box"][0], west["box"][3], east["box"][2], core[3])
-        else:
-            box = (west["box"][0], core[1], east["box"][2], west["box"][1])
-        regions[f"pocket over path {path} banks {first}-{first + 1}"] = box
-    east_pair = max((bank["box"][2] for bank in banks.values() if bank["box"]), default=core[2])
-    if core[2] - east_pair > 1.0:
-        regions["east column"] = (east_pair, core[1], core[2], core[3])
-    for name, box in regions.items():
+    # Each pair's stretch of the two bands, from the west edge of its west
+    # bank to that of the next pair, and its pin channel. The last stretch
+    # runs on to the east core edge.
+    pairs = sorted((west["box"][0], unit, first, west, east)
+                   for (unit, first, path), (west, east) in face_to_face(banks).items()
+                   if unit == "welford" or path == 0)
+    edges = [entry[0] for entry in pairs] + [core[2]]
+    for (x0, unit, first, west, east), x1 in zip(pairs, edges[1:]):
+        name = f"{'reference' if unit == 'compare' else 'state'} pair {first}-{first + 1} at x {x0:.0f}"
+        regions[f"south band, {name}"] = (x0, core[1], x1, row[1])
+        regions[f"north band, {name}"] = (x0, row[3], x1, core[3])
+        regions[f"channel, {name}"] = (west["box"][2], low, east["box"][0], high)
+    return regions
+
+
+def check_density(report, design, sizes, banks, core):
+    unplaced = [name for name, entry in design["components"].items() if entry[1] == "UNPLACED"]
+    report.check(not unplaced, f"every cell placed ({len(unplaced)} not)")
+    for name, box in density_regions(banks, core).items():
         density, capacity = region_density(design, sizes, box)
         report.check(density <= DENSITY_LIMIT,
                      f"{name}: cell density {density:.1f}% of {capacity:.0f} um2 of rows (limit {DENSITY_LIMIT:g}%)")

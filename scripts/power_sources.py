@@ -7,7 +7,8 @@ holds the power grid.
 
 The block is fed from a bump array on a 40 um pitch, VDD and VSS alternating
 as on a chessboard, so that each net's bumps stand 56.6 um apart on the
-diagonal. A bump is a 16 um square pad: it feeds every M9 strap of its net
+diagonal. The array is centred on the core, and every bump whose pad lies
+wholly over the core feeds the block. A bump is a 16 um square pad: it feeds every M9 strap of its net
 that lies under it, at three points 6 um apart along the strap."""
 
 import argparse
@@ -50,8 +51,9 @@ def main():
         print("power_sources.py: no M9 straps of VDD and VSS in the DEF", file=sys.stderr)
         return 1
 
-    columns = int((x1 - x0) // BUMP_PITCH)
-    rows = int((y1 - y0) // BUMP_PITCH)
+    # Every bump whose pad lies wholly over the core, with the array centred
+    columns = int((x1 - x0 - PAD) // BUMP_PITCH) + 1
+    rows = int((y1 - y0 - PAD) // BUMP_PITCH) + 1
     left = x0 + ((x1 - x0) - (columns - 1) * BUMP_PITCH) / 2
     bottom = y0 + ((y1 - y0) - (rows - 1) * BUMP_PITCH) / 2
     points = {"VDD": [], "VSS": []}

@@ -2,9 +2,13 @@
 # layout_picture.py : picture of cells, banks and pins by path
 # ------------------------------------------------------------------------------
 
-"""Draw the boxes written by picture_boxes.tcl into a PNG with KLayout."""
+"""Draw the boxes written by picture_boxes.tcl into a PNG with KLayout, with
+the global router's overflowing cells on top when a congestion report is
+given."""
 
 import argparse
+import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -16,7 +20,11 @@ COLOURS = {
     "bank":   0xd9822b,
     "pin":    0xd42020,
     "die":    0x000000,
+    "overflow": 0xe000e0,
 }
+
+OVERFLOW = re.compile(r"comment: capacity:\d+ usage:\d+ congestion:(\d+)\s*\n\s*bbox = "
+                      r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 
 # Pins are a fraction of a micron, so they are drawn larger to be seen
 PIN_GROWTH_UM = 1.2
@@ -28,6 +36,7 @@ def main():
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--height", type=int, default=830)
+    parser.add_argument("--congestion", help="congestion report of the global router")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -50,6 +59,17 @@ def main():
                 growth = round(PIN_GROWTH_UM / layout.dbu)
                 box = box.enlarged(growth, growth)
             top.shapes(layers[kind]).insert(box)
+
+    if arguments.congestion:
+        with open(arguments.congestion) as handle:
+            cells = OVERFLOW.findall(handle.read())
+        if not cells and "violation type" in open(arguments.congestion).read():
+            sys.exit(f"layout_picture.py: no cell of {arguments.congestion} could be read")
+        for _, *corners in cells:
+            x0, y0, x1, y1 = (round(float(value) / layout.dbu) for value in corners)
+            top.shapes(layers["overflow"]).insert(db.Box(x0, y0, x1, y1))
+        print(f"layout_picture.py: {len(cells)} overflowing cells, "
+              f"{sum(int(cell[0]) for cell in cells)} tracks over")
 
     view = lay.LayoutView()
     view.show_layout(layout, False)

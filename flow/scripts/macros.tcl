@@ -10,12 +10,12 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# Plan regions. The state zone holds four pairs against the east core edge and
-# the 48 um reference region lies just west of it. Two reference pairs of
-# 8.36 um banks fit that region with 7 um channels; state pairs get 8 um.
-set reference_width   48.0
-set reference_channel 7.0
-set state_channel     8.0
+# Plan regions. All banks stand in one row across the middle of the core,
+# so that the south and north bands and the east column stay open for the
+# logic of path 0, path 1 and the results unit. The east column is wide
+# enough for the results pins that lie beside the row.
+set bank_channel 8.0
+set east_column  8.0
 
 # Banks that stand back to back keep two sites apart, since their
 # obstructions reach their edges and would break the spacing rules on M1
@@ -57,8 +57,7 @@ foreach path $paths {
 
 # x on the site grid, rounded up so that banks placed edge to edge never
 # overlap. y on the M4 track pitch, so that the pins, all on M4 along one
-# vertical edge, meet tracks. South banks sit on the core edge and north banks
-# as close under it as that pitch allows.
+# vertical edge, meet tracks.
 set site_width 0.054
 set m4_pitch   0.048
 
@@ -66,14 +65,10 @@ proc on_site {x core_x0 site_width} {
     expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}
 }
 
-proc under_edge {edge height pitch} {
-    expr {floor(($edge - $height) / $pitch + 1e-9) * $pitch}
-}
-
 # A pair turns its pins towards one channel: the west bank is mirrored (MY)
-# and the east bank upright (R0). The channel gets a soft blockage, which keeps
-# global placement out and leaves room for repair and hold buffers. Returns
-# the east edge of the pair.
+# and the east bank upright (R0). The channel holds the banks' interface
+# logic and some of the logic that the bands have no room for. Returns the
+# east edge of the pair.
 proc place_pair {west east x y channel grid} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
@@ -85,70 +80,85 @@ proc place_pair {west east x y channel grid} {
     place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM
-    set blockage [odb::dbBlockage_create $block \
-        [expr {round(($west_x + $width) * $dbu)}] [expr {round($y * $dbu)}] \
-        [expr {round($east_x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
-    $blockage setSoft
     return [expr {$east_x + $width}]
 }
 
 set grid [list $core_x0 $site_width]
 
-# West edge of the state zone, on the site grid, with four pairs and a few
-# sites to spare before the east core edge
-set master [[lindex [array get banks welford,*] 1] getMaster]
-set state_width  [expr {[$master getWidth] / double($dbu)}]
-set state_pairs  [expr {2 * [llength $paths]}]
-set state_west   [expr {$core_x1 - $state_pairs * (2 * $state_width + $state_channel) \
-                          - ($state_pairs - 1) * $pair_gap - 6 * $site_width}]
-set state_west   [expr {$core_x0 + floor(($state_west - $core_x0) / $site_width) * $site_width}]
+set state_master [[lindex [array get banks welford,*] 1] getMaster]
+set state_width  [expr {[$state_master getWidth] / double($dbu)}]
+set state_height [expr {[$state_master getHeight] / double($dbu)}]
+set ref_master   [[lindex [array get banks compare,*] 1] getMaster]
+set ref_width    [expr {[$ref_master getWidth] / double($dbu)}]
+set ref_height   [expr {[$ref_master getHeight] / double($dbu)}]
 
 # ------------------------------------------------------------------------------
-# Reference banks
+# Row position
 # ------------------------------------------------------------------------------
 
-# Two pairs per path ending at the reference region's east edge, path 0 on
-# the south edge and path 1 on the north edge. Three sites absorb the rounding
-# up to the site grid.
-set master [[lindex [array get banks compare,*] 1] getMaster]
-set ref_width  [expr {[$master getWidth] / double($dbu)}]
-set ref_height [expr {[$master getHeight] / double($dbu)}]
-set ref_pair   [expr {2 * $ref_width + $reference_channel}]
-set ref_x      [expr {$state_west - 2 * $ref_pair - 2 * $pair_gap - 3 * $site_width}]
-if {$ref_x < $state_west - $reference_width} {
-    error "macros.tcl: the reference pairs do not fit the [format %.0f $reference_width] um region"
-}
-foreach path $paths {
-    set y [expr {$path == 0 ? $core_y0 : [under_edge $core_y1 $ref_height $m4_pitch]}]
-    set x [place_pair $banks(compare,$path,0) $banks(compare,$path,1) $ref_x $y $reference_channel $grid]
-    place_pair $banks(compare,$path,2) $banks(compare,$path,3) [expr {$x + $pair_gap}] $y $reference_channel $grid
-}
+# The state banks are centred in y, on the M4 track pitch. A reference column
+# holds path 0's bank at the bottom and path 1's bank of the same index above
+# it. The gap between them makes their distance a whole number of the banks'
+# supply line pitch (0.768 um), so that the supply lines of every bank lie on
+# one lattice, which the M8 straps over the row follow.
+set line_pitch 0.768
+set state_y [expr {$core_y0 + round(($core_y1 - $core_y0 - $state_height) / 2.0 / $m4_pitch) * $m4_pitch}]
+set ref_step [expr {ceil($ref_height / $line_pitch - 1e-6) * $line_pitch}]
+set ref_y(0) $state_y
+set ref_y(1) [expr {$state_y + $ref_step}]
 
-# ------------------------------------------------------------------------------
-# State banks
-# ------------------------------------------------------------------------------
-
-# Pairs from west to east: path 0 banks 0-1, path 1 banks 0-1, path 0 banks
-# 2-3, path 1 banks 2-3. Neighbouring pairs stand back to back, where no bank
-# has pins, so that no sliver of rows is left between them.
-set master [[lindex [array get banks welford,*] 1] getMaster]
-set state_height [expr {[$master getHeight] / double($dbu)}]
-set pairs {}
+# State pairs in the order path 0 banks 0-1, path 1 banks 0-1, path 0
+# banks 2-3 and path 1 banks 2-3. Neighbouring pairs stand back to back,
+# where no bank has pins.
+set state_pairs {}
 foreach first {0 2} {
     foreach path $paths {
-        lappend pairs [list $path $first]
+        lappend state_pairs [list $path $first]
     }
 }
-set x [expr {$state_west - $pair_gap}]
-foreach pair $pairs {
-    lassign $pair path first
-    set y [expr {$path == 0 ? $core_y0 : [under_edge $core_y1 $state_height $m4_pitch]}]
-    set x [place_pair $banks(welford,$path,$first) $banks(welford,$path,[expr {$first + 1}]) \
-        [expr {$x + $pair_gap}] $y $state_channel $grid]
+set ref_pair_width   [expr {2 * $ref_width + $bank_channel}]
+set state_pair_width [expr {2 * $state_width + $bank_channel}]
+set pair_count [expr {2 + [llength $state_pairs]}]
+set row_width [expr {2 * $ref_pair_width + [llength $state_pairs] * $state_pair_width \
+                     + ($pair_count - 1) * $pair_gap + 2 * $pair_count * $site_width}]
+set row_west [expr {$core_x1 - $east_column - $row_width}]
+set row_west [expr {$core_x0 + floor(($row_west - $core_x0) / $site_width) * $site_width}]
+
+# ------------------------------------------------------------------------------
+# Pairs
+# ------------------------------------------------------------------------------
+
+# Each reference pair draws 24 mW in 25 um of the row, twice as much as a
+# state pair for its width. The two reference pairs therefore stand apart,
+# each between two state pairs, whose supply lines their own join back to
+# back (see pdn.tcl).
+set x [expr {$row_west - $pair_gap}]
+set order [list [lindex $state_pairs 0] {compare 0} [lindex $state_pairs 1] {compare 2} {*}[lrange $state_pairs 2 end]]
+foreach pair $order {
+    lassign $pair first_word second_word
+    if {$first_word eq "compare"} {
+        set west_x [expr {$x + $pair_gap}]
+        foreach path $paths {
+            set x [place_pair $banks(compare,$path,$second_word) $banks(compare,$path,[expr {$second_word + 1}]) \
+                $west_x $ref_y($path) $bank_channel $grid]
+        }
+    } else {
+        set x [place_pair $banks(welford,$first_word,$second_word) $banks(welford,$first_word,[expr {$second_word + 1}]) \
+            [expr {$x + $pair_gap}] $state_y $bank_channel $grid]
+    }
 }
-if {$x > $core_x1} {
-    error "macros.tcl: the state banks end at x = [format %.2f $x] um, past the core"
+if {$x > $core_x1 - $east_column + 1e-6} {
+    error "macros.tcl: the bank row ends at x = [format %.2f $x] um, inside the east column"
 }
+# The east column beside the row is a routing channel between the bands and
+# the way in for the results pins that face it. A soft blockage keeps global
+# placement out of it.
+set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($state_y * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round(($state_y + $state_height) * $dbu)}]]
+$blockage setSoft
+
+puts [format "macros.tcl: bank row x %.3f .. %.3f um, state banks y %.3f .. %.3f um" \
+    $row_west $x $state_y [expr {$state_y + $state_height}]]
 
 # ------------------------------------------------------------------------------
 # Report

@@ -37,31 +37,47 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 pdngen
 
 # ------------------------------------------------------------------------------
-# M8 straps
+# Banks
 # ------------------------------------------------------------------------------
 
+# The banks' supplies are lines across them on M4, 0.768 um apart for each
+# net. Every line draws current, so every line gets a stack at each M9 strap
+# of its net that crosses the bank. With the banks in one row and the
+# logic in the open bands beside it, no signal needs the tracks over the
+# banks that the stacks take. Six cuts is the widest stack whose pads on M5
+# and M7 stay within the 0.64 um that the deck allows across a vertical
+# layer (M7.W.2).
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name banks -macro -cells {fakeram7_256x32 fakeram_256x128} \
+    -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 pdngen
 
 # ------------------------------------------------------------------------------
-# M8 gaps over the banks
+# M8 straps
 # ------------------------------------------------------------------------------
 
-# The banks' supply lines run along M4 in the direction of M8, so a stack
-# from an M9 strap to a bank line cannot pass an M8 strap of the other net
-# and pdngen drops it. Over every bank and 0.5 um around it, three of every
-# four M8 straps of each net are cut out, with their M8 to M9 vias. The
-# fourth stays whole, because the state banks stand alternately at the south
-# and north edges and M8 is the only layer that joins the columns between
-# them. Pieces that are left without a via to M9 are removed.
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set margin [expr {round(0.5 * $dbu)}]
-set keep_every 4
+# M8 runs in the direction of the rails and of the banks' lines, so a stack
+# from either to M9 passes M8 exactly above its own line. Every rail and
+# every bank line therefore gets an M8 strap of its own net straight above
+# it, as wide as the spacing to the neighbouring lines of the other net
+# allows, and the stacks join it to the M9 straps wherever they cross. M8
+# then carries current across the M9 straps over the whole core. A wider
+# strap would cover lines of the other net and cut their stacks off.
+#   rails       0.27 um apart, strap 0.22 um, spacing 0.05 um
+#   bank lines  0.384 um apart, strap 0.30 um, spacing 0.084 um
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set m8    [[ord::get_db_tech] findLayer M8]
+set rail_strap [expr {round(0.22 * $dbu)}]
+set line_strap [expr {round(0.30 * $dbu)}]
+
+# A bank's straps reach 0.2 um past its edges, so that they join those of a
+# bank standing back to back with it (0.12 um away, with its lines on the
+# same lattice) and a narrow bank draws on its neighbour's M9 straps too.
+# On the pin side they end inside the 1.08 um halo, short of the rails.
+set line_reach [expr {round(0.2 * $dbu)}]
 
 proc via_bottom {box} {
     set via [$box getTechVia]
@@ -71,207 +87,250 @@ proc via_bottom {box} {
     return [[$via getBottomLayer] getName]
 }
 
-proc covers {box x0 y0 x1 y1} {
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
-}
-
-set gaps {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend gaps [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
+proc add_strap {swire layer x0 x1 y width} {
+    set half [expr {$width / 2}]
+    odb::dbSBox_create $swire $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
 }
 
 foreach net {VDD VSS} {
-    set rows {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-                lappend rows [$box yMin]
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set rails 0
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                add_strap $swire $m8 [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}] $rail_strap
+                incr rails
             }
         }
     }
-    set rows [lsort -integer -unique $rows]
-    for {set index 0} {$index < [llength $rows]} {incr index $keep_every} {
-        set whole($net,[lindex $rows $index]) 1
-    }
-}
-
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        set vias   {}
-        set pieces {}
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                if {[via_bottom $box] eq "M8"} {
-                    lappend vias $box
-                }
+    set lines 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set transform [$inst getTransform]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getName] ne $net} {
                 continue
             }
-            if {[[$box getTechLayer] getName] ne "M8" || [info exists whole($net,[$box yMin])]} {
-                continue
-            }
-            set spans [list [list [$box xMin] [$box xMax]]]
-            foreach gap $gaps {
-                lassign $gap x0 y0 x1 y1
-                if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
-                    continue
-                }
-                set rest {}
-                foreach span $spans {
-                    lassign $span a b
-                    if {$b <= $x0 || $a >= $x1} {
-                        lappend rest $span
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[[$geometry getTechLayer] getName] ne "M4"} {
                         continue
                     }
-                    if {$a < $x0} {
-                        lappend rest [list $a $x0]
-                    }
-                    if {$b > $x1} {
-                        lappend rest [list $x1 $b]
+                    set rect [$geometry getBox]
+                    $transform apply $rect
+                    add_strap $swire $m8 [expr {[$rect xMin] - $line_reach}] [expr {[$rect xMax] + $line_reach}] \
+                        [expr {([$rect yMin] + [$rect yMax]) / 2}] $line_strap
+                    incr lines
+                }
+            }
+        }
+    }
+    puts "pdn.tcl: $net M8 straps over $rails rail pieces and $lines bank lines"
+}
+
+# The bank pass puts stacks only where an M4 line lies under an M9 strap.
+# An M9 strap over the edge of a bank, where the lines stop short of it,
+# therefore crosses the bank's M8 straps without a via, and a bump on that
+# strap feeds the bank only through the next strap. Every crossing of a
+# bank's M8 strap with a whole M9 strap of its net gets the top via of the
+# bank stacks, the tallest of the wide M8 to M9 vias (the rail stacks' are
+# lower).
+proc via_origin_offset {box} {
+    lassign [$box getViaXY] x y
+    list [expr {$x - ([$box xMin] + [$box xMax]) / 2}] [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach net {VDD VSS} {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set m9_straps {}
+    set m8_vias {}
+    set template ""
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                if {[via_bottom $box] eq "M8"} {
+                    lappend m8_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {[$box getDX] >= 1000 && [$box getDY] < $line_strap
+                        && ($template eq "" || [$box getDY] > [$template getDY])} {
+                        set template $box
                     }
                 }
-                set spans $rest
+            } elseif {[[$box getTechLayer] getName] eq "M9"} {
+                lappend m9_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
-            if {$spans eq [list [list [$box xMin] [$box xMax]]]} {
+        }
+    }
+    if {$template eq ""} {
+        error "pdn.tcl: no bank stack via on $net to copy"
+    }
+    set via [$template getBlockVia]
+    lassign [via_origin_offset $template] offset_x offset_y
+    set added 0
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getDY] != $line_strap} {
+            continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach strap $m9_straps {
+            lassign $strap x0 y0 x1 y1
+            if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y < $y0 || $y > $y1} {
                 continue
             }
-            foreach span $spans {
-                lappend pieces [list [$box getTechLayer] {*}$span [$box yMin] [$box yMax] [$box getWireShapeType]]
-            }
-            odb::dbSBox_destroy $box
-        }
-        foreach piece $pieces {
-            lassign $piece layer a b y0 y1 type
-            foreach via $vias {
-                if {[covers $via $a $y0 $b $y1]} {
-                    odb::dbSBox_create $swire $layer $a $y0 $b $y1 $type
+            set joined 0
+            foreach cut $m8_vias {
+                lassign $cut vx0 vy0 vx1 vy1
+                if {$vx1 > $x0 && $vx0 < $x1 && $vy0 <= $y && $vy1 >= $y} {
+                    set joined 1
                     break
                 }
             }
+            if {!$joined} {
+                odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2 + $offset_x}] [expr {$y + $offset_y}] STRIPE
+                incr added
+            }
         }
     }
+    puts "pdn.tcl: $net gains $added M8 to M9 vias where a bank's M8 strap crosses an M9 strap without a stack"
 }
 
+# A line whose stacks were all dropped (at the ends of a bank, beside the
+# next bank) would leave its strap floating, so such straps are removed.
 foreach net {VDD VSS} {
-    set straps {}
-    set vias   {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                if {[via_bottom $box] eq "M8"} {
-                    lappend vias $box
-                }
-            } elseif {[[$box getTechLayer] getName] eq "M8"} {
-                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set stacks [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [via_bottom $box] eq "M8"} {
+                dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
             }
         }
     }
     set removed 0
-    foreach via $vias {
-        set held 0
-        foreach strap $straps {
-            if {[covers $via {*}$strap]} {
-                set held 1
-                break
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getDY] < $rail_strap} {
+                continue
             }
-        }
-        if {!$held} {
-            odb::dbSBox_destroy $via
-            incr removed
-        }
-    }
-    puts "pdn.tcl: $net loses $removed M8 to M9 vias over the banks"
-}
-
-# ------------------------------------------------------------------------------
-# Banks
-# ------------------------------------------------------------------------------
-
-# The banks' supplies run across them on M4. Every M9 strap that crosses a
-# bank drops a stack onto each of its M4 supply lines that no remaining M8
-# strap of the other net covers; at a 5.4 um pitch each bank, 8.36 um wide or
-# more, is crossed by straps of both nets.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name banks -macro -cells {fakeram7_256x32 fakeram_256x128} \
-    -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
-pdngen
-
-# Stacks on every supply line close half of the M6 tracks over the banks,
-# and all signals into the pockets between banks cross them on M5 to M7
-# (global route then overflowed by 2,153 tracks). Stacks are kept on every
-# fourth line of each net over the 256x128 banks and every second over the
-# 256x32 banks, about 60 and 20 for each net and bank. A stack is removed
-# whole, with its pads on M5 to M8, found within a strap's half width and a
-# line's half pitch of its M4 cut.
-set line_pitch [expr {round(0.768 * $dbu)}]
-set reach_x    [expr {round(0.85 * $dbu)}]
-set reach_y    [expr {round(0.15 * $dbu)}]
-set pad_height [expr {round(0.6 * $dbu)}]
-
-set banks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box  [$inst getBBox]
-        set step [expr {[$box getDY] > 60 * $dbu ? 4 : 2}]
-        lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $step]
-    }
-}
-
-foreach net {VDD VSS} {
-    set cuts   {}
-    set shapes {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set held 0
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {[$box isVia]} {
-                set bottom [via_bottom $box]
-                if {$bottom eq "M4"} {
-                    lappend cuts [list $x $y]
+            if {[dict exists $stacks $y]} {
+                foreach x [dict get $stacks $y] {
+                    if {$x > [$box xMin] && $x < [$box xMax]} {
+                        set held 1
+                        break
+                    }
                 }
-                if {$bottom in {M4 M5 M6 M7 M8}} {
-                    lappend shapes [list $box $x $y]
-                }
-            } elseif {[[$box getTechLayer] getName] in {M5 M6 M7 M8}
-                      && [$box getDX] < $reach_x && [$box getDY] < $pad_height} {
-                lappend shapes [list $box $x $y]
             }
-        }
-    }
-    set over_banks 0
-    set dropped {}
-    foreach cut $cuts {
-        lassign $cut x y
-        foreach bank $banks {
-            lassign $bank x0 y0 x1 y1 step
-            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-                incr over_banks
-                if {(($y - $y0) / $line_pitch) % $step} {
-                    lappend dropped $cut
-                }
-                break
-            }
-        }
-    }
-    foreach shape $shapes {
-        lassign $shape box x y
-        foreach cut $dropped {
-            lassign $cut cut_x cut_y
-            if {abs($x - $cut_x) < $reach_x && abs($y - $cut_y) < $reach_y} {
+            if {!$held} {
                 odb::dbSBox_destroy $box
-                break
+                incr removed
             }
         }
     }
-    puts "pdn.tcl: $net keeps [expr {$over_banks - [llength $dropped]}] of $over_banks bank stacks"
+    puts "pdn.tcl: $net loses $removed M8 straps that no stack reaches"
 }
+
+# ------------------------------------------------------------------------------
+# Joins across the halos
+# ------------------------------------------------------------------------------
+
+# The banks' M8 straps follow their lines, 0.768 um apart, and those of the
+# channel rails follow the rows, 0.54 um apart, so the two never meet on
+# M8, and a bank draws only through the M9 straps that cross it. Where no
+# bump lies over those straps, its current comes down them from the bands.
+# The halo between a bank's pin edge and the channel's rails holds no other
+# M8, so a spine there joins one net's bank straps to its rail straps, and
+# the M9 straps over the channel feed the bank too. A spine can join only
+# one net, since the other net's straps would have to cross it: VSS beside
+# the west bank of a pair (mirrored, pins to the east), VDD beside the east
+# bank. It is up to 0.4 um wide, below the width at which M8 needs more than
+# the minimum spacing, and at least 0.1 um from every strap end beside it.
+# Where the rows come closer than that to the bank, there is no spine.
+set spine_width  [expr {round(0.40 * $dbu)}]
+set spine_margin [expr {round(0.10 * $dbu)}]
+set spine_inset  [expr {round(0.20 * $dbu)}]
+set spine_end    [expr {round(0.05 * $dbu)}]
+set rail_reach   [expr {round(1.3 * $dbu)}]
+set joined [dict create VDD 0 VSS 0]
+set skipped 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set spine_y0 [expr {[$box yMin] + $spine_inset}]
+    set spine_y1 [expr {[$box yMax] - $spine_inset}]
+    if {[$inst getOrient] eq "MY"} {
+        set net VSS
+        set edge [$box xMax]
+        set free_x0 [expr {$edge + $line_reach}]
+        set free_x1 [expr {$edge + $rail_reach}]
+    } else {
+        set net VDD
+        set edge [$box xMin]
+        set free_x0 [expr {$edge - $rail_reach}]
+        set free_x1 [expr {$edge - $line_reach}]
+    }
+
+    # The rows reach closer to some banks than to others, so the free width
+    # ends at the nearest rail strap of either net.
+    foreach rail_net {VDD VSS} {
+        foreach strap [[lindex [[$block findNet $rail_net] getSWires] 0] getWires] {
+            if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M8" || [$strap getDY] != $rail_strap} {
+                continue
+            }
+            if {[$strap yMax] < $spine_y0 || [$strap yMin] > $spine_y1} {
+                continue
+            }
+            if {[$strap xMax] > $free_x0 && [$strap xMin] < $free_x1} {
+                if {$net eq "VSS"} {
+                    set free_x1 [expr {min($free_x1, [$strap xMin])}]
+                } else {
+                    set free_x0 [expr {max($free_x0, [$strap xMax])}]
+                }
+            }
+        }
+    }
+    set width [expr {min($spine_width, $free_x1 - $free_x0 - 2 * $spine_margin)}]
+    if {$width < 2 * $spine_margin} {
+        incr skipped
+        continue
+    }
+    set spine_mid [expr {($free_x0 + $free_x1) / 2}]
+    set spine_x0 [expr {$spine_mid - $width / 2}]
+    set spine_x1 [expr {$spine_x0 + $width}]
+
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    foreach strap [$swire getWires] {
+        if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M8"} {
+            continue
+        }
+        set y0 [$strap yMin]
+        set y1 [$strap yMax]
+        if {$y0 < $spine_y0 + $spine_end || $y1 > $spine_y1 - $spine_end} {
+            continue
+        }
+        set x0 [$strap xMin]
+        set x1 [$strap xMax]
+        # bank strap ending in the halo, or rail strap starting beyond the spine
+        if {[$strap getDY] == $line_strap && $net eq "VSS" && abs($x1 - $edge) < $line_reach + 100} {
+            set bridge [list [expr {$x1 - $line_reach}] $spine_mid]
+        } elseif {[$strap getDY] == $line_strap && $net eq "VDD" && abs($x0 - $edge) < $line_reach + 100} {
+            set bridge [list $spine_mid [expr {$x0 + $line_reach}]]
+        } elseif {[$strap getDY] == $rail_strap && $net eq "VSS" && $x0 > $spine_x1 && $x0 - $edge < $rail_reach + $rail_strap} {
+            set bridge [list $spine_mid [expr {$x0 + $rail_strap}]]
+        } elseif {[$strap getDY] == $rail_strap && $net eq "VDD" && $x1 < $spine_x0 && $edge - $x1 < $rail_reach + $rail_strap} {
+            set bridge [list [expr {$x1 - $rail_strap}] $spine_mid]
+        } else {
+            continue
+        }
+        odb::dbSBox_create $swire $m8 [lindex $bridge 0] $y0 [lindex $bridge 1] $y1 STRIPE
+        dict incr joined $net
+    }
+    odb::dbSBox_create $swire $m8 $spine_x0 $spine_y0 $spine_x1 $spine_y1 STRIPE
+}
+puts "pdn.tcl: spines in the halos join [dict get $joined VDD] VDD and [dict get $joined VSS] VSS straps, $skipped halos too narrow"
 
 pdngen -reset
 define_pdn_grid -existing
@@ -280,27 +339,20 @@ define_pdn_grid -existing
 # Derivation
 # ------------------------------------------------------------------------------
 
-# Budget: 3% of 0.7 V, 21 mV on each rail.
+# Budget: 3% of 0.7 V, 21 mV on each rail, at 195 mW (279 mA a rail), the
+# banks at their own Liberty power plus 3 or 6 mW each.
 #
-# Load: the banks take 8 x 3 + 8 x 6 = 72 mW. The first synthesis estimates
-# the standard cells at 206 mW (slow corner, the synthesis tool's default
-# activity), so the grid is sized for about 280 mW, 0.40 A on each rail over
-# the 44,400 um2 core.
+# Mesh: M9 0.401 x 5.4 / 1.6 = 1.35 ohm a square north to south, the M8
+# straps over the rails 0.401 x 0.54 / 0.22 = 0.98 ohm a square east to west.
+# Sixteen bumps a net feed 17.4 mA each over a radius of 29.7 um from 8 um:
+# 17.4 mA x 1.15 / (2 pi) x (ln(29.7 / 8) - 0.5) = 2.6 mV.
+# Rail stacks: 10.5 uA through 40 ohm (two cuts on seven via layers), 0.4 mV.
+# Rails: 1.95 uA/um fed every 5.4 um through 28 ohm/um, 0.2 mV.
+# Bank stacks: a 256x32 bank at 6 mW puts up to 150 uA through one stack of
+# six cuts and the single M5 to M6 cut (17.6 ohm), 2.6 mV, and its line up
+# to 0.3 mV.
 #
-# Feed: bumps on a 40 um chessboard (7 x 3), so each rail has 10 or 11 bumps,
-# one for every 4,200 um2 (radius 36.7 um), carrying about 40 mA each. A bump
-# is a 16 um pad over the straps (radius 8 um).
-#
-# Mesh: M8 and M9 both at about 0.4 ohm a square; straps 1.6 um wide every
-# 5.4 um for each net give 0.4 x 5.4 / 1.6 = 1.35 ohm a square in each
-# direction. The drop from a bump to the edge of its share of the mesh is
-#   I R / (2 pi) x (ln(36.7 / 8) - 0.5) = 0.040 x 1.35 / 6.28 x 1.02 = 8.8 mV.
-# Rails: a stack feeds 5.4 um of rail on each side, 13 uA at the estimated
-# current density, through about 80 ohm of single cuts (two cuts wide here),
-# and the M1 and M2 rails add under 0.5 mV, together about 1 mV.
-# Banks: a 256x128 bank draws 8.6 mA on each rail through about 60 stacks
-# of two cuts from M4 to M9, about 23 ohm each, which adds 3 mV; a 256x32
-# bank draws 4.3 mA through about 20, which adds 5 mV.
-#
-# Total about 10 mV, 1.4% of the supply, which leaves half of the budget for
-# the load's uncertainty before a workload has been run.
+# The median cell is so at about 3 mV. The reference pairs draw four times
+# the block's average density, which puts their banks at about 4 x 2.6 +
+# 1.5 = 12 mV before the distance to the nearest bump. A bank island with no
+# bump over its straps and no join to a channel adds about 19 mV to that.
