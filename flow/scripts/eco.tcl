@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : slew repair on the routed database
+# eco.tcl : slew and setup repair on the routed database
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -119,6 +119,29 @@ if {[llength [slew_violators $slew_limit]]} {
     report_check_types -max_slew -violators -digits 1
     error "eco.tcl: slew violations remain after sizing"
 }
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+# The flow's last repair ran on estimated wires, and sign-off's extraction
+# can take a path a few ps past it. Paths within the margin at the slow
+# corner are repaired here on the extracted wires, by sizing and buffering
+# only, so that no existing net loses a buffer.
+set setup_margin 5
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts "eco.tcl: $name [dict get $masters $name] -> [[$inst getMaster] getName]"
+        dict set changed $name 1
+    }
+}
+report_worst_slack -max -digits 1
 
 # Buffers made by insert_buffer are new instances, so every instance that is
 # not yet placed counts as changed too.
