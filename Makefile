@@ -250,8 +250,11 @@ ci: model-test function check-floorplan early check-route equiv-final test-scan
 # The whole block to GDS and its hand-off views, the whole sign-off run and
 # the project's own checks. The views come first, since sign-off compares the
 # committed abstract and pin order with the ones just built.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff: eco views
-	signoff run signoff/pomelo_psa.toml -j 4 --out $(SIGNOFF_OUT)
+	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory checks test-scan test-reset-x
 
 include flow/handoff.mk
