@@ -52,11 +52,13 @@ equiv-mutant: $(EQUIV_NETLIST)
 # Last netlist of the layout flow
 # ------------------------------------------------------------------------------
 
-# The finished netlist when the flow got that far, else one written from the
-# routed database, else from the placed one.
+# The ECO netlist when the flow got that far, else the finished one, else one
+# written from the routed database, else from the placed one.
 equiv-final:
 	@mkdir -p $(EQUIV_BUILD); \
-	if [ -f $(EQUIV_RESULTS)/6_final.v ]; then \
+	if [ -f $(EQUIV_RESULTS)/7_eco.v ]; then \
+	  netlist=$(EQUIV_RESULTS)/7_eco.v; database=$$netlist; stage="ECO layout"; \
+	elif [ -f $(EQUIV_RESULTS)/6_final.v ]; then \
 	  netlist=$(EQUIV_RESULTS)/6_final.v; database=$$netlist; stage="finished layout"; \
 	elif [ -f $(EQUIV_RESULTS)/5_route.odb ]; then \
 	  $(FLOW) 5_route.odb.v > $(EQUIV_BUILD)/route_netlist.log 2>&1 || { tail -20 $(EQUIV_BUILD)/route_netlist.log; exit 1; }; \
