@@ -243,9 +243,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
 
-# The flow through detailed routing, its checks and the proof of its
-# last netlist, then the scan shift simulation on the finished netlist
-ci: model-test function check-floorplan early check-route equiv-final test-scan
+# The flow through the ECO stage and its checks, the scan shift simulation
+# and the proof of the ECO netlist
+ci: model-test function check-floorplan early check-route test-scan equiv-final
 
 # The whole block to GDS and its hand-off views, the whole sign-off run and
 # the project's own checks. The views come first, since sign-off compares the
