@@ -92,17 +92,64 @@ proc add_strap {swire layer x0 x1 y width} {
     odb::dbSBox_create $swire $layer $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
 }
 
+# M8 pads of the rail stacks, by rail, with the patches that the grid
+# generator adds to them for minimum area. At the end of a rail, where an M9
+# strap only just overlaps it, a patch sticks out past the rail by 0.045 um,
+# and the notch that this leaves in the strap breaks M8.S.5 against the
+# straps beside it. The rail's strap therefore covers its pads and patches.
+proc rail_pads {net} {
+    set block [ord::get_db_block]
+    set pads [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getWireShapeType] eq "DRCFILL"} {
+                dict lappend pads [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+                continue
+            }
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            foreach shape [[$box getBlockVia] getBoxes] {
+                if {[[$shape getTechLayer] getName] eq "M8"} {
+                    dict lappend pads [expr {$y + ([$shape yMin] + [$shape yMax]) / 2}] \
+                        [list [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}]]
+                }
+            }
+        }
+    }
+    return $pads
+}
+
+set pad_reach [expr {round(0.2 * $dbu)}]
 foreach net {VDD VSS} {
     set swire [lindex [[$block findNet $net] getSWires] 0]
+    set pads [rail_pads $net]
     set rails 0
+    set widened 0
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
-                add_strap $swire $m8 [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}] $rail_strap
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set x0 [$box xMin]
+                set x1 [$box xMax]
+                if {[dict exists $pads $y]} {
+                    foreach pad [dict get $pads $y] {
+                        lassign $pad pad_x0 pad_x1
+                        if {$pad_x1 >= $x0 - $pad_reach && $pad_x0 <= $x1 + $pad_reach
+                            && ($pad_x0 < $x0 || $pad_x1 > $x1)} {
+                            set x0 [expr {min($x0, $pad_x0)}]
+                            set x1 [expr {max($x1, $pad_x1)}]
+                            incr widened
+                        }
+                    }
+                }
+                add_strap $swire $m8 $x0 $x1 $y $rail_strap
                 incr rails
             }
         }
     }
+    puts "pdn.tcl: $net rail straps reach over $widened stack pads past their rails"
     set lines 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
