@@ -442,19 +442,34 @@ foreach path $paths {
     # The placer bunches the Welford unit's late stages, whose 128-bit words
     # are the widest registers, at the east end of its band. Its stages are
     # spread evenly in the same order instead, from the first stage to the
-    # west edge of the path's last state pair at most, so that no stretch of
-    # the band takes the widest registers alone.
+    # middle of the path's last pin channel, so that no stretch of the band
+    # takes the widest registers alone.
     if { $unit == "u_welford" && [llength $medians] > 1 } {
       set low [lindex $medians 0]
-      set high [lindex $medians end]
-      set last $low
+      set high $low
       foreach channel [lrange [dict get $channels $path] 0 1] {
-        set last [expr { max($last, [lindex $channel 4]) }]
+        set high [expr { max($high, ([lindex $channel 0] + [lindex $channel 1]) / 2.0) }]
       }
-      set high [expr { min($high, $last) }]
       set step [expr { ($high - $low) / double([llength $medians] - 1) }]
       set medians [lmap index [lsearch -all $medians *] { expr { $low + $index * $step } }]
     }
+
+    # Welford registers stay in the path's band beside the bank row, where
+    # any row serves as well as another. They never take rows of the west
+    # region or of a channel.
+    set search_first $half_first
+    set search_last $half_last
+    set search_rows_all 0
+    if { $unit == "u_welford" } {
+      lassign [lindex [dict get $channels $path] 0] - - bank_first bank_last
+      if { $path == 0 } {
+        set search_last [expr { $bank_first - 1 }]
+      } else {
+        set search_first [expr { $bank_last + 1 }]
+      }
+      set search_rows_all 1
+    }
+
     set shift [dict create]
     foreach stage $stages target $medians {
       dict set shift $stage [expr { $target - [slice_median [dict get $stage_xs $stage]] }]
@@ -483,17 +498,20 @@ foreach path $paths {
       set span [expr { (([llength $column] + $lanes - 1) / $lanes - 1) * $bit_pitch + 1 }]
       set centre_row [expr { int(($y - $core_y_low) / $row_height) }]
       set first [expr { $centre_row - $span / 2 }]
-      set first [expr { max($half_first, min($first, $half_last - $span + 1)) }]
+      set first [expr { max($search_first, min($first, $search_last - $span + 1)) }]
 
       # The nearest free column, moving the rows up or down if none is near.
       # The search widens step by step over the half.
       set x_found -1
       foreach reach_um {10 30 100 400} {
         set reach [expr { $reach_um * $dbu }]
-        set reach_rows [expr { min($half_last - $half_first, $reach / $row_height) }]
+        set reach_rows [expr { min($search_last - $search_first, $reach / $row_height) }]
+        if { $search_rows_all } {
+          set reach_rows [expr { $search_last - $search_first }]
+        }
         for { set offset 0 } { $offset <= $reach_rows } { incr offset } {
           foreach start [list [expr { $first + $offset }] [expr { $first - $offset }]] {
-            if { $start < $half_first || $start + $span - 1 > $half_last } {
+            if { $start < $search_first || $start + $span - 1 > $search_last } {
               continue
             }
             set rows {}
