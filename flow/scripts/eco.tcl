@@ -80,6 +80,10 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 set changed [dict create]
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
 set buffer_master BUFx4_ASAP7_75t_SL
 for {set round 1} {$round <= 4} {incr round} {
     set violators [slew_violators $slew_limit]
@@ -121,6 +125,47 @@ if {[llength [slew_violators $slew_limit]]} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every input port drives its logic through a buffer of its own, so that the
+# chip sees one known load. The flow's repairs can hang logic straight onto
+# a port net beside its buffer, so such a port gets one new buffer for all
+# its loads.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+# Scan ports are held by case analysis in both modes' constraints and are
+# left as stitched.
+set port_buffer_master BUFx2_ASAP7_75t_L
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [string match scan_* $name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set logic 0
+    foreach load $loads {
+        if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] is_buffer]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        set buffer_name eco_port_buffer_[regsub -all {[^A-Za-z0-9]} $name _]
+        insert_buffer -buffer_cell $port_buffer_master -load_pins $loads -buffer_name $buffer_name \
+            -net_name ${buffer_name}_net
+        puts "eco.tcl: buffer after port $name for [llength $loads] loads"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Setup
 # ------------------------------------------------------------------------------
 
@@ -143,10 +188,9 @@ foreach inst [$block getInsts] {
 }
 report_worst_slack -max -digits 1
 
-# Buffers made by insert_buffer are new instances, so every instance that is
-# not yet placed counts as changed too.
+# Buffers inserted above are new instances, which count as changed too
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    if {![dict exists $existing [$inst getName]]} {
         dict set changed [$inst getName] 1
     }
 }
