@@ -1,0 +1,439 @@
+##########################
+pomelo-psa integration
+##########################
+
+``pomelo_psa`` is delivered to the chip as one hard block with its own clock
+tree, power grid and scan chains. It takes the digitizer stream on its west
+edge, sends results on its east edge and is controlled over APB from its north
+edge. The views are written by ``make views`` into ``build/views`` from the
+routed database, and the LEF abstract and the digitizer pin order are also
+committed under ``handoff/``.
+
+Every figure below names the run it comes from. "Run 11" is the final
+layout, the routed database of run 11 after its ECO stage, with the bank row
+of the pomelo-psa specification, section 10.2, and the power grid of section
+11.2. Its figures were measured with the scripts named in each section.
+"S06" is the sign-off run of record. The sign-off status of the block is
+given in the README.
+
+=============
+1  Outline
+=============
+
+The abstract is a rectangle whose origin is the lower-left corner of the die.
+The pin order and the edges below hold for placement in R0.
+
+=================  ==========================================  ========
+Item               Value                                       Run
+=================  ==========================================  ========
+Class              BLOCK                                       run 11
+Die                302.40 x 153.36 um                          run 11
+Core               298.08 x 149.04 um, 2.16 um inside each     run 11
+                   edge of the die
+Origin             (0, 0) at the lower-left corner of the die  run 11
+=================  ==========================================  ========
+
+==========
+2  Pins
+==========
+
+Each signal pin is a 0.024 x 0.084 um shape that reaches 0.084 um into the
+die from its edge. The pins lie on the edges listed below.
+
+=======  ==========================================  =====  =====  ========================  ========
+Edge     Ports                                       Pins   Layer  Span (um)                 Run
+=======  ==========================================  =====  =====  ========================  ========
+West     ``dig_``                                    152    M4     y 3.180 to 150.204        run 11
+East     ``res_``                                    68     M4     y 6.156 to 63.180         run 11
+North    ``apb_``, with ``apb_pclk_i`` and           83     M5     x 10.140 to 84.156        run 11
+         ``apb_presetn_i``
+North    ``rst_ni`` and ``clk_i``                    2      M5     x 149.196 and 151.212     run 11
+North    ``scan_``                                   33     M5     x 161.196 to 290.220      run 11
+=======  ==========================================  =====  =====  ========================  ========
+
+The supplies VDD and VSS are pins on the M9 straps (section 9).
+
+2.1  Digitizer pin order
+------------------------
+
+The digitizer pins follow the order of the pomelo-psa interface document,
+section 1.1: channel 0 southmost, 38 pins a channel, and within a channel the
+24 data bits, the 12 fraction bits, the trigger and the trigger enable from
+south to north. The pins stand 0.96 or 1.008 um apart, on the M4 tracks. The
+channels occupy the spans below.
+
+=======  ========================  ========
+Channel  Span (um)                 Run
+=======  ========================  ========
+0        y 3.180 to 39.180         run 11
+1        y 40.140 to 76.188        run 11
+2        y 77.148 to 113.196       run 11
+3        y 114.156 to 150.204      run 11
+=======  ========================  ========
+
+The layer, x and y of every digitizer pin are listed in
+``handoff/digitizer_pin_order.txt``.
+
+==========================
+3  Routing over the block
+==========================
+
+The abstract obstructs M1 to M9, and the threshold-voltage implant layers,
+over the whole outline (run 11). The chip therefore routes nothing across the
+block and reaches it only at the edge pins and at the VDD and VSS straps on
+M9. Inside the block, signals use M1 to M7 and the power grid uses M8 and M9.
+
+=================================
+4  Clocks and insertion delay
+=================================
+
+The block has two clocks, listed below. They are asynchronous to each other.
+
+================  ================  ==========  =================  ==========
+Clock             Port              Period      Uncertainty        Mode
+                                                (setup, hold)
+================  ================  ==========  =================  ==========
+``core_clk``      ``clk_i``         714 ps      21 ps, 8 ps        ``func``
+``apb_clk``       ``apb_pclk_i``    10 ns       300 ps, 8 ps       ``func``
+Shift clocks      both ports        10 ns       as above           ``shift``
+================  ================  ==========  =================  ==========
+
+In ``shift`` (``scan_en_i`` = 1) both clock ports carry the 100 MHz shift
+clock under the same clock names.
+
+4.1  Insertion delay
+--------------------
+
+The chip's tree must balance the registers that launch into and capture from
+the ``dig_`` and ``res_`` ports against the mean clock arrival at the block's
+port registers. The table below gives that arrival from an ideal edge at the
+pin, at the midpoint of the early and late arrival with the 5% derates of the
+constraints. It was measured on run 11 by ``make insertion-delay``
+(``scripts/insertion_delay.tcl``, one corner a session, functional
+constraints of the views).
+
+=================================  =========  ========  ========  ========  ========
+Registers                          Count      SS (ps)   TT (ps)   FF (ps)   Run
+=================================  =========  ========  ========  ========  ========
+``dig_`` port registers            152        289.7     226.5     191.9     run 11
+``res_`` port registers            71         303.0     236.3     199.7     run 11
+``dig_`` and ``res_`` together     223        293.9     229.6     194.4     run 11
+All ``core_clk`` flip-flops        21,570     304.3     233.7     195.8     run 11
+``apb_`` port registers            155        124.9     96.3      80.8      run 11
+=================================  =========  ========  ========  ========  ========
+
+At SS the ``dig_`` port registers arrive between 286.6 and 292.7 ps and the
+``res_`` port registers between 301.0 and 310.4 ps (run 11). The constraints
+count the port budgets from the mean of all ``core_clk`` flip-flops, and the
+SDC names the flip-flop nearest that mean as its reference. That mean lies
+10.4 ps after the port registers' mean at SS, 4.1 ps after it at TT and
+1.4 ps after it at FF (run 11).
+
+The arrival grows with the transition at the clock pin. With a
+``BUFx4_ASAP7_75t_R`` driving the clock ports, as in the block's own
+constraints, the SS means are 303.3 ps at the ``dig_`` and ``res_`` port
+registers and 137.0 ps at the ``apb_`` port registers (run 11). The timing
+views carry the clock tree delay against the input transition. ``clk_i``
+loads its driver with 2.1 to 2.7 fF and ``apb_pclk_i`` with 3.1 to 3.8 fF in
+the slow view (run 11).
+
+=========================
+5  Digitizer transport
+=========================
+
+The chip's transport layer drives the ``dig_`` inputs across the die
+unregistered, from registers balanced to the arrival of section 4.1. It must
+deliver every ``dig_`` input within 464 ps of that clock edge (65% of the
+period), and its path from the ``dig_trig_en_o`` pins to its capturing
+registers may take up to 464 ps, setup included. The minimum
+external delay is 0 on both, and the block meets hold against it. The share
+left inside the block is derived in the pomelo-psa interface document,
+section 2. Inside, the digitizer bus fans out to both channel selectors after
+its port registers, so the transport sees one load per pin.
+
+The slack that the block leaves at these ports with the delivered netlist,
+SDC and SPEF is listed below (section 12).
+
+=========================  =============  ============  ========
+Ports                      Setup, SS      Hold, FF      Run
+=========================  =============  ============  ========
+``dig_`` inputs            +29.8 ps       +6.3 ps       run 11
+``dig_trig_en_o``          +67.3 ps       +66.7 ps      run 11
+=========================  =============  ============  ========
+
+=============================
+6  Results and APB budgets
+=============================
+
+The outside budgets of the other interfaces are listed below, each with the
+slack that the block leaves with the delivered views (section 12).
+
+=====================  ============  ===========  ==========  ==========  ========
+Ports                  Clock         Outside      Setup, SS   Hold, FF    Run
+=====================  ============  ===========  ==========  ==========  ========
+``res_tready_i``       ``core_clk``  321 ps       +36.7 ps    +20.6 ps    run 11
+``res_`` outputs       ``core_clk``  321 ps       +125.9 ps   +44.5 ps    run 11
+``apb_`` inputs        ``apb_clk``   5 ns         +4,013 ps   +9.1 ps     run 11
+``apb_`` outputs       ``apb_clk``   5 ns         +4,542 ps   +43.0 ps    run 11
+``scan_`` in ``func``  shift clocks  5 ns         n/a         n/a
+=====================  ============  ===========  ==========  ==========  ========
+
+The minimum external delay is 0 on every port. In ``shift`` every port has
+5 ns outside.
+
+=============
+7  Resets
+=============
+
+Both reset pins are active low and asynchronous at the pin. Each is sampled
+by three-flop synchronizers in both clock domains, so both clocks must run
+while a reset is applied. The pins are listed below.
+
+===================  ============  ==============================  ==================================
+Pin                  Domain        Minimum length                  Outputs held while applied
+===================  ============  ==============================  ==================================
+``rst_ni``           ``core_clk``  80 ns (113 core cycles)         ``dig_trig_en_o`` 0, ``res_tvalid_o`` 0
+``apb_presetn_i``    ``apb_clk``   80 ns (8 APB periods)           ``apb_pready_o`` 0, ``apb_pslverr_o`` 0
+===================  ============  ==============================  ==================================
+
+The minimum length holds for each pin alone and for both together, and is
+derived in the pomelo-psa specification, section 8.3. The effect of each
+reset and the accesses just after it are specified in the pomelo-psa
+interface document, section 6. The constraints bound the wire from each
+reset pin to its synchronizers to one core period, and the pins have no
+timing relation to either clock outside the block.
+
+===========
+8  Scan
+===========
+
+The block has 16 scan chains, listed below. Chain c runs from
+``scan_in_i[c]`` to ``scan_out_o[c]``, and no chain crosses a clock domain.
+
+==========  ================================  ==============  ========
+Chains      Clock                             Flip-flops      Run
+==========  ================================  ==============  ========
+0 to 14     ``core_clk`` (``clk_i``)          1,438 each      run 11
+15          ``apb_clk`` (``apb_pclk_i``)      237             run 11
+==========  ================================  ==============  ========
+
+Shift runs at 100 MHz on both clock ports with ``scan_en_i`` = 1, so the
+longest chain loads in 1,438 cycles (14.4 us). Every scan flip-flop has an
+inverted output only, so each position inverts the shifted bit. The scan
+outputs are 0 in ``func``, and the SRAMs are not in the chains. The layout
+writes the order of every chain with its positions (``scan_chains.txt`` in
+the flow results).
+
+=================
+9  Power feed
+=================
+
+The grid ends in VDD and VSS straps on M9, 1.6 um wide and 5.4 um apart for
+each net, which run north to south over the whole core. The abstract gives
+them as the supply pins (55 VDD and 55 VSS shapes, run 11). Below them, M8
+carries a strap over every row rail and over every supply line of the SRAM
+banks, as described in the pomelo-psa specification, section 11.2.
+
+The chip feeds the straps from an array of 8 x 4 bumps on a 40 um pitch,
+centred on the core, with VDD and VSS alternating as on a chessboard. Each
+net has 16 bumps, which stand 56.6 um apart on the diagonal, and the
+south-west bump is VDD at (11.20, 16.68) um. Each bump is a 16 um pad that
+lands on every M9 strap of its net beneath it, two or three straps. Sign-off
+takes each pad as three points 6 um apart along each such strap, 138 points
+on VDD and 132 on VSS (run 11). The 40 um pitch is that of a bump array with
+16 um pads and 24 um between them, and the block needs no finer feed than
+that. The pitch gives each net one bump for every
+2,780 um2 of core, about 18 mA a bump at the power listed below, for which
+the derivation in the specification, section 11.2, gives about 2.6 mV of
+mesh drop.
+
+Static IR drop is limited to 3% of the supply per rail, 21 mV at 0.7 V. The
+block is flat, and the specification gives this level the whole budget, so
+the drop of the chip's grid down to the bumps comes on top of it. The
+figures below are measured from the bump points, at the worst points that
+the specification names in section 11.2. The SRAM power is an estimate,
+because the sign-off counts each bank at its own Liberty power and adds the
+specification's figure for the bank on top.
+
+===============================  ============================  ========
+Figure                           Value                         Run
+===============================  ============================  ========
+Static drop, VDD                 13.4 mV (1.91%), within 3%    S06
+Static drop, VSS                 14.7 mV (2.10%), within 3%    S06
+Power on the workload run        197.2 mW                      S06
+SRAM power (estimate)            About 2.94 mW a bank from     S06
+                                 Liberty, plus 3 mW per
+                                 256x32 and 6 mW per
+                                 256x128, about 119 mW in all
+===============================  ============================  ========
+
+The split of the drop by part of the grid is given in the specification,
+section 11.2.
+
+=====================
+10  Timing views
+=====================
+
+Each timing view is written in a session of its own corner, from the
+functional constraints with ``scan_en_i`` held at 0 and without port drivers,
+because a timing model would count a driver into every arc. The views are
+listed below.
+
+=========================  =====================================  ==================  ========
+File                       Content                                Corner              Run
+=========================  =====================================  ==================  ========
+``pomelo_psa_slow.lib``    Timing model                           SS, 0.63 V, 100 C   run 11
+``pomelo_psa_fast.lib``    Timing model                           FF, 0.77 V, 0 C     run 11
+``pomelo_psa.sdc``         Functional constraints                 both, reference     run 11
+                                                                  pins chosen at SS
+``pomelo_psa.spef``        Extracted parasitics                   one set for both    run 11
+``pomelo_psa.v``           Routed netlist with fill, decap and    any                 run 11
+                           tap cells
+``pomelo_psa.lef``         Abstract                               any                 run 11
+``pomelo_psa.gds``         Layout                                 any                 run 11
+``pomelo_psa_slices.txt``  Slice sites (x, y, orientation,        any                 run 11
+                           instance)
+``slices.tcl``             Slice placement script                 any                 run 11
+=========================  =====================================  ==================  ========
+
+There is no typical timing view and no view of the ``shift`` mode.
+
+10.1  Minimum period of the slow view
+-------------------------------------
+
+The slow view gives ``clk_i`` a minimum period of 724.6 ps, so a chip timing
+run that reads it flags a violation of 10.6 ps at 714 ps (run 11). The
+netlist with the delivered SDC and SPEF gives 708.0 ps, and 749.6 ps when
+the credit for the common clock path is taken off (run 11, OpenSTA
+``report_clock_min_period``, SS in a session of its own). The view's figure
+lies between the two, so the view appears to keep only part of the credit.
+On ``apb_clk`` the view and the netlist with the credit agree within 0.1 ps
+(843.5 ps). The netlist meets setup at 714 ps with the credit, with 6.0 ps
+to spare on its worst ``core_clk`` path, so the minimum-period check of the
+slow view is to be judged against the netlist until the view is written
+with the whole credit. The fast view gives 416.4 ps (run 11).
+
+The view writer also leaves out path exceptions that name a ``-to`` or
+``-through`` object. In these constraints these are the bounds between the
+two clocks, which lie inside the block.
+
+=================
+11  Estimates
+=================
+
+The SRAM macros have a typical-only timing view, which the constraints derate
+by 10% at both corners. Every figure that involves an SRAM is therefore an
+estimate: the SRAM paths inside the timing views, the setup and hold slack of
+the block, the SRAM power of section 9 and the IR drop that rests on it. The
+insertion delay at TT uses the one extraction of the routed layout.
+
+===============================
+12  Reading the views
+===============================
+
+The views of run 11 were read once as the chip reads them, with the commands
+below, from the project's root after ``make views``.
+
+==================================  ===============================================================
+Command                             What it reads
+==================================  ===============================================================
+``make views-check``                ``scripts/read_views.tcl``: the abstract in OpenROAD on the
+                                    kit's technology LEF, then in OpenSTA each timing model in a
+                                    wrapper netlist and the netlist with the SDC and SPEF, each
+                                    corner in a session of its own
+``make insertion-delay``            ``scripts/insertion_delay.tcl`` on the routed database, in the
+                                    router's timing engine
+``cmp``                             The committed abstract and pin order against the built ones,
+                                    byte for byte
+==================================  ===============================================================
+
+The results are listed below. ``make views-check`` ends in a failure,
+because the slow view misses its minimum period.
+
+=================================  ===========================================================  ========
+Reading                            Result                                                       Run
+=================================  ===========================================================  ========
+Abstract on the technology LEF     Loads as class BLOCK, 302.40 x 153.36 um. Its 338 signal     run 11
+                                   pins equal the netlist's ports, lie on the edges and
+                                   layers of section 2, and the 152 digitizer pins are in
+                                   the order of section 2.1. VDD and VSS are on M9.
+Timing models, SS and FF           Every ``dig_``, ``res_`` and ``apb_`` data port has its      run 11
+                                   setup and hold checks or its clock-to-output arcs (152,
+                                   68 and 79 ports). ``apb_paddr_i[1:0]`` has no arc, since
+                                   the register map is word aligned. The slow view fails on
+                                   its minimum period (section 10.1).
+Netlist, SDC and SPEF, SS and FF   The SDC reads without a warning. Every port budget equals    run 11
+                                   the specification's: 464 ps on 152 ``dig_`` ports, 321 ps
+                                   on 68 ``res_`` ports, 5 ns on 81 ``apb_`` and 33 ``scan_``
+                                   ports, minimum 0. The 119,418 fill, decap and tap cells
+                                   have no timing view.
+Committed abstract and pin order   Equal byte for byte to the ones built from run 11            run 11
+                                   (section 13)
+=================================  ===========================================================  ========
+
+The arcs of a few ports in the slow view, with an ideal edge at the pins and
+no load, are listed below. A setup check below zero means that data may reach
+the pin after the clock edge at ``clk_i``, because the block's tree delays
+its registers' clock. Each clock-to-output arc comes as a late and an early
+table.
+
+======================  ================  ===================================  ========
+Port                    Arc               Rise, fall (ps)                      Run
+======================  ================  ===================================  ========
+``dig_data_i[0]``       setup             -161.1, -157.7                       run 11
+``dig_data_i[0]``       hold              222.2, 227.5                         run 11
+``dig_trig_i[0]``       setup             -170.4, -161.7                       run 11
+``dig_trig_i[0]``       hold              231.0, 231.5                         run 11
+``dig_trig_en_o[0]``    clock to output   439.1, 441.2 late, 426.0, 428.4      run 11
+                                          early
+``res_tready_i``        setup             6.9, 8.3                             run 11
+``res_tready_i``        hold              209.1, 209.3                         run 11
+``res_tvalid_o``        clock to output   427.0, 424.6 late, 410.5, 408.3      run 11
+                                          early
+``apb_pwdata_i[0]``     setup             213.8, 253.5                         run 11
+``apb_pwdata_i[0]``     hold              40.5, 54.2                           run 11
+======================  ================  ===================================  ========
+
+Each failing input was seen to fail once: the abstract with two digitizer
+pins swapped, a slow view whose setup check of ``dig_data_i[0]`` names the
+wrong clock, an SDC that gives ``dig_data_i[3]`` 400 ps, an SDC line that
+names a port the netlist does not have, and a pin order or abstract that
+differs from the committed one or is missing. These inputs were tried on an
+earlier run and not again on run 11.
+
+Not read: the GDS, on which DRC and LVS are left to the sign-off, the slice
+placement script, which was not run on a chip database, and the SPEF outside
+the netlist sessions. The sign-off comparison of the committed abstract and
+pin order with the built ones was not run on run 11. The chip's own timing
+with these views was not run, so the insertion delay of section 4.1 has not
+been balanced against a chip tree.
+
+==============================
+13  Changes to the abstract
+==============================
+
+The abstract and digitizer pin order committed for the RTL freeze were
+written from run 06, and the abstract has since been refreshed by ``make
+handoff``. The abstract built from run 11 is equal byte for byte to the
+committed ``handoff/pomelo_psa.lef``, and the pin order to
+``handoff/digitizer_pin_order.txt`` (compared with ``cmp``), so the final
+layout changes nothing in the committed views. Against the RTL freeze, run
+11 keeps the class, the outline, the 338 signal pins with their shapes and
+layers, and the 15 obstructions (M1 to M9 and the six threshold-voltage
+implant layers, each over the whole outline). The digitizer pin order file
+is equal byte for byte to the one of the RTL freeze, so the signal pins and
+their order have not changed. Only the supply pins differ, as listed below.
+
+=====================  ==================  ==================================================
+Item                   RTL freeze          Run 11
+=====================  ==================  ==================================================
+Signal pins            338                 338, same names, shapes and layers
+Digitizer pin order    152 pins            Unchanged
+Obstructions           15 layers           Unchanged
+VDD shapes on M9       54                  55, one strap added at x 216.01 to 217.61 um
+VSS shapes on M9       55                  55, of which 30 now reach from y 2.12 to 151.24 um
+                                           (up to 0.031 um longer at each end)
+=====================  ==================  ==================================================
+
+All 55 VDD shapes reach from y 2.151 to 151.209 um, as the 54 did at the
+RTL freeze. The added VDD strap lies under one of the VDD bumps of section 9.
