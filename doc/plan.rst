@@ -740,9 +740,9 @@ West region              8.16 to 75.82       Both paths' selector, window, NCO, 
 South band               75.82 to 300.24     Path 0's CORDIC, compare, reciprocal and         4,100     7,080
                          (y 2.16 to 33.58)   Welford core, ``psa_results`` at the east end
 North band               75.82 to 300.24     The same units of path 1                         4,200     7,060
-                         (y 119.98 to 151.2)
-Pin channels             6 channels, 5.84    Each pair's bank interface logic and the          1,600     2,940
-                         um of rows each     logic next to it that the bands have no room for
+                         y 119.98 to 151.2
+Pin channels             6 channels, 5.84    Each pair's bank interface logic, and logic      1,600     2,940
+                         um of rows each     for which the bands have no room
 East column              292.77 to 300.24    Routing and repair buffers only                      0       630
                          (beside the row)
 =======================  ==================  ==============================================  ========  =======
@@ -937,33 +937,33 @@ An island without either draws its current down its straps from the bands:
 30 mA on four 1.6 um straps over 20 um is 7.5 mA x 0.25 ohm/um x 20 um / 2 =
 19 mV on top, as run 10 found before the joins.
 
-The measured map of run 10 agrees with this within 1 mV for the median and
-within the stated range for the worst points. The parts of the drop below
-come from the drop analysis repeated with one group of layers made ideal
-(run 10), so that a part is the drop that its group removes. Parts in
+The measured map of the sign-off run of record (S06, run 11) agrees with
+this within 0.3 mV for the median and within the stated range for the worst
+points. The parts of the drop below come from that run's drop analysis
+repeated with one group of layers made ideal, so that a part is the drop
+that its group removes. Parts in
 parallel (rails and mesh) add up to more than the whole.
 
 =====================  ========  =====  ======  ===  ====  ===  ==========
 Point                  Drop, mV  Rails  Stacks  V8   Mesh  M4   Derived
 =====================  ========  =====  ======  ===  ====  ===  ==========
-VDD, median cell       3.4       1.1    0.6     0.2  2.7   0.1  3.2
-VSS, median cell       3.5       1.0    0.7     0.3  2.8   0.1  3.2
-VDD, worst bank        13.5      0.8    3.8     0.6  9.0   2.6  12 to 18
+VDD, median cell       3.4       1.1    0.6     0.3  2.8   0.1  3.2
+VSS, median cell       3.5       1.1    0.7     0.3  2.9   0.1  3.2
+VDD, worst bank        13.4      0.7    3.8     0.5  8.8   2.5  12 to 18
 VSS, worst bank        12.8      0.7    4.0     0.7  9.5   1.0  12 to 18
-VDD, worst point       14.0      5.5    3.7     0.1  5.8   0.5  12 to 18
-VSS, worst point       17.9      8.9    5.0     0.7  6.4   0.6  12 to 18
+VDD, worst cell        12.5      4.4    2.9     0.8  6.2   0.4  12 to 18
+VSS, worst cell        14.7      5.0    4.7     0.6  7.6   1.0  12 to 18
 =====================  ========  =====  ======  ===  ====  ===  ==========
 
 The stacks take 4 mV of the worst banks' drop, more than the 2.6 mV
 derived for one stack, since the lines of a reference bank share one or
 two straps of each net. Every stack has a single cut from M5 to M6: the
 pads that the grid generator draws on M5 and M6 are 0.054 um high, which
-leaves room for one cut of the V5 cut class. The worst points are clock
-buffers in the reference pairs' channels. At the north end of
-the second pair's channel the generator left out the rail stacks under one
-VSS strap (156 stacks at x = 193.3 um, next to the halo), so the rails there
-carry their current to the next strap, which gives the 8.9 mV of rails in
-the worst VSS point.
+leaves room for one cut of the V5 cut class. The worst cells are clock
+buffers in the reference pairs' channels. In the second pair's channel the
+generator left out the rail stacks under one VSS strap (156 stacks at
+x = 193.3 um, next to the halo), so the rails there carry their current to
+the next strap, which gives the 5 mV of rails in the worst VSS cell.
 
 11.3  Threshold voltage mix
 ---------------------------
