@@ -137,8 +137,8 @@ edge of the row east of it, where path 1's logic has crossed into the south
 band (``pictures/run-10-congestion.png``, overflowing cells in magenta). The
 router closes them with no violation. One stretch of the floorplan check is
 over 65%: the south band under the first reference pair, at 65.5%, where
-path 0's CORDIC and reciprocal slices stand. Both stay open in the pending
-list, ``signoff/pending``, with the attempts made on them.
+path 0's CORDIC and reciprocal slices stand. Run 11 takes both up in the
+placement around the slices.
 
 7 Not checked
 -------------
