@@ -849,18 +849,21 @@ M9 straps              North to south, 1.6 um wide, 5.4 um apart for each net,
                        VDD and VSS 2.7 um apart, over the whole core
 Rail stacks            M2 to M9 at every crossing of a rail with an M9 strap of its
                        net, two cuts wide (0.114 um cut pitch) on every via layer
+Rail ends              M2 of a rail lengthened into the halo wherever an M9 strap
+                       of its net covers less than 0.3 um of the rail's end
 M8 over the rows       One strap over every rail, of the rail's net, 0.22 um wide,
                        so 0.05 um from the straps of the rails beside it
 M8 over the banks      One strap over every supply line of a bank, of the line's
                        net, 0.30 um wide, reaching 0.2 um past the bank
 Bank stacks            M9 to every M4 supply line of every bank, at each M9 strap
                        of the line's net that crosses the bank, up to six cuts
+                       wide on every via layer
 Bank edge vias         M8 to M9 wherever a bank's M8 strap crosses a whole M9
                        strap of its net that has no stack, at the bank's edges
 Halo spines            M8, up to 0.4 um wide, in the halo at each bank's pin
                        edge, joining the bank's M8 straps of one net to the M8
-                       straps of the channel's rails: VSS beside a mirrored
-                       bank, VDD beside an upright one
+                       straps of the channel's rails: VSS beside a bank whose
+                       pins face east, VDD beside one whose pins face west
 Feed                   Bumps on a 40 um array, VDD and VSS alternating as on a
                        chessboard, centred on the core. Every bump whose 16 um
                        pad lies wholly over the core feeds the M9 straps of its
@@ -901,8 +904,29 @@ crossed every 2.7 um. A second cut halves the stack's resistance (from 81 to
 40 ohm over seven via layers), and a third would take another track on each
 layer for a saving of 0.1 mV. The bank stacks take up to six cuts, since no
 signal needs the tracks over the banks. Six is the most for which the
-stack's pads on M5 and M7 stay within the deck's 0.64 um across a vertical
-layer (M7.W.2); twelve broke that rule.
+stack's pads on M7 stay within the deck's 0.64 um across a vertical layer
+(M7.W.2); twelve broke that rule. Their M5 pads, 0.62 um across, exceed the
+0.48 um of M5.W.2, which the platform's own grids break too and which
+sign-off does not judge.
+
+The kit's generated V5 via holds M5 to its minimum width of 0.024 um, which
+leaves room for one cut in a stack's 0.054 um high pads whatever the cut
+pitch. The grid therefore leaves that via rule out and arrays the kit's
+fixed V5 via instead, so that V5 has as many cuts as the other layers of
+the stack. In a rail stack the two V5 cuts (0.024 x 0.032 um) stand 0.09 um
+apart, against the 0.033 um of V5.S.1-2-3, with 0.011 um of M5 and M6 above
+and below them (V5.M5.EN.1), in pads of 0.16 x 0.054 um.
+
+Where the edge of an M9 strap lies just past the end of a row, it covers too
+little of the rail for a stack. In the channel of reference pair B the VSS
+strap at x = 191.7 to 193.3 um covers the last 0.044 um of the rails, and
+the generator left out its 156 stacks there. In the channel of state pair 3
+the VDD strap at x = 232.2 to 233.8 um covers 0.098 um, and its 156 stacks
+there had one cut on every layer. Such a rail is lengthened on M2 into the
+halo, at least 0.2 um short of the bank, until 0.3 um of it lies under the
+strap, and its stack is drawn there with two cuts. The grid script then
+holds every crossing of a rail with an M9 strap of its net to a stack of
+two cuts on each via layer, and stops the flow where one is missing.
 
 The drop is derived below with the sign-off's sheet and cut resistances
 (0.401 ohm a square on M8 and M9, 17.2 to 6.3 ohm a cut).
@@ -921,10 +945,10 @@ The drop is derived below with the sign-off's sheet and cut resistances
 * Rails. 1.95 uA/um along a rail, fed every 5.4 um through 28 ohm/um of M1
   and M2 together: 1.95 uA x 5.4^2 x 28 / 8 = 0.2 mV.
 * Banks. A 256x128 bank at 9 mW draws 12.9 mA on each rail over its 110
-  lines and three straps of each net: 39 uA a stack through 17.6 ohm (six
-  cuts on V4 and V6 to V8, and one on V5), 0.7 mV. A 256x32 bank at 6 mW
-  draws 8.6 mA over 56 lines and one or two straps: up to 150 uA a stack,
-  2.6 mV, and its line up to 0.3 mV.
+  lines and three straps of each net: 39 uA a stack through 7.7 ohm (six
+  cuts on each of V4 to V8), 0.3 mV. A 256x32 bank at 6 mW draws 8.6 mA
+  over 56 lines and one or two straps: up to 150 uA a stack, 1.2 mV, and
+  its line up to 0.3 mV.
 
 The median cell is thus derived at about 3.2 mV. The worst points lie where
 the load is densest, at the reference pairs, which draw 24 mW in 25 um of the
@@ -955,15 +979,31 @@ VDD, worst cell        12.5      4.4    2.9     0.8  6.2   0.4  12 to 18
 VSS, worst cell        14.7      5.0    4.7     0.6  7.6   1.0  12 to 18
 =====================  ========  =====  ======  ===  ====  ===  ==========
 
-The stacks take 4 mV of the worst banks' drop, more than the 2.6 mV
-derived for one stack, since the lines of a reference bank share one or
-two straps of each net. Every stack has a single cut from M5 to M6: the
-pads that the grid generator draws on M5 and M6 are 0.054 um high, which
-leaves room for one cut of the V5 cut class. The worst cells are clock
-buffers in the reference pairs' channels. In the second pair's channel the
-generator left out the rail stacks under one VSS strap (156 stacks at
-x = 193.3 um, next to the halo), so the rails there carry their current to
-the next strap, which gives the 5 mV of rails in the worst VSS cell.
+In that run the stacks took 4 mV of the worst banks' drop, more than the
+2.6 mV then derived for one stack, since the lines of a reference bank
+share one or two straps of each net and every stack still had a single V5
+cut. The worst VSS cell was a clock buffer in the channel of reference
+pair B, where the rail stacks under the VSS strap at x = 191.7 to 193.3 um
+were missing, so that the rails carried their current to the next strap
+(the 5 mV of rails in the table).
+
+With V5 as wide as the other layers of every stack and the rail ends
+lengthened, sign-off gives the drops below. The worst VSS drop in the
+channel of reference pair B falls from 14.7 to 8.5 mV. The worst VSS point
+is now at the north end of the channel of state pair 3, where the clock
+tree of this layout put a leaf buffer beside the bank clock buffer (90 uW
+within 4.5 x 3 um, against 52 uW in run 11).
+
+=====================  ===================================  ===================================
+Point                  Run 11                               Present grid
+=====================  ===================================  ===================================
+VDD, median cell       3.4 mV                               3.2 mV
+VSS, median cell       3.5 mV                               3.4 mV
+VDD, worst             13.4 mV (1.91%), bank of reference   12.6 mV (1.80%), clock buffer in
+                       pair A                               the channel of reference pair A
+VSS, worst             14.7 mV (2.10%), clock buffer in     16.5 mV (2.35%), clock buffers in
+                       the channel of reference pair B      the channel of state pair 3
+=====================  ===================================  ===================================
 
 11.3  Threshold voltage mix
 ---------------------------

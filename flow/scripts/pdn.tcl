@@ -27,14 +27,146 @@ global_connect
 # Stacks are two cuts wide so that they take few of the M3 to M7 tracks under
 # the straps. A cut pitch of 0.114 um keeps the V6 and V8 cuts of every stack
 # apart by the deck's spacing.
+#
+# The kit's V5 rule (M6_M5) holds M5 to its minimum width of 0.024 um, which
+# leaves room for one cut whatever the pitch, so it is barred and the fixed
+# VIA56 cut is arrayed instead, like the cuts of the other layers.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -dont_use_vias {M6_M5$}
 pdngen
+
+# ------------------------------------------------------------------------------
+# Rail ends under strap edges
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc supply_boxes {net layer {type ""}} {
+    set boxes {}
+    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer
+                && ($type eq "" || [$box getWireShapeType] eq $type)} {
+                lappend boxes $box
+            }
+        }
+    }
+    return $boxes
+}
+
+# Where the edge of an M9 strap lies just past the end of a row, the crossing
+# with the rail is too narrow for a stack, and the generator drops the stack
+# or draws it one cut wide. Such a rail is lengthened on M2 into
+# the halo until 0.3 um of it lies under the strap, at least 0.2 um short of
+# the bank, and the stack is drawn again on the longer rail.
+set stack_width    [expr {round(0.30 * $dbu)}]
+set bank_clearance [expr {round(0.20 * $dbu)}]
+set m2 [[ord::get_db_tech] findLayer M2]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend banks [$inst getBBox]
+    }
+}
+
+set lengthened 0
+foreach net {VDD VSS} {
+    set straps [supply_boxes $net M9]
+    set narrow {}
+    foreach rail [supply_boxes $net M2 FOLLOWPIN] {
+        set x0 [$rail xMin]
+        set x1 [$rail xMax]
+        set y0 [$rail yMin]
+        set y1 [$rail yMax]
+        set crossings {}
+        foreach strap $straps {
+            set sx0 [$strap xMin]
+            set sx1 [$strap xMax]
+            if {$sx0 > $x0 && $sx0 < $x1 && $sx1 > $x1 && $x1 - $sx0 < $stack_width} {
+                lappend crossings [list $sx0 $x1 $y0 $y1]
+                set x1 [expr {$sx0 + $stack_width}]
+            } elseif {$sx1 < $x1 && $sx1 > $x0 && $sx0 < $x0 && $sx1 - $x0 < $stack_width} {
+                lappend crossings [list $x0 $sx1 $y0 $y1]
+                set x0 [expr {$sx1 - $stack_width}]
+            }
+        }
+        if {$crossings eq ""} {
+            continue
+        }
+        set clear 1
+        foreach bank $banks {
+            if {$x0 < [$bank xMax] + $bank_clearance && $x1 > [$bank xMin] - $bank_clearance
+                && $y0 < [$bank yMax] && $y1 > [$bank yMin]} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            set wire [$rail getSWire]
+            odb::dbSBox_destroy $rail
+            odb::dbSBox_create $wire $m2 $x0 $y0 $x1 $y1 FOLLOWPIN
+            lappend narrow {*}$crossings
+            incr lengthened
+        }
+    }
+
+    # The dropped or one-cut stacks leave vias and minimum-area patches behind
+    set margin [expr {round(0.1 * $dbu)}]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getWireShapeType] eq "FOLLOWPIN" || (![$box isVia] && [$box getWireShapeType] ne "DRCFILL")} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach crossing $narrow {
+                lassign $crossing cx0 cx1 cy0 cy1
+                if {$y > $cy0 && $y < $cy1 && $x > $cx0 - $margin && $x < $cx1 + $margin} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn.tcl: $lengthened rails lengthened under the edge of an M9 strap"
+
+# The generator takes the M2 of the rails' own M1 to M2 vias for rails of
+# their own, and would stack on them too where they stop short of a longer
+# rail. Those vias are therefore lifted out while the stacks are drawn on the
+# finished wires, and put back after.
+if {$lengthened > 0} {
+    set rail_vias {}
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getTechVia]
+                    }
+                    lappend rail_vias [list $wire $via {*}[$box getViaXY]]
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+    }
+
+    pdngen -reset
+    define_pdn_grid -existing
+    add_pdn_connect -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -dont_use_vias {M6_M5$}
+    pdngen
+
+    foreach entry $rail_vias {
+        lassign $entry wire via x y
+        odb::dbSBox_create $wire $via $x $y FOLLOWPIN
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Banks
@@ -51,7 +183,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name banks -macro -cells {fakeram7_256x32 fakeram_256x128} \
     -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
+add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch 0.114 -max_columns 6 -dont_use_vias {M6_M5$}
 pdngen
 
 # ------------------------------------------------------------------------------
@@ -67,9 +199,7 @@ pdngen
 # strap would cover lines of the other net and cut their stacks off.
 #   rails       0.27 um apart, strap 0.22 um, spacing 0.05 um
 #   bank lines  0.384 um apart, strap 0.30 um, spacing 0.084 um
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set m8    [[ord::get_db_tech] findLayer M8]
+set m8 [[ord::get_db_tech] findLayer M8]
 set rail_strap [expr {round(0.22 * $dbu)}]
 set line_strap [expr {round(0.30 * $dbu)}]
 
@@ -290,10 +420,39 @@ foreach net {VDD VSS} {
 # M8, so a spine there joins one net's bank straps to its rail straps, and
 # the M9 straps over the channel feed the bank too. A spine can join only
 # one net, since the other net's straps would have to cross it: VSS beside
-# the west bank of a pair (mirrored, pins to the east), VDD beside the east
-# bank. It is up to 0.4 um wide, below the width at which M8 needs more than
-# the minimum spacing, and at least 0.1 um from every strap end beside it.
-# Where the rows come closer than that to the bank, there is no spine.
+# a bank whose pins face east (the west bank of a pair), VDD beside one whose
+# pins face west. It is up to 0.4 um wide, below the width at which M8 needs
+# more than the minimum spacing, and at least 0.1 um from every strap end
+# beside it. Where the rows come closer than that to the bank, there is no
+# spine.
+#
+# The pin edge is taken from the master's signal pins through the instance's
+# transform: the banks' pins lie on the west edge in R0 and MX and on the east
+# edge in MY and R180.
+proc pin_edge {inst} {
+    set transform [$inst getTransform]
+    set sum 0
+    set count 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set rect [$geometry getBox]
+                $transform apply $rect
+                incr sum [expr {[$rect xMin] + [$rect xMax]}]
+                incr count 2
+            }
+        }
+    }
+    set box [$inst getBBox]
+    if {$count > 0 && 2 * $sum > $count * ([$box xMin] + [$box xMax])} {
+        return east
+    }
+    return west
+}
+
 set spine_width  [expr {round(0.40 * $dbu)}]
 set spine_margin [expr {round(0.10 * $dbu)}]
 set spine_inset  [expr {round(0.20 * $dbu)}]
@@ -308,7 +467,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set spine_y0 [expr {[$box yMin] + $spine_inset}]
     set spine_y1 [expr {[$box yMax] - $spine_inset}]
-    if {[$inst getOrient] eq "MY"} {
+    if {[pin_edge $inst] eq "east"} {
         set net VSS
         set edge [$box xMax]
         set free_x0 [expr {$edge + $line_reach}]
@@ -383,6 +542,89 @@ pdngen -reset
 define_pdn_grid -existing
 
 # ------------------------------------------------------------------------------
+# Rail stack check
+# ------------------------------------------------------------------------------
+
+# Every crossing of a rail with an M9 strap of its net must hold a stack of at
+# least two cuts on each via layer from M2 to M9. The flow stops otherwise,
+# since a strap without its stacks still passes the grid's connectivity
+# check while the rails carry its current sideways.
+proc cut_count {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+        set via [$box getTechVia]
+    }
+    set cuts 0
+    foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getType] eq "CUT"} {
+            incr cuts
+        }
+    }
+    return $cuts
+}
+
+set stack_layers {M2 M3 M4 M5 M6 M7 M8}
+set faults 0
+foreach net {VDD VSS} {
+    set cuts [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [$box getWireShapeType] ne "FOLLOWPIN"} {
+                lassign [$box getViaXY] x y
+                dict lappend cuts "[via_bottom $box] $y" [list $x [cut_count $box]]
+            }
+        }
+    }
+    set rails [supply_boxes $net M2 FOLLOWPIN]
+    set straps 0
+    set stacks 0
+    foreach strap [supply_boxes $net M9] {
+        set sx0 [$strap xMin]
+        set sx1 [$strap xMax]
+        set crossed 0
+        set missing 0
+        foreach rail $rails {
+            set x0 [expr {max($sx0, [$rail xMin])}]
+            set x1 [expr {min($sx1, [$rail xMax])}]
+            if {$x0 >= $x1} {
+                continue
+            }
+            incr crossed
+            set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+            foreach layer $stack_layers {
+                set sum 0
+                if {[dict exists $cuts "$layer $y"]} {
+                    foreach via [dict get $cuts "$layer $y"] {
+                        lassign $via x count
+                        if {$x >= $x0 && $x <= $x1} {
+                            incr sum $count
+                        }
+                    }
+                }
+                if {$sum < 2} {
+                    incr missing
+                    break
+                }
+            }
+        }
+        if {$crossed == 0} {
+            continue
+        }
+        incr straps
+        incr stacks [expr {$crossed - $missing}]
+        if {$missing > 0} {
+            set x [format %.3f [expr {($sx0 + $sx1) / 2.0 / $dbu}]]
+            puts "pdn.tcl: $net M9 strap at x = $x um lacks $missing of its $crossed rail stacks"
+            incr faults
+        }
+    }
+    puts "pdn.tcl: $net has $stacks rail stacks under $straps M9 straps over rows"
+}
+if {$faults > 0} {
+    error "pdn.tcl: $faults M9 straps over rows lack rail stacks"
+}
+
+# ------------------------------------------------------------------------------
 # Derivation
 # ------------------------------------------------------------------------------
 
@@ -396,8 +638,7 @@ define_pdn_grid -existing
 # Rail stacks: 10.5 uA through 40 ohm (two cuts on seven via layers), 0.4 mV.
 # Rails: 1.95 uA/um fed every 5.4 um through 28 ohm/um, 0.2 mV.
 # Bank stacks: a 256x32 bank at 6 mW puts up to 150 uA through one stack of
-# six cuts and the single M5 to M6 cut (17.6 ohm), 2.6 mV, and its line up
-# to 0.3 mV.
+# six cuts on every via layer (7.7 ohm), 1.2 mV, and its line up to 0.3 mV.
 #
 # The median cell is so at about 3 mV. The reference pairs draw four times
 # the block's average density, which puts their banks at about 4 x 2.6 +
