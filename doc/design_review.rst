@@ -177,7 +177,7 @@ The findings and what followed are listed below.
      - Section 11.2 now gives the straps, their widths and how they meet the bank lines.
      - Sign-off grid and ir of run 10
    * - F7
-     - The results pins were said to lie below pair D, which no longer exists; 36 of them face
+     - The results pins were said to lie below pair D, which no longer exists; 34 of them face
        the east column.
      - Minor
      - Pins stay as handed off. The east column beside the row is kept free of logic for them.
@@ -197,3 +197,76 @@ The findings and what followed are listed below.
      - Minor
      - Stated as 113 core cycles.
      - Bench runs reset_core and reset_both (resets of the minimum length)
+
+==================================
+4  Review of the mirrored banks
+==================================
+
+A revision of the floorplan placed path 1's banks mirrored about the x axis
+(R180 on the west of a pair, MX on the east), so that their read pins would
+face the north band, and shifted them in y to keep every bank's supply
+lines on one lattice of 0.768 um. It was worked through by a reviewer who
+had no part in it and had only the requirements and the specification. The
+findings are listed below. The revision was then built (run 13) and not
+adopted, so most fixes are settled by the return to R0 and MY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Path 1's state banks at y = 34.464 um cut row 115 of the south band beside them, and the
+       reference columns cut row 437 of the north band, so a band has 114 or 115 whole rows, not
+       the 116 that the slice rule of section 10.5 counts on.
+     - Medium
+     - Void with the banks back in R0 and MY. The slice rule counts the rows at each slice's x.
+     - Run 13 (floorplan check), slice check of every later run
+   * - M2
+     - With the lines on the lattice, every pin of a mirrored bank lies midway between two M4
+       tracks (the clock pin of path 1's state bank 0 at y = 34.884 um, tracks at 34.860 and
+       34.908 um), and the revision did not say how the router reaches them.
+     - Medium
+     - Confirmed: the router found no access point for 1,368 pins (DRT-0073). A variant with
+       the pins on the tracks and the lines 0.024 um off the lattice reached global routing.
+     - Run 13, trials 1 and 2
+   * - M3
+     - A macro placement that snaps pins to tracks would undo the lattice shift silently.
+     - Medium
+     - Banks are placed exactly, and the floorplan check holds every bank's lines on the
+       lattice.
+     - Floorplan check in CI
+   * - M4
+     - Mirrored, path 1's address, enable, clock and write pins face the south band, which
+       pulls its write queues (about 1,090 flip-flops a path) to the south mouths, the same
+       pull that run 11 blamed for the overflow there.
+     - Medium
+     - Confirmed by trial 2: path 1 left the south band, but the bands beside reference pair B
+       and state pairs 2 and 3 overflowed along their length, 1,020 tracks against 476. The
+       banks stay in R0 and MY.
+     - Run 13, trial 2 (congestion map)
+   * - M5
+     - The drop figures of section 11.2 predate the revision, and the reference channels would
+       hold four clock pins within 2 um of each other, next to the worst cells of run 11.
+     - Medium
+     - The missing rail stacks were restored (run 14), and the drop is measured again on the
+       final layout.
+     - Sign-off ir of the run of record
+   * - M6
+     - The cell areas of section 10.3 come from run 09, when path 1's read-side registers lay
+       in the south band.
+     - Low
+     - Void with the banks back in R0 and MY.
+     - Floorplan check (density per stretch) of every run
+   * - M7
+     - Four figures elsewhere were wrong: one island of bank M8 is 33.6 um wide (pair 3's east
+       and pair 4's west bank), the reference pairs draw 2.2 times the power of a state pair
+       for their width as sign-off counts it, a 256x32 bank has 55 lines of each net, and 34
+       results pins lie above y = 34.7 um.
+     - Low
+     - Corrected in sections 10.2, 10.4 and 11.2.
+     - None needed

@@ -686,14 +686,26 @@ along the long edges. A reference bank (8.36 x 42 um) is half as tall,
 so each reference column holds path 0's bank of one index at the bottom and
 path 1's bank of the same index above it, 0.24 um apart. That gap puts the
 supply lines of every bank on one lattice of 0.768 um (section 11.2). Each
-macro has its pins on one vertical edge on M4 and blocks M1 to M4 only. Banks
-are placed in R0 or MY only, in face-to-face pairs, MY on the west and R0 on
-the east, with their pins across an 8 um channel. Neighbouring pairs stand
-back to back, 0.12 um apart.
+macro has its pins on one vertical edge on M4 and blocks M1 to M4 only, with
+its read pins at its foot (``rd_out`` in y = 0 to 36.6 um of a state bank),
+its write pins above them, and address, enables and clock at its head. Banks
+are placed in face-to-face pairs, MY on the west and R0 on the east, with
+their pins across an 8 um channel. Neighbouring pairs stand back to back,
+0.12 um apart.
+
+The abstracts also allow MX and R180, and path 1's banks mirrored about the
+x axis would read towards path 1's band. That was built in run 13 and not
+kept. With the supply lines on the lattice, every pin of a mirrored bank
+lies midway between two M4 tracks, and the router found no access to 1,368
+of them. With the pins on the tracks instead, path 1's write and address
+pins face the south band, and global routing overflowed by 1,020 tracks
+along the bands beside the middle pairs, against 476 with every read pin at
+the foot. Every bank therefore reads to the south, in R0 or MY.
 
 A reference pair draws 12 mW at the specification's 3 mW a bank, and 24 mW
 as the sign-off counts it (section 11.2), in 25 um of the row: 1.7 times
-the power of a state pair for its width.
+the power of a state pair for its width at the specification's power, and
+2.2 times as the sign-off counts it.
 The two reference pairs therefore stand apart, each between two state pairs.
 Back to back with their neighbours, they share those banks' supply straps
 (section 11.2). The pairs stand as follows, from west to east.
@@ -779,7 +791,7 @@ The west edge holds 152 pins in 149 um, about 1 um apart. The digitizer pin
 order is given in the pomelo-psa interface document, section 1.1, and went
 to the chip team at RTL freeze, when the pins were placed for the first
 arrangement. They stay where they were: the results pins below y = 34.7 um
-face the south band, where ``psa_results`` lies, and the 36 above it face the
+face the south band, where ``psa_results`` lies, and the 34 above it face the
 east column, which is kept free of logic. ``clk_i`` enters
 at the middle of the north edge, and the APB pins lie above the APB file.
 
@@ -882,8 +894,8 @@ net, and its M8 straps join those of the state bank that stands back to back
 with it (section 10.2), whose lines lie on the same 0.768 um lattice.
 
 Banks that stand back to back share their M8 straps, so the row forms
-islands of bank M8, each a state bank and a reference column or a single
-state bank, 17 to 26 um wide. The rails' M8 follows the rows (0.54 um) and
+islands of bank M8, each a state bank and a reference column (17 to 26 um
+wide) or, between state pairs 3 and 4, two state banks (33.6 um). The rails' M8 follows the rows (0.54 um) and
 the banks' M8 their lines (0.768 um), so an island meets the rest of the
 grid only through the M9 straps that cross it. Three things decide how an
 island is fed. A strap at the edge of a bank crosses the bank's M8 beyond
@@ -947,7 +959,7 @@ The drop is derived below with the sign-off's sheet and cut resistances
 * Banks. A 256x128 bank at 9 mW draws 12.9 mA on each rail over its 110
   lines and three straps of each net: 39 uA a stack through 7.7 ohm (six
   cuts on each of V4 to V8), 0.3 mV. A 256x32 bank at 6 mW draws 8.6 mA
-  over 56 lines and one or two straps: up to 150 uA a stack, 1.2 mV, and
+  over 55 lines and one or two straps: up to 150 uA a stack, 1.2 mV, and
   its line up to 0.3 mV.
 
 The median cell is thus derived at about 3.2 mV. The worst points lie where

@@ -35,7 +35,15 @@ EDGE_TOLERANCE = 0.1
 LINE_PITCH = 0.768
 
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
-                      "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
+                      "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+# Pin edge and read end of a bank by orientation. In R0 a bank has its pins
+# on its west edge and its read pins at its foot. Each bank must turn its
+# pins to its pair's channel and read to the south, since mirrored banks
+# lose either their pin access or their lattice (run 13).
+BANK_FACING = {"R0": ("west", "south"), "MY": ("east", "south"),
+               "MX": ("west", "north"), "R180": ("east", "north")}
+READ_END = {0: "south", 1: "south"}
 STATE_ORDER = [(0, 0), (1, 0), (0, 2), (1, 2)]
 
 # Scan: chains 0 to 14 on the core clock, chain 15 on the APB clock, and
@@ -69,6 +77,31 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_lines(paths):
+    """Bottom and top of each macro's lowest VSS line on M4, in R0."""
+    lines = {}
+    for path in paths:
+        with open(path) as lef:
+            macro = pin = layer = None
+            for line in lef:
+                words = line.split()
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif pin == "VSS" and layer == "M4" and words[0] == "RECT" and len(words) >= 5:
+                    bottom, top = float(words[2]), float(words[4])
+                    if macro not in lines or bottom < lines[macro][0]:
+                        lines[macro] = (bottom, top)
+    return lines
 
 
 def unescape(name):
@@ -227,7 +260,7 @@ def bank_placements(design, sizes, report):
             continue
         width, height = sizes[master]
         banks[(int(match.group(1)), match.group(2), int(match.group(3)))] = {
-            "name": name, "status": status, "orient": orient,
+            "name": name, "master": master, "status": status, "orient": orient,
             "box": (x, y, x + width, y + height) if x is not None else None}
     return banks
 
@@ -261,45 +294,69 @@ def face_to_face(banks):
     return pairs
 
 
-def check_banks(report, banks, core, sizes):
+def line_phase(bank, sizes, lines):
+    """Height of a placed bank's VSS lines above a multiple of the line pitch."""
+    bottom, top = lines[bank["master"]]
+    if MACRO_ORIENTATIONS.get(bank["orient"]) in ("MX", "R180"):
+        bottom = sizes[bank["master"]][1] - top
+    return (bank["box"][1] + bottom) % LINE_PITCH
+
+
+def check_banks(report, banks, core, sizes, lines):
     paths = sorted({key[0] for key in banks})
     report.check(len(banks) == 8 * len(paths) and len(paths) >= 1,
                  f"{len(banks)} banks for {len(paths)} path(s), 8 each")
-    for key, bank in sorted(banks.items()):
+    for (path, _, index), bank in sorted(banks.items()):
         orient = MACRO_ORIENTATIONS.get(bank["orient"], bank["orient"])
-        report.check(orient in ("R0", "MY") and bank["status"] in ("FIXED", "FIRM", "COVER"),
-                     f"{bank['name']} placed {orient} ({bank['status']})")
+        facing = BANK_FACING.get(orient, ("nowhere", "nowhere"))
+        planned = ("east" if index % 2 == 0 else "west", READ_END.get(path))
+        report.check(facing == planned and bank["status"] in ("FIXED", "FIRM", "COVER"),
+                     f"{bank['name']} placed {orient} ({bank['status']}), pins {facing[0]} and read pins "
+                     f"{facing[1]} (planned {planned[0]} and {planned[1]})")
     if any(bank["box"] is None for bank in banks.values()):
         report.check(False, "every bank placed")
         return
     row = bank_row(banks)
 
     # The row across the middle, with the east column free
-    state = [bank["box"] for (path, unit, index), bank in banks.items() if unit == "welford"]
-    low = min(box[1] for box in state)
-    high = max(box[3] for box in state)
+    rows = {path: [bank["box"] for (bank_path, unit, _), bank in banks.items()
+                   if unit == "welford" and bank_path == path] for path in paths}
+    level = all(abs(box[1] - boxes[0][1]) < 0.01 for boxes in rows.values() for box in boxes)
+    low, high = rows[paths[0]][0][1], rows[paths[0]][0][3]
     centre = (core[1] + core[3]) / 2
-    report.check(all(abs(box[1] - low) < 0.01 for box in state) and abs((low + high) / 2 - centre) <= 0.1,
-                 f"state banks in one row from y {low:.2f} to {high:.2f}, centred on the core ({centre:.2f})")
+    report.check(level and abs((low + high) / 2 - centre) <= 0.1,
+                 f"state banks of each path in one row, path {paths[0]}'s from y {low:.2f} to {high:.2f}, "
+                 f"centred on the core ({centre:.2f})")
     report.check(core[2] - row[2] >= EAST_COLUMN - EDGE_TOLERANCE,
                  f"east column of {core[2] - row[2]:.2f} um beside the row (at least {EAST_COLUMN:g})")
 
-    # Reference columns: path 0 below, path 1 above, on the lines' lattice
+    # Supply lines of every bank on one lattice
+    origin = line_phase(banks[(paths[0], "welford", 0)], sizes, lines)
+    off = []
+    for (path, _, _), bank in sorted(banks.items()):
+        offset = (line_phase(bank, sizes, lines) - origin) % LINE_PITCH
+        if min(offset, LINE_PITCH - offset) > 0.001:
+            off.append(f"{bank['name']} ({offset:+.3f})" if offset < LINE_PITCH / 2
+                       else f"{bank['name']} ({offset - LINE_PITCH:+.3f})")
+    report.check(not off, f"supply lines of every bank on one lattice of {LINE_PITCH} um ({len(off)} off)"
+                 + (f": {', '.join(off[:4])}" if off else ""))
+
+    # Reference columns: path 0 below, level with its state banks, path 1 above
     for index in range(4):
         below, above = banks.get((0, "compare", index)), banks.get((1, "compare", index))
         if not below or not above:
             continue
-        steps = (above["box"][1] - below["box"][1]) / LINE_PITCH
         report.check(abs(below["box"][0] - above["box"][0]) < 0.01 and above["box"][1] > below["box"][3]
-                     and abs(steps - round(steps)) < 0.01 and abs(below["box"][1] - low) < 0.01,
+                     and abs(below["box"][1] - low) < 0.01,
                      f"reference banks {index} of both paths in one column, path 0 below, "
                      f"{above['box'][1] - below['box'][3]:.3f} um apart")
 
-    # Face-to-face pairs: MY to the west, R0 to the east, pins across one channel
+    # Face-to-face pairs, pins across one channel
     pairs = face_to_face(banks)
     for (unit, first, path), (west, east) in sorted(pairs.items()):
         channel = east["box"][0] - west["box"][2]
-        facing = MACRO_ORIENTATIONS.get(west["orient"]) == "MY" and MACRO_ORIENTATIONS.get(east["orient"]) == "R0"
+        facing = (BANK_FACING.get(MACRO_ORIENTATIONS.get(west["orient"]), ("",))[0] == "east"
+                  and BANK_FACING.get(MACRO_ORIENTATIONS.get(east["orient"]), ("",))[0] == "west")
         report.check(facing and abs(channel - BANK_CHANNEL) <= 0.15,
                      f"path {path} {unit} banks {first}-{first + 1} face each other across {channel:.2f} um")
     report.check(len(pairs) == 4 * len(paths), f"{len(pairs)} face-to-face pairs (planned {4 * len(paths)})")
@@ -412,8 +469,8 @@ def check_keepouts(report, design, banks, core):
     report.check(bool(pairs) and not blocked, f"pin channels open to placement ({blocked} of {len(pairs)} blocked)")
     if pairs:
         row = bank_row(banks)
-        state = [bank["box"] for (_, unit, _), bank in banks.items() if unit == "welford" and bank["box"]]
-        report.check(covered(("soft",), row[2], state[0][1], core[2], state[0][3]),
+        state = banks[(0, "welford", 0)]["box"]
+        report.check(covered(("soft",), row[2], state[1], core[2], state[3]),
                      "soft blockage over the east column beside the row")
 
     column = design["regions"].get("port_column")
@@ -529,6 +586,7 @@ def main():
         if not lefs:
             raise Unreadable(f"no LEF in {arguments.lef_dir}")
         sizes = read_lef_sizes(lefs)
+        lines = read_lef_lines(lefs)
         settings = read_make_settings(arguments.config)
         floorplan = read_def(arguments.floorplan_def)
         placed = read_def(arguments.placed_def)
@@ -544,7 +602,7 @@ def main():
         report.check(abs(fill - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"utilization at floorplan {fill:.1f}% (target {UTILIZATION:g} +-{UTILIZATION_TOLERANCE:g})")
         banks = bank_placements(placed, sizes, report)
-        check_banks(report, banks, core, sizes)
+        check_banks(report, banks, core, sizes, lines)
         check_pins(report, placed, core, placed["die"], banks)
         check_layers(report, settings, floorplan, arguments.pdn)
         check_keepouts(report, placed, banks, core)
