@@ -57,7 +57,7 @@ CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl
 GRT_INPUTS       = flow/scripts/global_route.tcl
 ROUTE_INPUTS     = flow/scripts/detail_route.tcl flow/scripts/report_timing.tcl
 FINAL_INPUTS     = flow/scripts/final_report.tcl flow/scripts/report_timing.tcl
-ECO_INPUTS       = flow/scripts/eco.tcl
+ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/eco_slow.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -148,6 +148,9 @@ FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	rm -f $(FLOW_RESULTS)/7_* $(FLOW_LOGS)/7_*
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco > /dev/null
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slow.tcl CORNERS=slow SCAN_ENABLE_FREE=0 \
+	    VIEWS_SDC=$(CURDIR)/constraints/views.sdc RUN_LOG_NAME_STEM=7_1_eco_slow > /dev/null \
+	    || { tail -5 $(FLOW_LOGS)/7_1_eco_slow.log; exit 1; }
 	$(FLOW) do-klayout_tech do-klayout
 	KLAYOUT_CMD=$(call FLOW_VALUE,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
 	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pomelo_psa \
