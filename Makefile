@@ -53,7 +53,7 @@ FLOORPLAN_INPUTS = flow/config.mk tools/tools.mk flow/scripts/floorplan.tcl flow
                    flow/scripts/scan_swap.tcl
 PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/slices.tcl flow/scripts/place_around_slices.tcl \
                    flow/scripts/scan_stitch.tcl
-CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl
+CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
 GRT_INPUTS       = flow/scripts/global_route.tcl
 ROUTE_INPUTS     = flow/scripts/detail_route.tcl flow/scripts/report_timing.tcl
 FINAL_INPUTS     = flow/scripts/final_report.tcl flow/scripts/report_timing.tcl

@@ -632,6 +632,12 @@ Chain c runs from ``scan_in_i[c]`` to ``scan_out_o[c]``. The scan outputs are
 gated by ``scan_en_i`` and are 0 in ``func`` mode. The SRAMs are
 not in the chains.
 
+The chains are stitched by placement, before the clock tree exists. Once the
+tree is built, the flip-flops of each chain are put in order by clock leaf,
+because a shift path between two leaves needs hold buffers for their skew at
+the fast corner. Each chain keeps its flip-flops, its ports and its first and
+last flip-flop.
+
 9.2  Clock gating
 -----------------
 
