@@ -206,7 +206,7 @@ foreach pin [get_fanin -to [get_ports -filter "direction == output" {dig_* res_*
 
 # A path's own gate and its copies at the leaves
 proc path_gate { name } {
-  regexp {u_clock_gate\.u_icg$|^path_clock_gate_\d+_cluster_\d+$} $name
+  regexp {u_clock_gate\.u_icg$|^path_register_clock_gate_\d+$} $name
 }
 
 set path_gates {}
