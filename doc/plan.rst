@@ -824,8 +824,14 @@ the project's slice check.
 11.1  Clock tree
 ----------------
 
-The tree is built from ``clk_i``. Each path's clock gate sits at the root of
-its subtree. The targets below apply at all corners.
+The tree is built from ``clk_i`` by the tree builder, over the registers,
+the inferred clock gates and one copy of each path's clock gate. The copy
+has the gate's clock, enable and test enable, drives the path's 8,438
+registers and stands at their centre, so that its subtree is balanced by
+construction across the path's datapath. The original gate drives only the
+path's eight banks, through a branch buffer and one buffer for each pair, and
+takes its clock from the first level of the tree. The targets below apply
+at all corners.
 
 =====================================  ==============================================
 Target                                 Value
@@ -840,6 +846,36 @@ The port registers lie 300 um apart, at the west edge and in the south-east,
 but both groups are about 150 um in x from the root, where matched branches
 can balance them.
 
+The depth of the tree follows from its sinks. A leaf buffer drives up to 24
+registers, which keeps the slew at a register under 60 ps at TT, so a path's
+8,438 registers need 352 leaves. With up to eight loads a level, as the
+builder sizes its BUFx12 to BUFx24 levels, 352 leaves take three levels
+above them, and the spans of a path's registers (about 300 by 75 um) add
+about two repeaters. Above the copy stand the root and one level, so the
+path registers lie about nine levels from the port. The 649 inferred gates
+and their registers are balanced against them. At 30 to 35 ps
+a level at SS, with the wire of each level, the tree is expected at about
+290 ps at SS and about two thirds of that, 195 ps, at FF.
+
+=====================================  ============  ============  ============
+Insertion at the registers             Levels        SS (ps)       FF (ps)
+=====================================  ============  ============  ============
+Expected                               9             290           195
+Run 11 (release 1.0)                   10 to 12      339 (mean)    216 (mean)
+Run 15                                 9 to 10       298 (mean),   201 (mean),
+                                                     287 to 314    190 to 210
+=====================================  ============  ============  ============
+
+Copies of the path gate for clusters of 24, 192 and 384 registers would let
+the configuration registers and the datapath share the tree down to the
+copies, and took the tree to 7 or 8 levels and 274 to 299 ps at SS. They
+also parted neighbouring pipeline stages, whose short paths then needed 4,400
+to 9,500 hold buffers against about 2,200 with one copy a path, and missed
+hold at FF by up to 2.2 ps before repair (run 15). One copy a path is
+therefore kept. The configuration registers reach the datapath over paths
+that share only the first levels, and these paths carry the on-chip
+variation of the rest of the tree (section 12).
+
 The SRAM clock advance is derived as follows, with the SRAM figures of section
 12, which are estimates. The SRAM input hold of 55 ps plus the hold
 uncertainty of 8 ps must be covered at FF,
@@ -851,6 +887,12 @@ difference grows with the cell delays, about 1.8 times, to about 90 ps. The writ
 uncertainty, SRAM setup, advance, clock to Q, clock OCV, and 5% OCV on the
 data path). The read path gains it and keeps
 714 - 21 - 240 + 90 - 24 - 32 - 24 = 463 ps after the 240 ps read.
+
+Clocked from the first level of the tree, the banks lead the registers by
+more than planned: the banks are clocked at 97 to 111 ps at FF and 158 to
+175 ps at SS, the registers at 190 to 210 and 287 to 314 ps (run 15). The
+lead of about 90 ps at FF covers the SRAM input hold twice over, and the
+write path keeps 449 - (125 - 90) = 414 ps at SS.
 
 11.2  Power grid and IR drop
 ----------------------------
@@ -1048,9 +1090,13 @@ Clock to Q and setup (LVT scan flip-flop)          80
 Logic and wire                                     563
 =================================================  ========
 
-The OCV on the clock paths is 5% of about 400 ps of tree after the common
-point, and the LVT scan flip-flop gives about 53 ps clock to Q and 24 ps
-setup at SS. The hold uncertainty is 8 ps at both corners.
+The OCV on the clock paths is 5% of about 400 ps of launch and capture
+clock path after their common point. Within a path's datapath, where
+neighbouring stages share most of the tree (section 11.1), it is under
+10 ps. Between the configuration registers and the datapath, whose clock
+paths share only the first levels of a tree of about 290 ps at SS, it is
+about 26 ps. The LVT scan flip-flop gives about
+53 ps clock to Q and 24 ps setup at SS. The hold uncertainty is 8 ps at both corners.
 
 No combinational path runs from one SRAM output to an SRAM input in one
 cycle, and all outputs are registered. The SRAMs have a typical-only model

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : slew and setup repair on the routed database
+# eco.tcl : slew, setup and hold repair on the routed database
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -187,6 +187,16 @@ foreach inst [$block getInsts] {
     }
 }
 report_worst_slack -max -digits 1
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+# The same holds for hold at the fast corner: a few ends, mostly the scan
+# inputs of the chains' first flip-flops behind their ports, fall under the
+# flow's hold margin on the extracted wires and are padded here.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+report_worst_slack -min -digits 1
 
 # Buffers inserted above are new instances, which count as changed too
 foreach inst [$block getInsts] {
