@@ -122,6 +122,10 @@ export PROJECT_SDC            = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 8
 
+# The ECO's hold repair pads only the ends that miss the margin. The tool's
+# own option for it is added in tools/tools.mk.
+export ECO_HOLD_ARGS = $(ECO_HOLD_TOOL_ARGS)
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

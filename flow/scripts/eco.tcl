@@ -195,7 +195,19 @@ report_worst_slack -max -digits 1
 # The same holds for hold at the fast corner: a few ends, mostly the scan
 # inputs of the chains' first flip-flops behind their ports, fall under the
 # flow's hold margin on the extracted wires and are padded here.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+#
+# The delivered constraints take as the ports' reference the register
+# nearest the mean arrival at SS, which at FF arrives 13 ps before the one
+# that the block's own constraints take there (run 15). The digitizer and
+# results inputs are therefore padded against a minimum input delay 5 ps
+# below the block's own, so that with the margin they hold 13 ps over it,
+# and the project's constraints are read again after the repair.
+set port_hold_offset 5
+set core_inputs [get_ports {dig_data_i[*] dig_trig_i[*] dig_frac_i[*] res_tready_i}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -$port_hold_offset $core_inputs
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 
 # Buffers inserted above are new instances, which count as changed too
