@@ -9,12 +9,16 @@ edge. The views are written by ``make views`` into ``build/views`` from the
 routed database, and the LEF abstract and the digitizer pin order are also
 committed under ``handoff/``.
 
-Every figure below names the run it comes from. "Run 11" is the final
-layout, the routed database of run 11 after its ECO stage, with the bank row
-of the pomelo-psa specification, section 10.2, and the power grid of section
-11.2. Its figures were measured with the scripts named in each section.
-"S06" is the sign-off run of record. The sign-off status of the block is
-given in the README.
+Every figure below names the run it comes from. "Run 15" is the final
+layout, the routed database of run 15 after its ECO stage, with the bank row
+of the pomelo-psa specification, section 10.2, and the clock tree and power
+grid of section 11. Its figures were measured with the scripts named in each
+section. "Run 11" is the layout of release 1.0, and a figure still names it
+where the new layout was not measured again. "S07" is the sign-off run of
+record of run 15. Its figures were not yet available when these notes were
+written, so each figure marked "S07?" is that of S06, the sign-off run of
+run 11, and will be replaced by the figure of S07. The sign-off status of
+the block is given in the README.
 
 =============
 1  Outline
@@ -26,11 +30,11 @@ The pin order and the edges below hold for placement in R0.
 =================  ==========================================  ========
 Item               Value                                       Run
 =================  ==========================================  ========
-Class              BLOCK                                       run 11
-Die                302.40 x 153.36 um                          run 11
-Core               298.08 x 149.04 um, 2.16 um inside each     run 11
+Class              BLOCK                                       run 15
+Die                302.40 x 153.36 um                          run 15
+Core               298.08 x 149.04 um, 2.16 um inside each     run 15
                    edge of the die
-Origin             (0, 0) at the lower-left corner of the die  run 11
+Origin             (0, 0) at the lower-left corner of the die  run 15
 =================  ==========================================  ========
 
 ==========
@@ -43,12 +47,12 @@ die from its edge. The pins lie on the edges listed below.
 =======  ==========================================  =====  =====  ========================  ========
 Edge     Ports                                       Pins   Layer  Span (um)                 Run
 =======  ==========================================  =====  =====  ========================  ========
-West     ``dig_``                                    152    M4     y 3.180 to 150.204        run 11
-East     ``res_``                                    68     M4     y 6.156 to 63.180         run 11
-North    ``apb_``, with ``apb_pclk_i`` and           83     M5     x 10.140 to 84.156        run 11
+West     ``dig_``                                    152    M4     y 3.180 to 150.204        run 15
+East     ``res_``                                    68     M4     y 6.156 to 63.180         run 15
+North    ``apb_``, with ``apb_pclk_i`` and           83     M5     x 10.140 to 84.156        run 15
          ``apb_presetn_i``
-North    ``rst_ni`` and ``clk_i``                    2      M5     x 149.196 and 151.212     run 11
-North    ``scan_``                                   33     M5     x 161.196 to 290.220      run 11
+North    ``rst_ni`` and ``clk_i``                    2      M5     x 149.196 and 151.212     run 15
+North    ``scan_``                                   33     M5     x 161.196 to 290.220      run 15
 =======  ==========================================  =====  =====  ========================  ========
 
 The supplies VDD and VSS are pins on the M9 straps (section 9).
@@ -65,10 +69,10 @@ channels occupy the spans below.
 =======  ========================  ========
 Channel  Span (um)                 Run
 =======  ========================  ========
-0        y 3.180 to 39.180         run 11
-1        y 40.140 to 76.188        run 11
-2        y 77.148 to 113.196       run 11
-3        y 114.156 to 150.204      run 11
+0        y 3.180 to 39.180         run 15
+1        y 40.140 to 76.188        run 15
+2        y 77.148 to 113.196       run 15
+3        y 114.156 to 150.204      run 15
 =======  ========================  ========
 
 The layer, x and y of every digitizer pin are listed in
@@ -79,7 +83,7 @@ The layer, x and y of every digitizer pin are listed in
 ==========================
 
 The abstract obstructs M1 to M9, and the threshold-voltage implant layers,
-over the whole outline (run 11). The chip therefore routes nothing across the
+over the whole outline (run 15). The chip therefore routes nothing across the
 block and reaches it only at the edge pins and at the VDD and VSS straps on
 M9. Inside the block, signals use M1 to M7 and the power grid uses M8 and M9.
 
@@ -101,6 +105,14 @@ Shift clocks      both ports        10 ns       as above           ``shift``
 In ``shift`` (``scan_en_i`` = 1) both clock ports carry the 100 MHz shift
 clock under the same clock names.
 
+The tree of ``core_clk`` is built from ``clk_i`` over the registers, the
+inferred clock gates and one copy of each path's clock gate. The copy drives
+the path's registers. The original gate drives only the path's eight SRAM
+banks and takes its clock from the first level of the tree, so the banks are
+clocked well ahead of the registers that feed them. The levels of the tree
+are BUFx12, BUFx16f or BUFx24 buffers. The tree is described in the
+pomelo-psa specification, section 11.1.
+
 4.1  Insertion delay
 --------------------
 
@@ -108,34 +120,38 @@ The chip's tree must balance the registers that launch into and capture from
 the ``dig_`` and ``res_`` ports against the mean clock arrival at the block's
 port registers. The table below gives that arrival from an ideal edge at the
 pin, at the midpoint of the early and late arrival with the 5% derates of the
-constraints. It was measured on run 11 by ``make insertion-delay``
-(``scripts/insertion_delay.tcl``, one corner a session, functional
-constraints of the views).
+constraints. It was measured on run 15 with ``scripts/insertion_delay.tcl``
+(``make insertion-delay``), one corner a session, with the functional
+constraints of the views.
 
 =================================  =========  ========  ========  ========  ========
 Registers                          Count      SS (ps)   TT (ps)   FF (ps)   Run
 =================================  =========  ========  ========  ========  ========
-``dig_`` port registers            152        289.7     226.5     191.9     run 11
-``res_`` port registers            71         303.0     236.3     199.7     run 11
-``dig_`` and ``res_`` together     223        293.9     229.6     194.4     run 11
-All ``core_clk`` flip-flops        21,570     304.3     233.7     195.8     run 11
-``apb_`` port registers            155        124.9     96.3      80.8      run 11
+``dig_`` port registers            152        267.5     214.1     186.1     run 15
+``res_`` port registers            71         277.1     217.2     185.6     run 15
+``dig_`` and ``res_`` together     223        270.5     215.1     185.9     run 15
+All ``core_clk`` flip-flops        21,570     266.5     211.0     182.3     run 15
+``apb_`` port registers            155        124.4     96.8      82.5      run 15
 =================================  =========  ========  ========  ========  ========
 
-At SS the ``dig_`` port registers arrive between 286.6 and 292.7 ps and the
-``res_`` port registers between 301.0 and 310.4 ps (run 11). The constraints
+At SS the ``dig_`` port registers arrive between 265.5 and 272.2 ps and the
+``res_`` port registers between 264.1 and 279.6 ps (run 15). The constraints
 count the port budgets from the mean of all ``core_clk`` flip-flops, and the
 SDC names the flip-flop nearest that mean as its reference. That mean lies
-10.4 ps after the port registers' mean at SS, 4.1 ps after it at TT and
-1.4 ps after it at FF (run 11).
+4.0 ps before the port registers' mean at SS, 4.1 ps before it at TT and
+3.6 ps before it at FF (run 15).
+
+A chip tree that was balanced to release 1.0 must be balanced again. The
+mean arrival at the ``dig_`` and ``res_`` port registers is 23.4 ps earlier
+at SS than in run 11, 14.5 ps earlier at TT and 8.5 ps earlier at FF.
 
 The arrival grows with the transition at the clock pin. With a
 ``BUFx4_ASAP7_75t_R`` driving the clock ports, as in the block's own
-constraints, the SS means are 303.3 ps at the ``dig_`` and ``res_`` port
-registers and 137.0 ps at the ``apb_`` port registers (run 11). The timing
+constraints, the SS means are 280.2 ps at the ``dig_`` and ``res_`` port
+registers and 135.8 ps at the ``apb_`` port registers (run 15). The timing
 views carry the clock tree delay against the input transition. ``clk_i``
-loads its driver with 2.1 to 2.7 fF and ``apb_pclk_i`` with 3.1 to 3.8 fF in
-the slow view (run 11).
+loads its driver with 2.2 to 2.7 fF and ``apb_pclk_i`` with 2.8 to 3.4 fF in
+the slow view (run 15).
 
 =========================
 5  Digitizer transport
@@ -157,8 +173,8 @@ SDC and SPEF is listed below (section 12).
 =========================  =============  ============  ========
 Ports                      Setup, SS      Hold, FF      Run
 =========================  =============  ============  ========
-``dig_`` inputs            +29.8 ps       +6.3 ps       run 11
-``dig_trig_en_o``          +67.3 ps       +66.7 ps      run 11
+``dig_`` inputs            +33.5 ps       +2.3 ps       run 15
+``dig_trig_en_o``          +83.3 ps       +50.6 ps      run 15
 =========================  =============  ============  ========
 
 =============================
@@ -171,15 +187,21 @@ slack that the block leaves with the delivered views (section 12).
 =====================  ============  ===========  ==========  ==========  ========
 Ports                  Clock         Outside      Setup, SS   Hold, FF    Run
 =====================  ============  ===========  ==========  ==========  ========
-``res_tready_i``       ``core_clk``  321 ps       +36.7 ps    +20.6 ps    run 11
-``res_`` outputs       ``core_clk``  321 ps       +125.9 ps   +44.5 ps    run 11
-``apb_`` inputs        ``apb_clk``   5 ns         +4,013 ps   +9.1 ps     run 11
-``apb_`` outputs       ``apb_clk``   5 ns         +4,542 ps   +43.0 ps    run 11
+``res_tready_i``       ``core_clk``  321 ps       +54.4 ps    +7.2 ps     run 15
+``res_`` outputs       ``core_clk``  321 ps       +124.9 ps   +50.3 ps    run 15
+``apb_`` inputs        ``apb_clk``   5 ns         +4,027 ps   +6.9 ps     run 15
+``apb_`` outputs       ``apb_clk``   5 ns         +4,561 ps   +46.1 ps    run 15
 ``scan_`` in ``func``  shift clocks  5 ns         n/a         n/a
 =====================  ============  ===========  ==========  ==========  ========
 
 The minimum external delay is 0 on every port. In ``shift`` every port has
 5 ns outside.
+
+The delivered SDC names as its reference the flip-flop nearest the mean
+arrival at SS, which arrives about 13 ps before the mean at FF. The ECO
+therefore pads the ``dig_`` and ``res_`` inputs for hold against a minimum
+input delay 5 ps below the block's own, so that the delivered views hold
+them at FF too, with the small margins in the tables above (run 15).
 
 =============
 7  Resets
@@ -213,16 +235,21 @@ The block has 16 scan chains, listed below. Chain c runs from
 ==========  ================================  ==============  ========
 Chains      Clock                             Flip-flops      Run
 ==========  ================================  ==============  ========
-0 to 14     ``core_clk`` (``clk_i``)          1,438 each      run 11
-15          ``apb_clk`` (``apb_pclk_i``)      237             run 11
+0 to 14     ``core_clk`` (``clk_i``)          1,438 each      run 15
+15          ``apb_clk`` (``apb_pclk_i``)      237             run 15
 ==========  ================================  ==============  ========
 
 Shift runs at 100 MHz on both clock ports with ``scan_en_i`` = 1, so the
 longest chain loads in 1,438 cycles (14.4 us). Every scan flip-flop has an
 inverted output only, so each position inverts the shifted bit. The scan
-outputs are 0 in ``func``, and the SRAMs are not in the chains. The layout
-writes the order of every chain with its positions (``scan_chains.txt`` in
-the flow results).
+outputs are 0 in ``func``, and the SRAMs are not in the chains.
+
+The chains are stitched at placement. Once the clock tree is built, the
+flip-flops of each chain are put in order by clock leaf, because a shift
+path between two leaves needs hold buffers for their skew at FF. Each chain
+keeps its flip-flops, its ports and its first and last flip-flop, and the
+lengths above are those of the reordered chains. The layout writes the order
+of every chain with its positions (``scan_chains.txt`` in the flow results).
 
 =================
 9  Power feed
@@ -230,9 +257,11 @@ the flow results).
 
 The grid ends in VDD and VSS straps on M9, 1.6 um wide and 5.4 um apart for
 each net, which run north to south over the whole core. The abstract gives
-them as the supply pins (55 VDD and 55 VSS shapes, run 11). Below them, M8
+them as the supply pins (55 VDD and 55 VSS shapes, run 15). Below them, M8
 carries a strap over every row rail and over every supply line of the SRAM
-banks, as described in the pomelo-psa specification, section 11.2.
+banks. Every crossing of a row rail with an M9 strap of its net has a via
+stack with two cuts on each via layer from M2 to M9. The grid is described
+in the pomelo-psa specification, section 11.2.
 
 The chip feeds the straps from an array of 8 x 4 bumps on a 40 um pitch,
 centred on the core, with VDD and VSS alternating as on a chessboard. Each
@@ -258,10 +287,10 @@ specification's figure for the bank on top.
 ===============================  ============================  ========
 Figure                           Value                         Run
 ===============================  ============================  ========
-Static drop, VDD                 13.4 mV (1.91%), within 3%    S06
-Static drop, VSS                 14.7 mV (2.10%), within 3%    S06
-Power on the workload run        197.2 mW                      S06
-SRAM power (estimate)            About 2.94 mW a bank from     S06
+Static drop, VDD                 13.4 mV (1.91%), within 3%    S07?
+Static drop, VSS                 14.7 mV (2.10%), within 3%    S07?
+Power on the workload run        197.2 mW                      S07?
+SRAM power (estimate)            About 2.94 mW a bank from     S07?
                                  Liberty, plus 3 mW per
                                  256x32 and 6 mW per
                                  256x128, about 119 mW in all
@@ -282,18 +311,18 @@ listed below.
 =========================  =====================================  ==================  ========
 File                       Content                                Corner              Run
 =========================  =====================================  ==================  ========
-``pomelo_psa_slow.lib``    Timing model                           SS, 0.63 V, 100 C   run 11
-``pomelo_psa_fast.lib``    Timing model                           FF, 0.77 V, 0 C     run 11
-``pomelo_psa.sdc``         Functional constraints                 both, reference     run 11
+``pomelo_psa_slow.lib``    Timing model                           SS, 0.63 V, 100 C   run 15
+``pomelo_psa_fast.lib``    Timing model                           FF, 0.77 V, 0 C     run 15
+``pomelo_psa.sdc``         Functional constraints                 both, reference     run 15
                                                                   pins chosen at SS
-``pomelo_psa.spef``        Extracted parasitics                   one set for both    run 11
-``pomelo_psa.v``           Routed netlist with fill, decap and    any                 run 11
+``pomelo_psa.spef``        Extracted parasitics                   one set for both    run 15
+``pomelo_psa.v``           Routed netlist with fill, decap and    any                 run 15
                            tap cells
-``pomelo_psa.lef``         Abstract                               any                 run 11
-``pomelo_psa.gds``         Layout                                 any                 run 11
-``pomelo_psa_slices.txt``  Slice sites (x, y, orientation,        any                 run 11
+``pomelo_psa.lef``         Abstract                               any                 run 15
+``pomelo_psa.gds``         Layout                                 any                 run 15
+``pomelo_psa_slices.txt``  Slice sites (x, y, orientation,        any                 run 15
                            instance)
-``slices.tcl``             Slice placement script                 any                 run 11
+``slices.tcl``             Slice placement script                 any                 run 15
 =========================  =====================================  ==================  ========
 
 There is no typical timing view and no view of the ``shift`` mode.
@@ -301,17 +330,17 @@ There is no typical timing view and no view of the ``shift`` mode.
 10.1  Minimum period of the slow view
 -------------------------------------
 
-The slow view gives ``clk_i`` a minimum period of 724.6 ps, so a chip timing
-run that reads it flags a violation of 10.6 ps at 714 ps (run 11). The
-netlist with the delivered SDC and SPEF gives 708.0 ps, and 749.6 ps when
-the credit for the common clock path is taken off (run 11, OpenSTA
-``report_clock_min_period``, SS in a session of its own). The view's figure
-lies between the two, so the view appears to keep only part of the credit.
-On ``apb_clk`` the view and the netlist with the credit agree within 0.1 ps
-(843.5 ps). The netlist meets setup at 714 ps with the credit, with 6.0 ps
-to spare on its worst ``core_clk`` path, so the minimum-period check of the
-slow view is to be judged against the netlist until the view is written
-with the whole credit. The fast view gives 416.4 ps (run 11).
+The slow view gives ``clk_i`` a minimum period of 708.7 ps, within the
+period of 714 ps, and the fast view gives 411.9 ps (run 15). The timer that
+writes the views is stricter than the sign-off timer on the full adders
+(``FAx1``), whose carry arcs it makes 7 to 9 ps slower each (run 12). The
+last step of the ECO therefore times the block at SS in a session of its
+own, as the view writer does, and repairs setup there by threshold swaps.
+
+The slow view may be used as it is. A timing run with the netlist, SDC and
+SPEF gives a few ps more slack on the ``core_clk`` paths than the view. The
+worst ``core_clk`` setup slack at SS is 14.4 ps with the netlist and 5.3 ps
+in the view (run 15, on the flow's own extraction).
 
 The view writer also leaves out path exceptions that name a ``-to`` or
 ``-through`` object. In these constraints these are the bounds between the
@@ -331,7 +360,7 @@ insertion delay at TT uses the one extraction of the routed layout.
 12  Reading the views
 ===============================
 
-The views of run 11 were read once as the chip reads them, with the commands
+The views of run 15 were read once as the chip reads them, with the commands
 below, from the project's root after ``make views``.
 
 ==================================  ===============================================================
@@ -347,27 +376,28 @@ Command                             What it reads
                                     byte for byte
 ==================================  ===============================================================
 
-The results are listed below. ``make views-check`` ends in a failure,
-because the slow view misses its minimum period.
+The results are listed below. Every part of ``make views-check`` passes on
+run 15. The check does not judge the port slacks, which are given in
+sections 5 and 6.
 
 =================================  ===========================================================  ========
 Reading                            Result                                                       Run
 =================================  ===========================================================  ========
-Abstract on the technology LEF     Loads as class BLOCK, 302.40 x 153.36 um. Its 338 signal     run 11
+Abstract on the technology LEF     Loads as class BLOCK, 302.40 x 153.36 um. Its 338 signal     run 15
                                    pins equal the netlist's ports, lie on the edges and
                                    layers of section 2, and the 152 digitizer pins are in
                                    the order of section 2.1. VDD and VSS are on M9.
-Timing models, SS and FF           Every ``dig_``, ``res_`` and ``apb_`` data port has its      run 11
+Timing models, SS and FF           Every ``dig_``, ``res_`` and ``apb_`` data port has its      run 15
                                    setup and hold checks or its clock-to-output arcs (152,
                                    68 and 79 ports). ``apb_paddr_i[1:0]`` has no arc, since
-                                   the register map is word aligned. The slow view fails on
-                                   its minimum period (section 10.1).
-Netlist, SDC and SPEF, SS and FF   The SDC reads without a warning. Every port budget equals    run 11
+                                   the register map is word aligned. Both views meet their
+                                   minimum period (section 10.1).
+Netlist, SDC and SPEF, SS and FF   The SDC reads without a warning. Every port budget equals    run 15
                                    the specification's: 464 ps on 152 ``dig_`` ports, 321 ps
                                    on 68 ``res_`` ports, 5 ns on 81 ``apb_`` and 33 ``scan_``
-                                   ports, minimum 0. The 119,418 fill, decap and tap cells
+                                   ports, minimum 0. The 117,741 fill, decap and tap cells
                                    have no timing view.
-Committed abstract and pin order   Equal byte for byte to the ones built from run 11            run 11
+Committed abstract and pin order   Equal byte for byte to the ones built from run 15            run 15
                                    (section 13)
 =================================  ===========================================================  ========
 
@@ -380,18 +410,18 @@ table.
 ======================  ================  ===================================  ========
 Port                    Arc               Rise, fall (ps)                      Run
 ======================  ================  ===================================  ========
-``dig_data_i[0]``       setup             -161.1, -157.7                       run 11
-``dig_data_i[0]``       hold              222.2, 227.5                         run 11
-``dig_trig_i[0]``       setup             -170.4, -161.7                       run 11
-``dig_trig_i[0]``       hold              231.0, 231.5                         run 11
-``dig_trig_en_o[0]``    clock to output   439.1, 441.2 late, 426.0, 428.4      run 11
+``dig_data_i[0]``       setup             -116.2, -111.0                       run 15
+``dig_data_i[0]``       hold              180.2, 183.9                         run 15
+``dig_trig_i[0]``       setup             -122.7, -109.2                       run 15
+``dig_trig_i[0]``       hold              186.0, 182.4                         run 15
+``dig_trig_en_o[0]``    clock to output   367.6, 367.6 late, 352.4, 352.8      run 15
                                           early
-``res_tready_i``        setup             6.9, 8.3                             run 11
-``res_tready_i``        hold              209.1, 209.3                         run 11
-``res_tvalid_o``        clock to output   427.0, 424.6 late, 410.5, 408.3      run 11
+``res_tready_i``        setup             28.4, 34.2                           run 15
+``res_tready_i``        hold              200.1, 190.6                         run 15
+``res_tvalid_o``        clock to output   393.7, 391.8 late, 376.9, 375.1      run 15
                                           early
-``apb_pwdata_i[0]``     setup             213.8, 253.5                         run 11
-``apb_pwdata_i[0]``     hold              40.5, 54.2                           run 11
+``apb_pwdata_i[0]``     setup             213.4, 253.5                         run 15
+``apb_pwdata_i[0]``     hold              38.4, 56.9                           run 15
 ======================  ================  ===================================  ========
 
 Each failing input was seen to fail once: the abstract with two digitizer
@@ -399,12 +429,12 @@ pins swapped, a slow view whose setup check of ``dig_data_i[0]`` names the
 wrong clock, an SDC that gives ``dig_data_i[3]`` 400 ps, an SDC line that
 names a port the netlist does not have, and a pin order or abstract that
 differs from the committed one or is missing. These inputs were tried on an
-earlier run and not again on run 11.
+earlier run and not again on run 15.
 
 Not read: the GDS, on which DRC and LVS are left to the sign-off, the slice
 placement script, which was not run on a chip database, and the SPEF outside
 the netlist sessions. The sign-off comparison of the committed abstract and
-pin order with the built ones was not run on run 11. The chip's own timing
+pin order with the built ones was not run on run 15. The chip's own timing
 with these views was not run, so the insertion delay of section 4.1 has not
 been balanced against a chip tree.
 
@@ -414,18 +444,18 @@ been balanced against a chip tree.
 
 The abstract and digitizer pin order committed for the RTL freeze were
 written from run 06, and the abstract has since been refreshed by ``make
-handoff``. The abstract built from run 11 is equal byte for byte to the
+handoff``. The abstract built from run 15 is equal byte for byte to the
 committed ``handoff/pomelo_psa.lef``, and the pin order to
 ``handoff/digitizer_pin_order.txt`` (compared with ``cmp``), so the final
 layout changes nothing in the committed views. Against the RTL freeze, run
-11 keeps the class, the outline, the 338 signal pins with their shapes and
+15 keeps the class, the outline, the 338 signal pins with their shapes and
 layers, and the 15 obstructions (M1 to M9 and the six threshold-voltage
 implant layers, each over the whole outline). The digitizer pin order file
 is equal byte for byte to the one of the RTL freeze, so the signal pins and
 their order have not changed. Only the supply pins differ, as listed below.
 
 =====================  ==================  ==================================================
-Item                   RTL freeze          Run 11
+Item                   RTL freeze          Run 15
 =====================  ==================  ==================================================
 Signal pins            338                 338, same names, shapes and layers
 Digitizer pin order    152 pins            Unchanged

@@ -72,8 +72,8 @@ freeze.
 Port budgets count from the mean clock arrival at the registers of the
 port's clock domain, which the constraints take from the built tree at every
 corner. The port registers of ``dig_`` and ``res_`` are balanced as stated in the
-pomelo-psa specification, section 11.1, and their mean arrival lies up to
-about 10 ps before the domain's, as the pomelo-psa integration notes, section
+pomelo-psa specification, section 11.1, and their mean arrival lies within
+about 10 ps of the domain's, as the pomelo-psa integration notes, section
 4.1, give for each corner. The budgets are listed below, with the part left
 inside the block.
 

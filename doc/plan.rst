@@ -855,7 +855,9 @@ about two repeaters. Above the copy stand the root and one level, so the
 path registers lie about nine levels from the port. The 649 inferred gates
 and their registers are balanced against them. At 30 to 35 ps
 a level at SS, with the wire of each level, the tree is expected at about
-290 ps at SS and about two thirds of that, 195 ps, at FF.
+290 ps at SS and about two thirds of that, 195 ps, at FF. The table gives
+the late arrival at the registers, with the constraints' clock driver and
+derates, as ``scripts/clock_tree_report.tcl`` reads it.
 
 =====================================  ============  ============  ============
 Insertion at the registers             Levels        SS (ps)       FF (ps)
