@@ -34,69 +34,37 @@ set ::bank_clocks $bank_clocks
 puts "cts.tcl: [llength $bank_clocks] bank clock pins taken off the tree"
 
 # ------------------------------------------------------------------------------
-# Path clock gates, one for the registers and one for the banks
+# Path clock gates
 # ------------------------------------------------------------------------------
 
-# Each path's gate drives its datapath and its banks. The banks must be
-# clocked well ahead of their interface registers (section 11.1 of the
-# specification), and a subtree of their own would be balanced against the
-# registers. The gate is therefore copied, with the same clock, enable and
-# test enable: the copy takes the registers and stands at their centre, and
-# the original keeps the banks and stands at theirs (post_cts.tcl joins them).
-# Copies for clusters of 24, 192 and 384 sinks shortened the tree by up to
-# 20 ps more, but parted neighbouring pipeline stages, which then needed up
-# to twice the hold buffers (run 15).
-set copy_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
-
-proc centre_of_pins {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
+# Each path's gate drives the whole subtree of its path, so it stands at the
+# centre of its sinks and the subtree grows from there. The wrapper's RVT
+# gate is taken to the SLVT ICGx3, which put the registers 20 to 30 ps
+# earlier in the tree (run 15). Copies of the gate for the registers or for
+# clusters of them shortened the tree too, but left the equivalence of the
+# layout with the RTL unproved and cost hold buffers (run 15).
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^g_path\[(\d+)\]\.u_path\.u_clock_gate\.u_icg$} $name -> path]} {
+    if {![regexp {^g_path\[\d+\]\.u_path\.u_clock_gate\.u_icg$} $name]} {
         continue
     }
-    set gated [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated getITerms] {
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
         }
     }
-    set copy_name "path_register_clock_gate_$path"
-    set copy [odb::dbInst_create $block $copy_master $copy_name]
-    foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "${copy_name}_clock"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $copy setLocation {*}[centre_of_pins $sinks]
-    $copy setPlacementStatus PLACED
-
-    set bank_pins {}
-    foreach entry $::bank_clocks {
-        lassign $entry bank_name root_name
-        if {$root_name eq [$gated getName]} {
-            lappend bank_pins [[$block findInst $bank_name] findITerm clk]
-        }
-    }
-    $inst setLocation {*}[centre_of_pins $bank_pins]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst swapMaster $gate_master
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts [format "cts.tcl: %s copied for its %d registers, the original kept for %d banks" \
-        $name [llength $sinks] [llength $bank_pins]]
+    puts [format "cts.tcl: %s (%s) at the centre of %d sinks, (%.1f, %.1f) um" $name [$gate_master getName] \
+        [llength $xs] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-global_connect
 detailed_placement

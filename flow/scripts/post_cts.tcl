@@ -55,42 +55,6 @@ foreach entry $::bank_clocks {
     lassign $entry bank_name root_name
     dict lappend roots $root_name [$block findInst $bank_name]
 }
-
-# The builder hangs each bank gate, which drives no register, at the depth of
-# the registers. Its clock is taken instead from its own branch of the tree,
-# this many buffers below the port, so that the banks lead their registers.
-set bank_gate_depth 1
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-dict for {root_name banks} $roots {
-    set gate [driver_of [$block findNet $root_name]]
-    set clock_pin [$gate findITerm CLK]
-    set ancestors [list [$clock_pin getNet]]
-    while {[llength [[lindex $ancestors 0] getBTerms]] == 0} {
-        set driver [driver_of [lindex $ancestors 0]]
-        if {$driver eq ""} {
-            error "post_cts.tcl: the clock of [$gate getName] has no source"
-        }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm CLK]
-        }
-        set ancestors [linsert $ancestors 0 [$input getNet]]
-    }
-    set source [lindex $ancestors [expr {min($bank_gate_depth, [llength $ancestors] - 1)}]]
-    $clock_pin disconnect
-    $clock_pin connect $source
-    puts [format "post_cts.tcl: %s clocked from %s, %d of %d nets below the port" \
-        [string map {\\ {}} [$gate getName]] [$source getName] [lsearch $ancestors $source] [expr {[llength $ancestors] - 1}]]
-}
 set path_index 0
 dict for {root_name banks} $roots {
     set root [$block findNet $root_name]
