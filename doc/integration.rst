@@ -106,12 +106,12 @@ In ``shift`` (``scan_en_i`` = 1) both clock ports carry the 100 MHz shift
 clock under the same clock names.
 
 The tree of ``core_clk`` is built from ``clk_i`` over the registers, the
-inferred clock gates and one copy of each path's clock gate. The copy drives
-the path's registers. The original gate drives only the path's eight SRAM
-banks and takes its clock from the first level of the tree, so the banks are
-clocked well ahead of the registers that feed them. The levels of the tree
-are BUFx12, BUFx16f or BUFx24 buffers. The tree is described in the
-pomelo-psa specification, section 11.1.
+inferred clock gates and the two path clock gates. Each path's gate stands
+at the centre of its path's registers, and its output also drives the
+path's eight SRAM banks through a short branch, so the banks are clocked
+well ahead of the registers that feed them. The levels of the tree are
+BUFx12, BUFx16f or BUFx24 buffers. The tree is described in the pomelo-psa
+specification, section 11.1.
 
 4.1  Insertion delay
 --------------------
@@ -127,28 +127,28 @@ constraints of the views.
 =================================  =========  ========  ========  ========  ========
 Registers                          Count      SS (ps)   TT (ps)   FF (ps)   Run
 =================================  =========  ========  ========  ========  ========
-``dig_`` port registers            152        267.5     214.1     186.1     run 15
-``res_`` port registers            71         277.1     217.2     185.6     run 15
-``dig_`` and ``res_`` together     223        270.5     215.1     185.9     run 15
-All ``core_clk`` flip-flops        21,570     266.5     211.0     182.3     run 15
+``dig_`` port registers            152        258.4     205.7     178.1     run 15
+``res_`` port registers            71         262.3     204.5     173.2     run 15
+``dig_`` and ``res_`` together     223        259.7     205.4     176.6     run 15
+All ``core_clk`` flip-flops        21,570     262.3     207.3     178.8     run 15
 ``apb_`` port registers            155        124.4     96.8      82.5      run 15
 =================================  =========  ========  ========  ========  ========
 
-At SS the ``dig_`` port registers arrive between 265.5 and 272.2 ps and the
-``res_`` port registers between 264.1 and 279.6 ps (run 15). The constraints
+At SS the ``dig_`` port registers arrive between 252.1 and 265.1 ps and the
+``res_`` port registers between 253.2 and 264.5 ps (run 15). The constraints
 count the port budgets from the mean of all ``core_clk`` flip-flops, and the
 SDC names the flip-flop nearest that mean as its reference. That mean lies
-4.0 ps before the port registers' mean at SS, 4.1 ps before it at TT and
-3.6 ps before it at FF (run 15).
+2.6 ps after the port registers' mean at SS, 1.9 ps after it at TT and
+2.2 ps after it at FF (run 15).
 
 A chip tree that was balanced to release 1.0 must be balanced again. The
-mean arrival at the ``dig_`` and ``res_`` port registers is 23.4 ps earlier
-at SS than in run 11, 14.5 ps earlier at TT and 8.5 ps earlier at FF.
+mean arrival at the ``dig_`` and ``res_`` port registers is 34.2 ps earlier
+at SS than in run 11, 24.2 ps earlier at TT and 17.8 ps earlier at FF.
 
 The arrival grows with the transition at the clock pin. With a
 ``BUFx4_ASAP7_75t_R`` driving the clock ports, as in the block's own
-constraints, the SS means are 280.2 ps at the ``dig_`` and ``res_`` port
-registers and 135.8 ps at the ``apb_`` port registers (run 15). The timing
+constraints, the SS means are 269.3 ps at the ``dig_`` and ``res_`` port
+registers and 135.9 ps at the ``apb_`` port registers (run 15). The timing
 views carry the clock tree delay against the input transition. ``clk_i``
 loads its driver with 2.2 to 2.7 fF and ``apb_pclk_i`` with 2.8 to 3.4 fF in
 the slow view (run 15).
@@ -173,8 +173,8 @@ SDC and SPEF is listed below (section 12).
 =========================  =============  ============  ========
 Ports                      Setup, SS      Hold, FF      Run
 =========================  =============  ============  ========
-``dig_`` inputs            +33.5 ps       +2.3 ps       run 15
-``dig_trig_en_o``          +83.3 ps       +50.6 ps      run 15
+``dig_`` inputs            +24.8 ps       +8.8 ps       run 15
+``dig_trig_en_o``          +123.4 ps      +42.7 ps      run 15
 =========================  =============  ============  ========
 
 =============================
@@ -187,10 +187,10 @@ slack that the block leaves with the delivered views (section 12).
 =====================  ============  ===========  ==========  ==========  ========
 Ports                  Clock         Outside      Setup, SS   Hold, FF    Run
 =====================  ============  ===========  ==========  ==========  ========
-``res_tready_i``       ``core_clk``  321 ps       +54.4 ps    +7.2 ps     run 15
-``res_`` outputs       ``core_clk``  321 ps       +124.9 ps   +50.3 ps    run 15
-``apb_`` inputs        ``apb_clk``   5 ns         +4,027 ps   +6.9 ps     run 15
-``apb_`` outputs       ``apb_clk``   5 ns         +4,561 ps   +46.1 ps    run 15
+``res_tready_i``       ``core_clk``  321 ps       +68.2 ps    +15.0 ps    run 15
+``res_`` outputs       ``core_clk``  321 ps       +119.0 ps   +45.0 ps    run 15
+``apb_`` inputs        ``apb_clk``   5 ns         +4,027 ps   +7.0 ps     run 15
+``apb_`` outputs       ``apb_clk``   5 ns         +4,558 ps   +46.2 ps    run 15
 ``scan_`` in ``func``  shift clocks  5 ns         n/a         n/a
 =====================  ============  ===========  ==========  ==========  ========
 
@@ -198,10 +198,11 @@ The minimum external delay is 0 on every port. In ``shift`` every port has
 5 ns outside.
 
 The delivered SDC names as its reference the flip-flop nearest the mean
-arrival at SS, which arrives about 13 ps before the mean at FF. The ECO
-therefore pads the ``dig_`` and ``res_`` inputs for hold against a minimum
-input delay 5 ps below the block's own, so that the delivered views hold
-them at FF too, with the small margins in the tables above (run 15).
+arrival at SS (``g_path[0].u_path.u_farrow.frac_hold_q[0]``), which arrives
+11 to 13 ps before the flip-flop that the block's own constraints take at
+FF. The ECO therefore pads the ``dig_`` and ``res_`` inputs for hold
+against a minimum input delay 5 ps below the block's own, so that the
+delivered views hold them at FF too (run 15).
 
 =============
 7  Resets
@@ -330,17 +331,17 @@ There is no typical timing view and no view of the ``shift`` mode.
 10.1  Minimum period of the slow view
 -------------------------------------
 
-The slow view gives ``clk_i`` a minimum period of 708.7 ps, within the
-period of 714 ps, and the fast view gives 411.9 ps (run 15). The timer that
+The slow view gives ``clk_i`` a minimum period of 707.5 ps, within the
+period of 714 ps, and the fast view gives 416.8 ps (run 15). The timer that
 writes the views is stricter than the sign-off timer on the full adders
 (``FAx1``), whose carry arcs it makes 7 to 9 ps slower each (run 12). The
 last step of the ECO therefore times the block at SS in a session of its
 own, as the view writer does, and repairs setup there by threshold swaps.
 
 The slow view may be used as it is. A timing run with the netlist, SDC and
-SPEF gives a few ps more slack on the ``core_clk`` paths than the view. The
-worst ``core_clk`` setup slack at SS is 14.4 ps with the netlist and 5.3 ps
-in the view (run 15, on the flow's own extraction).
+SPEF reads the internal ``core_clk`` paths with the sign-off timer, which
+gives them more slack than the view, and its worst setup ends at SS are
+the ``dig_`` inputs (section 5).
 
 The view writer also leaves out path exceptions that name a ``-to`` or
 ``-through`` object. In these constraints these are the bounds between the
@@ -395,7 +396,7 @@ Timing models, SS and FF           Every ``dig_``, ``res_`` and ``apb_`` data po
 Netlist, SDC and SPEF, SS and FF   The SDC reads without a warning. Every port budget equals    run 15
                                    the specification's: 464 ps on 152 ``dig_`` ports, 321 ps
                                    on 68 ``res_`` ports, 5 ns on 81 ``apb_`` and 33 ``scan_``
-                                   ports, minimum 0. The 117,741 fill, decap and tap cells
+                                   ports, minimum 0. The 117,588 fill, decap and tap cells
                                    have no timing view.
 Committed abstract and pin order   Equal byte for byte to the ones built from run 15            run 15
                                    (section 13)
@@ -410,18 +411,18 @@ table.
 ======================  ================  ===================================  ========
 Port                    Arc               Rise, fall (ps)                      Run
 ======================  ================  ===================================  ========
-``dig_data_i[0]``       setup             -116.2, -111.0                       run 15
-``dig_data_i[0]``       hold              180.2, 183.9                         run 15
-``dig_trig_i[0]``       setup             -122.7, -109.2                       run 15
-``dig_trig_i[0]``       hold              186.0, 182.4                         run 15
-``dig_trig_en_o[0]``    clock to output   367.6, 367.6 late, 352.4, 352.8      run 15
+``dig_data_i[0]``       setup             -105.4, -97.8                        run 15
+``dig_data_i[0]``       hold              170.2, 172.0                         run 15
+``dig_trig_i[0]``       setup             -104.3, -91.2                        run 15
+``dig_trig_i[0]``       hold              169.3, 166.3                         run 15
+``dig_trig_en_o[0]``    clock to output   350.0, 350.3 late, 335.4, 336.1      run 15
                                           early
-``res_tready_i``        setup             28.4, 34.2                           run 15
-``res_tready_i``        hold              200.1, 190.6                         run 15
-``res_tvalid_o``        clock to output   393.7, 391.8 late, 376.9, 375.1      run 15
+``res_tready_i``        setup             26.9, 20.9                           run 15
+``res_tready_i``        hold              184.0, 192.4                         run 15
+``res_tvalid_o``        clock to output   374.5, 372.8 late, 359.0, 357.6      run 15
                                           early
-``apb_pwdata_i[0]``     setup             213.4, 253.5                         run 15
-``apb_pwdata_i[0]``     hold              38.4, 56.9                           run 15
+``apb_pwdata_i[0]``     setup             212.3, 249.6                         run 15
+``apb_pwdata_i[0]``     hold              37.7, 55.9                           run 15
 ======================  ================  ===================================  ========
 
 Each failing input was seen to fail once: the abstract with two digitizer

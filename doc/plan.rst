@@ -825,13 +825,13 @@ the project's slice check.
 ----------------
 
 The tree is built from ``clk_i`` by the tree builder, over the registers,
-the inferred clock gates and one copy of each path's clock gate. The copy
-has the gate's clock, enable and test enable, drives the path's 8,438
-registers and stands at their centre, so that its subtree is balanced by
-construction across the path's datapath. The original gate drives only the
-path's eight banks, through a branch buffer and one buffer for each pair, and
-takes its clock from the first level of the tree. The targets below apply
-at all corners.
+the inferred clock gates and the two path clock gates. Each path's gate (the
+SLVT ICGx3 in place of the wrapper's RVT cell) stands at the centre of its
+path's 8,438 registers, so that its subtree is balanced by construction
+across the path's datapath. Its output also drives the path's eight banks,
+through a branch buffer beside the gate and one buffer for each pair, which
+are added after the tree so that the builder does not balance the banks
+against the registers. The targets below apply at all corners.
 
 =====================================  ==============================================
 Target                                 Value
@@ -851,7 +851,7 @@ registers, which keeps the slew at a register under 60 ps at TT, so a path's
 8,438 registers need 352 leaves. With up to eight loads a level, as the
 builder sizes its BUFx12 to BUFx24 levels, 352 leaves take three levels
 above them, and the spans of a path's registers (about 300 by 75 um) add
-about two repeaters. Above the copy stand the root and one level, so the
+about two repeaters. Above the gate stand the root and one level, so the
 path registers lie about nine levels from the port. The 649 inferred gates
 and their registers are balanced against them. At 30 to 35 ps
 a level at SS, with the wire of each level, the tree is expected at about
@@ -864,19 +864,23 @@ Insertion at the registers             Levels        SS (ps)       FF (ps)
 =====================================  ============  ============  ============
 Expected                               9             290           195
 Run 11 (release 1.0)                   10 to 12      339 (mean)    216 (mean)
-Run 15                                 9 to 10       298 (mean),   201 (mean),
-                                                     287 to 314    190 to 210
+Run 15                                 9 to 10       294 (mean),   197 (mean),
+                                                     277 to 310    182 to 207
 =====================================  ============  ============  ============
 
-Copies of the path gate for clusters of 24, 192 and 384 registers would let
-the configuration registers and the datapath share the tree down to the
-copies, and took the tree to 7 or 8 levels and 274 to 299 ps at SS. They
-also parted neighbouring pipeline stages, whose short paths then needed 4,400
-to 9,500 hold buffers against about 2,200 with one copy a path, and missed
-hold at FF by up to 2.2 ps before repair (run 15). One copy a path is
-therefore kept. The configuration registers reach the datapath over paths
-that share only the first levels, and these paths carry the on-chip
-variation of the rest of the tree (section 12).
+Copies of the path gate were tried in run 15, one for each cluster of 24,
+192 or 384 registers and one for all of a path's registers beside the
+original for the banks. Copies for clusters let the configuration
+registers and the datapath share the tree down to the copies, and took it
+to 7 or 8 levels and 274 to 299 ps at SS. But they parted neighbouring
+pipeline stages, whose short paths then needed 4,400 to 9,500 hold buffers
+against about 2,300 with the whole gate, and missed hold at FF by up to
+5.4 ps before repair. With either kind of copy the equivalence of the
+layout with the RTL was left without an answer, and the sign-off's rtl
+check left registers unpaired. The gate is therefore kept whole. The
+configuration registers reach the datapath over paths that share only the
+first levels, and these paths carry the on-chip variation of the rest of
+the tree (section 12).
 
 The SRAM clock advance is derived as follows, with the SRAM figures of section
 12, which are estimates. The SRAM input hold of 55 ps plus the hold
@@ -890,11 +894,11 @@ uncertainty, SRAM setup, advance, clock to Q, clock OCV, and 5% OCV on the
 data path). The read path gains it and keeps
 714 - 21 - 240 + 90 - 24 - 32 - 24 = 463 ps after the 240 ps read.
 
-Clocked from the first level of the tree, the banks lead the registers by
-more than planned: the banks are clocked at 97 to 111 ps at FF and 158 to
-175 ps at SS, the registers at 190 to 210 and 287 to 314 ps (run 15). The
-lead of about 90 ps at FF covers the SRAM input hold twice over, and the
-write path keeps 449 - (125 - 90) = 414 ps at SS.
+Branched off the gate's output, the banks are clocked at 122 to 135 ps at
+FF and 185 to 198 ps at SS, and the registers at 182 to 207 and 277 to
+310 ps (run 15). The lead of about 60 ps at FF covers the 40 ps needed,
+and at SS the lead of about 100 ps leaves the write path
+449 - (100 - 90) = 439 ps.
 
 11.2  Power grid and IR drop
 ----------------------------
