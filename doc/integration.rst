@@ -82,8 +82,8 @@ The layer, x and y of every digitizer pin are listed in
 3  Routing over the block
 ==========================
 
-The abstract obstructs M1 to M9, and the threshold-voltage implant layers,
-over the whole outline (run 15). The chip therefore routes nothing across the
+The abstract obstructs M1 to M9, and the LVT and SLVT implant layers, over
+the whole outline (run 15). The chip therefore routes nothing across the
 block and reaches it only at the edge pins and at the VDD and VSS straps on
 M9. Inside the block, signals use M1 to M7 and the power grid uses M8 and M9.
 
@@ -444,23 +444,23 @@ been balanced against a chip tree.
 ==============================
 
 The abstract and digitizer pin order committed for the RTL freeze were
-written from run 06, and the abstract has since been refreshed by ``make
-handoff``. The abstract built from run 15 is equal byte for byte to the
-committed ``handoff/pomelo_psa.lef``, and the pin order to
-``handoff/digitizer_pin_order.txt`` (compared with ``cmp``), so the final
-layout changes nothing in the committed views. Against the RTL freeze, run
-15 keeps the class, the outline, the 338 signal pins with their shapes and
-layers, and the 15 obstructions (M1 to M9 and the six threshold-voltage
-implant layers, each over the whole outline). The digitizer pin order file
-is equal byte for byte to the one of the RTL freeze, so the signal pins and
-their order have not changed. Only the supply pins differ, as listed below.
+written from run 06, and the abstract is refreshed by ``make handoff``. The
+pin order built from run 15 is equal byte for byte to the committed
+``handoff/digitizer_pin_order.txt`` and to the one of the RTL freeze, so the
+signal pins and their order have not changed. The abstract built from run
+15, now committed, keeps the class, the outline and the 338 signal pins
+with their shapes and layers. It has 13 obstructions where release 1.0 had
+15 (M1 to M9 and the LVT and SLVT implant layers, each over the whole
+outline), because the path clock gates, the block's last RVT cells, are now
+SLVT, so the RVT implant layers are no longer drawn. The supply pins differ
+from the RTL freeze as listed below.
 
 =====================  ==================  ==================================================
 Item                   RTL freeze          Run 15
 =====================  ==================  ==================================================
 Signal pins            338                 338, same names, shapes and layers
 Digitizer pin order    152 pins            Unchanged
-Obstructions           15 layers           Unchanged
+Obstructions           15 layers           13 layers, RVTN and RVTP no longer drawn
 VDD shapes on M9       54                  55, one strap added at x 216.01 to 217.61 um
 VSS shapes on M9       55                  55, of which 30 now reach from y 2.12 to 151.24 um
                                            (up to 0.031 um longer at each end)
