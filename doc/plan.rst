@@ -857,15 +857,16 @@ and their registers are balanced against them. At 30 to 35 ps
 a level at SS, with the wire of each level, the tree is expected at about
 290 ps at SS and about two thirds of that, 195 ps, at FF. The table gives
 the late arrival at the registers, with the constraints' clock driver and
-derates, as ``scripts/clock_tree_report.tcl`` reads it.
+derates and the sign-off's extracted parasitics, as
+``scripts/clock_tree_report.tcl`` reads it.
 
 =====================================  ============  ============  ============
 Insertion at the registers             Levels        SS (ps)       FF (ps)
 =====================================  ============  ============  ============
 Expected                               9             290           195
 Run 11 (release 1.0)                   10 to 12      339 (mean)    216 (mean)
-Run 15                                 9 to 10       294 (mean),   197 (mean),
-                                                     277 to 310    182 to 207
+Run 15                                 9 to 10       295 (mean),   199 (mean),
+                                                     282 to 311    185 to 209
 =====================================  ============  ============  ============
 
 Copies of the path gate were tried in run 15, one for each cluster of 24,
@@ -896,7 +897,7 @@ data path). The read path gains it and keeps
 
 Branched off the gate's output, the banks are clocked at 122 to 135 ps at
 FF and 185 to 198 ps at SS, and the registers at 182 to 207 and 277 to
-310 ps (run 15). The lead of about 60 ps at FF covers the 40 ps needed,
+310 ps (run 15, on the flow's extraction). The lead of about 60 ps at FF covers the 40 ps needed,
 and at SS the lead of about 100 ps leaves the write path
 449 - (100 - 90) = 439 ps.
 
@@ -1054,22 +1055,23 @@ were missing, so that the rails carried their current to the next strap
 (the 5 mV of rails in the table).
 
 With V5 as wide as the other layers of every stack and the rail ends
-lengthened, sign-off gives the drops below. The worst VSS drop in the
-channel of reference pair B falls from 14.7 to 8.5 mV. The worst VSS point
-is now at the north end of the channel of state pair 3, where the clock
-tree of this layout put a leaf buffer beside the bank clock buffer (90 uW
-within 4.5 x 3 um, against 52 uW in run 11).
+lengthened (run 14), the run of record of release 1.1 (run 15, S10) gives
+the drops below, split as above. The stacks now take about 2 mV of the
+worst banks' drop, half of what they took in run 11, and no cell draws its
+current past a strap without stacks. The worst cells are clock buffers, the
+VSS one a bank pair buffer in a channel, where the rails take the larger
+part.
 
-=====================  ===================================  ===================================
-Point                  Run 11                               Present grid
-=====================  ===================================  ===================================
-VDD, median cell       3.4 mV                               3.2 mV
-VSS, median cell       3.5 mV                               3.4 mV
-VDD, worst             13.4 mV (1.91%), bank of reference   12.6 mV (1.80%), clock buffer in
-                       pair A                               the channel of reference pair A
-VSS, worst             14.7 mV (2.10%), clock buffer in     16.5 mV (2.35%), clock buffers in
-                       the channel of reference pair B      the channel of state pair 3
-=====================  ===================================  ===================================
+=====================  ========  =====  ======  ===  ====  ===
+Point                  Drop, mV  Rails  Stacks  V8   Mesh  M4
+=====================  ========  =====  ======  ===  ====  ===
+VDD, median cell       3.3       1.1    0.5     0.2  2.6   0.2
+VSS, median cell       3.4       1.2    0.6     0.3  2.8   0.1
+VDD, worst bank        11.4      0.7    1.8     0.6  8.4   3.0
+VSS, worst bank        10.8      0.8    2.0     0.7  9.1   1.1
+VDD, worst cell        13.3      3.1    2.9     0.6  8.5   1.4
+VSS, worst cell        13.9      6.6    3.9     0.8  4.3   0.4
+=====================  ========  =====  ======  ===  ====  ===
 
 11.3  Threshold voltage mix
 ---------------------------

@@ -18,18 +18,18 @@ Every register is reached from ``clk_i`` through the cells below. Levels
 count the buffers and gates from the port, and arrivals are late at SS
 (early and late differ by the 5% derates).
 
-=========================  ======  ======  ===============  ===============
-Clock pins                 Count   Levels  SS arrival (ps)  FF arrival (ps)
-=========================  ======  ======  ===============  ===============
-All ``core_clk`` registers 21,570  10-12   314.9-364.0,     199.6-231.9,
-                                           mean 339.4       mean 215.9
-Port registers             223     11      316.7-340.8,     207.5-225.7,
-                                           mean 325.2       mean 212.9
-Bank clock pins            16      5-6     178.7-230.4      n/a
-Path clock gates           2       2-3     55.2-82.3        36.8-54.6
-Inferred clock gates       649     6-10    170.9-316.2,     113.0-204.0,
-                                           mean 290.1       mean 185.4
-=========================  ======  ======  ===============  ===============
+===========================  ======  ======  ===============  ===============
+Clock pins                   Count   Levels  SS arrival (ps)  FF arrival (ps)
+===========================  ======  ======  ===============  ===============
+All ``core_clk`` registers   21,570  10-12   314.9-364.0,     199.6-231.9,
+                                             mean 339.4       mean 215.9
+Port registers               223     11      316.7-340.8,     207.5-225.7,
+                                             mean 325.2       mean 212.9
+Bank clock pins              16      5-6     178.7-230.4      n/a
+Path clock gates             2       2-3     55.2-82.3        36.8-54.6
+Inferred clock gates         649     6-10    170.9-316.2,     113.0-204.0,
+                                             mean 290.1       mean 185.4
+===========================  ======  ======  ===============  ===============
 
 16,346 registers hang behind the two path clock gates, 4,998 behind
 inferred gates and 226 on no gate. Each path gate stood at the centre of its
