@@ -14,11 +14,9 @@ layout, the routed database of run 15 after its ECO stage, with the bank row
 of the pomelo-psa specification, section 10.2, and the clock tree and power
 grid of section 11. Its figures were measured with the scripts named in each
 section. "Run 11" is the layout of release 1.0, and a figure still names it
-where the new layout was not measured again. "S07" is the sign-off run of
-record of run 15. Its figures were not yet available when these notes were
-written, so each figure marked "S07?" is that of S06, the sign-off run of
-run 11, and will be replaced by the figure of S07. The sign-off status of
-the block is given in the README.
+where the new layout was not measured again. "S09" is the whole sign-off
+run of run 15, whose figures the release run repeats. The sign-off status
+of the block is given in the README.
 
 =============
 1  Outline
@@ -270,7 +268,7 @@ net has 16 bumps, which stand 56.6 um apart on the diagonal, and the
 south-west bump is VDD at (11.20, 16.68) um. Each bump is a 16 um pad that
 lands on every M9 strap of its net beneath it, two or three straps. Sign-off
 takes each pad as three points 6 um apart along each such strap, 138 points
-on VDD and 132 on VSS (run 11). The 40 um pitch is that of a bump array with
+on VDD and 132 on VSS (S09). The 40 um pitch is that of a bump array with
 16 um pads and 24 um between them, and the block needs no finer feed than
 that. The pitch gives each net one bump for every
 2,780 um2 of core, about 18 mA a bump at the power listed below, for which
@@ -288,10 +286,10 @@ specification's figure for the bank on top.
 ===============================  ============================  ========
 Figure                           Value                         Run
 ===============================  ============================  ========
-Static drop, VDD                 13.4 mV (1.91%), within 3%    S07?
-Static drop, VSS                 14.7 mV (2.10%), within 3%    S07?
-Power on the workload run        197.2 mW                      S07?
-SRAM power (estimate)            About 2.94 mW a bank from     S07?
+Static drop, VDD                 13.3 mV (1.90%), within 3%    S09
+Static drop, VSS                 13.9 mV (1.99%), within 3%    S09
+Power on the workload run        196.0 mW                      S09
+SRAM power (estimate)            About 2.94 mW a bank from     S09
                                  Liberty, plus 3 mW per
                                  256x32 and 6 mW per
                                  256x128, about 119 mW in all

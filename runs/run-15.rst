@@ -92,4 +92,39 @@ the RTL in 79 s.
 4 Result
 --------
 
-RESULTS
+The layout of J is the run of record. Its tree, read with the sign-off's
+parasitics, and its other figures against the release are listed below.
+
+====================================  ===================  ===================
+Figure                                Release 1.0          Run 15 (J)
+====================================  ===================  ===================
+Levels to the registers               10 to 12             9 to 10
+Insertion at SS, late, mean (range)   339.4 (314.9-364.0)  295.3 (281.7-310.7)
+Insertion at FF, late, mean (range)   215.9 (199.6-231.9)  198.5 (185.2-209.1)
+Port-register skew, largest           16.6 ps              9.7 ps
+Hold buffers                          6,160                2,329
+Hold buffers on scan inputs           2,555                634
+Setup, func SS (sign-off)             +8.4 ps              +12.1 ps (S09)
+Hold, func FF (sign-off)              +7.6 ps              +8.1 ps (S09)
+Slow view's minimum period            724.6 ps             707.5 ps
+Netlist's period, with credit         708.0 ps             705.1 ps
+Netlist's period, without credit      749.6 ps             739.2 ps
+Global-route overflow                 476 tracks           436 tracks
+Cell area                             16,545 um2           16,285 um2
+SLVT share                            21.6%                18.0%
+====================================  ===================  ===================
+
+The netlist's periods are OpenSTA's ``report_clock_min_period`` at SS on the
+flow's extraction, with the common-path credit and with it turned off. The
+four hold buffers at the D pin of ``g_path[1].u_path.u_nco.theta_q[1][6]``
+in run 12 are down to one, and the window-to-NCO paths are no longer among
+the 20 worst setup ends. The worst setup ends at SS are now the digitizer inputs, and the
+worst hold ends at FF scan inputs between leaves (S09).
+
+Global routing overflows by 436 tracks, tightest at (228.0, 33.1) um, 111%,
+the same channel mouth as run 11. No check of the specification judges it,
+and the router closes it with no violation.
+
+Not checked: the copies of the path gate were not taken through sign-off
+beyond S07, and the tree's slew limit is the sign-off's own (20.5 ps at the
+registers at TT).
