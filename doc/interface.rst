@@ -8,6 +8,10 @@ at these ports and in the registers is specified here. The datapath, the
 number formats, the clocks and the resets behind them are specified in the
 pomelo-psa specification.
 
+This document covers revisions 0 and 1 of the block, which the ID register
+tells apart (section 4.6). Revision 1 adds the saturation flag in STATUS bit
+4. Ports, pins, clocks, memories and the results packet are the same in both.
+
 ==========
 1  Ports
 ==========
@@ -187,15 +191,16 @@ starts at 0x100 and path 1 at 0x140.
 =============  ==========  ======  ============  ===========================================
 Address        Register    Access  Reset         Fields
 =============  ==========  ======  ============  ===========================================
-0x000          ID          RO      0x5053_4100   [31:0] 0x5053_4100 + ``PATHS``
-                                   + ``PATHS``
+0x000          ID          RO      see 4.6       [31:8] 0x5053_41, [7:4] revision,
+                                                 [3:0] ``PATHS``
 block + 0x00   CONTROL     WO      0             [0] ARM, [1] ABORT, read as 0
 block + 0x04   CHANNEL     RW      0             [1:0] digitizer channel
 block + 0x08   TUNING      RW      0             [31:0] NCO tuning word F
 block + 0x0C   WINDOW      RW      8             [10:0] window length W, 8 to 1,024
 block + 0x10   BURSTS      RW      1             [11:0] burst count N, 1 to 4,095
 block + 0x14   STATUS      RO      see 4.5       [0] busy, [1] reference done, [2] done,
-                                                 [3] core in reset, [27:16] measured bursts
+                                                 [3] core in reset, [4] saturated
+                                                 (revision 1), [27:16] measured bursts
 block + 0x18   MISSED      RO      see 4.5       [15:0] missed triggers
 =============  ==========  ======  ============  ===========================================
 
@@ -241,15 +246,16 @@ phase unless a reset intervenes.
 An arm is accepted when the core, as it takes the request, finds the path
 idle (neither measuring nor sending a packet). The access then completes with
 ``apb_pslverr_o`` = 0. In the same cycle the APB copy of the path's status
-is set to busy 1, reference done 0, done 0, measured bursts 0 and MISSED 0.
+is set to busy 1, reference done 0, done 0, saturated 0, measured bursts 0
+and MISSED 0.
 
 An abort completes with ``apb_pslverr_o`` = 0. Its effect depends on the
 path's state when the core takes it:
 
 * Idle: none.
 * Armed, filling or measuring, with no header offered: the path stops and
-  sends no packet. Busy and done are 0, reference done, measured bursts and
-  MISSED keep their values, and the path enable is 0 before the abort
+  sends no packet. Busy and done are 0, reference done, saturated, measured
+  bursts and MISSED keep their values, and the path enable is 0 before the abort
   completes. The path can be armed again at once.
 * Header offered: none. The packet completes, and done follows its last beat.
 
@@ -286,6 +292,9 @@ reference done          1 once the window of the reference burst has ended
 done                    1 once the last beat of the packet has been accepted, until
                         the next accepted arm or a core reset
 core in reset           1 while the APB side sees the core domain in reset
+saturated               1 once a saturating rescale of the path has saturated for a
+                        point of the measurement, until the next accepted arm or a
+                        core reset (revision 1, section 4.7). 0 in revision 0.
 measured bursts         Measured bursts whose window has ended, N when done
 MISSED                  Missed triggers of the measurement (section 3.3)
 ======================  ==============================================================
@@ -296,8 +305,52 @@ While the APB side sees the core in reset, a read of STATUS returns
 MISSED waits until the first snapshot taken after the reset has arrived,
 which is within 16 APB periods of the APB side leaving reset.
 
-===================
-5  Results stream
+4.6  Revision
+-------------
+
+ID bits 7:4 hold the revision of the block. The ID reads as listed below.
+
+==========  ===========  ===========  ==========================================
+Revision    PATHS = 1    PATHS = 2    Difference
+==========  ===========  ===========  ==========================================
+0           0x5053_4101  0x5053_4102  First release
+1           0x5053_4111  0x5053_4112  STATUS bit 4, saturated (section 4.7)
+==========  ===========  ===========  ==========================================
+
+In revision 0, STATUS bit 4 reads 0. Everything else in this document holds
+for both revisions.
+
+4.7  Saturation flag
+--------------------
+
+Every saturating rescale of a path, as listed in the pomelo-psa
+specification, section 3.9, reports whether it saturated, that is, whether
+its rounded value lay outside its field before the clamp. A result that
+equals the end of its field without being clamped does not count. A
+saturation counts for the flag when it belongs to a point of the
+measurement, which is a point of the reference burst or of a measured burst,
+as follows:
+
+* halfband output: any of the four outputs y[b - 1] to y[b + 2] that the
+  point interpolates;
+* Farrow output: the point's own output z;
+* amplitude deviation: the point's deviation, in measured bursts only.
+
+Outputs of the halfband that no point reads, and samples between windows,
+do not count.
+
+The flag is held in the core for each path. It is cleared when the core
+accepts an arm and by a core reset, and it is kept by an abort and by an APB
+reset, like reference done, measured bursts and MISSED. It travels in the
+status snapshot with the other fields, so a read still returns the fields
+of one core cycle. A saturation of point k of a burst whose trigger was
+accepted in port cycle t is in every snapshot taken in core cycle
+t + k + 54 or later, until the flag is cleared. With the age of the copy
+(section 4.5), a STATUS read that starts 54 core cycles and 16 APB periods
+after port cycle t + k returns it. The last point of burst N is processed
+before the packet is offered, so a read that shows done 1 shows the flag of
+the whole measurement.
+
 ===================
 
 5.1  Stream rules
@@ -459,6 +512,9 @@ are given, and no mixture of them occurs.
        accepted, and done is then set. An abort taken in the cycle in which
        the header is first offered finds it offered. The order between an
        abort and the header is free.
+   * - Saturation while the status snapshot is taken
+     - The snapshot shows the flag from the cycle given in section 4.7. A
+       read may return the flag either set or not set before that cycle.
    * - Trigger inside an open window
      - Missed (section 3.3). The open window is not changed.
    * - Trigger during the reference burst

@@ -352,6 +352,62 @@ never negative. The saturation of the mean, the saturation of M2 and its
 clamp at 0 therefore cannot be reached with legal inputs. They are kept for
 bit-exactness with the model.
 
+3.9  Saturation flag
+--------------------
+
+Revision 1 of the block reports, for each path, whether a rescale saturated
+during the measurement (pomelo-psa interface document, sections 4.6 and
+4.7). Each rescale of a path is listed below with the range of its rounded
+value. A rescale whose range lies inside its field cannot saturate and is
+not wired to the flag. Rescales that round without a clamp, such as the
+Farrow steps t2, t1 and t0, the CORDIC phase and the phase deviation, which
+wraps, are sized to hold their whole range.
+
+=====================  =============================  =====================  =====
+Rescale                Rounded value                  Range                  Wired
+=====================  =============================  =====================  =====
+Mixer I and Q          rnd(x * cos, 11), field 16     -32,767 to 32,767      No
+Halfband y             rnd(acc, 17), field 16         -45,054 to 45,054      Yes
+Farrow z               rnd(t0 * 10923, 16), field 16  beyond +-32,768        Yes
+CORDIC magnitude       rnd(X * 39797, 19), field 16U  0 to 46,341            No
+Amplitude deviation    mag - ref_mag, field 16        -46,341 to 46,341      Yes
+Welford mean           mean + rnd(d * r_n, 18), 20    between mean and x     No
+Welford M2             M2 + rnd(d * d2, 6), 44U       0 to 2^44 - 4.8e9      No
+=====================  =============================  =====================  =====
+
+The ranges that keep a rescale off the flag follow from its inputs. The
+mixer's sample is at most 2,048 in magnitude and the table at most 32,767,
+and 2,048 x 32,767 / 2^11 = 32,767 exactly. The CORDIC's X stays below
+8 K x 46,341 after 18 iterations, which scales to 46,341 at most. The
+Welford mean and M2 cannot saturate, for the reasons given in section 3.8.
+The halfband's taps sum in magnitude to 180,192, or 1.375 times 2^17, so a
+full-scale input with the signs of the taps gives 45,054. The Farrow's
+Lagrange weights overshoot by up to 0.6 between samples of opposite sign,
+and at a fraction of 0 its gain is 1 + 2^-15 (section 3.4). The amplitude
+deviation spans the difference of two magnitudes of 0 to 46,341, and
+magnitudes above 32,767 need both components large, which the halfband's
+overshoot provides.
+
+A saturation counts for a point as follows. The halfband flag belongs to an
+output y[c] and is not qualified. A point reads y[b - 1] to y[b + 2], so the
+aligner keeps the flags of the three outputs before the current one and
+counts their OR when the point's valid bit leaves its look-ahead delay. The
+aligner's own flag and the deviation's flag are qualified by the valid bit of
+their stage, and the deviation's flag by a measured point only, since
+reference points stop before the subtraction. The aligner's two flags and
+the deviation's flag set the path's flag in the window unit, which is taken
+only in the RUN and DRAIN states. The gated datapath holds its last outputs
+while the path is idle and shows them in the first fill cycle of the next
+arm, before the clear reaches it.
+
+The latest flag is the deviation's. Point k of a trigger accepted in port
+cycle t meets its samples at the mixer in cycle t + k + 3, and the mixer (2),
+halfband (5), aligner (17), CORDIC (20) and compare (6) bring its deviation
+flag out at cycle t + k + 53. The path's flag is set one cycle later, so a
+snapshot taken in core cycle t + k + 54 or later holds it. The arm clears the
+flag in the cycle in which the core accepts it, with the other status
+fields, and a core reset clears it at edge 4 of the reset.
+
 ======================
 4  Welford recurrence
 ======================
@@ -491,7 +547,7 @@ each reference word before it is read.
 The APB register file holds the ID register and, for each path, the
 configuration (channel, tuning word, W, N), the control bits (arm, abort) and
 the status (busy, reference done, done, core in reset, measured bursts,
-missed triggers). An arm carries the whole configuration into the core,
+missed triggers, and in revision 1 the saturation flag). An arm carries the whole configuration into the core,
 which keeps it for the measurement. Status comes back as whole snapshots.
 The map, the fields and the outcome of each access are given in the
 pomelo-psa interface document, section 4.
@@ -1112,3 +1168,91 @@ cycle, and all outputs are registered. The SRAMs have a typical-only model
 240 ps and setup and hold of 55 ps at both corners. All SRAM figures in this
 document are therefore estimates. The port budgets are derived in the
 pomelo-psa interface document, section 2.
+
+=======================================
+13  ECO 1: saturation flag (revision 1)
+=======================================
+
+Revision 1 adds the saturation flag of section 3.9 to the signed-off layout
+of release 1.1 as a functional ECO. The RTL, scripts and database of release
+1.1 are kept, and the change is made by a script on that database. Ports,
+pins, outline, clocks, memories and the results packet are unchanged.
+
+13.1  RTL change
+----------------
+
+The change adds the registers listed below to each path and to the register
+file. No existing register changes its function. Bit 4 of the read data has
+a register of its own beside the 32-bit read data register, and the port
+takes the OR of the two, so that the read multiplexer of revision 0 is kept
+as it is.
+
+===============================================  =====  ==================================================
+Register                                         Bits   Function
+===============================================  =====  ==================================================
+``u_halfband.saturated_q``                       1      Either component of the output saturated
+``u_farrow.input_saturated_q[1:3]``              3      Halfband flags of the three outputs before the input
+``u_farrow.saturated_o``                         1      A point's inputs saturated, or its own rescale
+``u_compare.saturated_o``                        1      A measured point's deviation saturated
+``u_window.saturated_q``                         1      The path's flag, cleared by an arm and a core reset
+``u_apb_regs.status_snapshot_saturated_q[p]``    2      Flag in the status snapshot (core clock)
+``u_apb_regs.copy_saturated_q[p]``               2      Flag in the APB copy
+``u_apb_regs.rdata_bit4_q``                      1      Read data bit 4: the ID's revision or the flag
+===============================================  =====  ==================================================
+
+The first five registers are per path, so the change holds 19 registers.
+The snapshot register crosses to the APB domain with the other snapshot
+fields and under the same handshake (section 7).
+
+13.2  Netlist change
+--------------------
+
+The patched RTL is synthesized with the script of the release. Its new
+registers are those that the release database lacks, and each one's logic
+cone is taken back to registers of the release database (by name), ports
+and other new registers. The cones are copied into the database with new
+names, their inputs tapped from the existing registers' outputs. The cones
+hold the cells below, which are the estimate of the change's own cells.
+
+=====================  ========  =========  =====================================
+Unit, per path         Gates     Registers  Taps
+=====================  ========  =========  =====================================
+Halfband               57        1          Both 34-bit accumulators
+Farrow                 21        4          Both scaled outputs, two valid bits
+Compare                42        1          Magnitude, reference, valid bit
+Window and path        15        1          State, command, resets
+=====================  ========  =========  =====================================
+
+The register file adds 64 gates and 5 registers, and the port of read data
+bit 4 an inverter and an OR gate. The estimate is 2 x 142 + 69 + 2 = 355
+cells, of which 137 are inverters, most of them on the tapped registers'
+inverted outputs. The goal allows twice that, 710 cells with repair buffers.
+The cones tap 265 registers of the release. No start cell is removed or
+changed, and the inferred clock gates are not touched.
+
+13.3  Placement, clock and scan
+-------------------------------
+
+Each new cell starts at the mean of the cells that it connects to and is
+legalized into free sites, with every start cell locked. The fill cells are
+taken out and placed again around the new cells.
+
+Each new register takes the clock net and the scan enable net of the
+nearest start register that synthesis put on the same clock: the path gate
+for the halfband, Farrow and compare registers, the core clock for the
+window and snapshot registers, the inferred gate of the read data for
+``rdata_bit4_q`` and the snapshot, and the APB clock for the copies. It is
+thus a sink of an existing leaf, next to its neighbours. It joins the scan
+chain of that register, in front of its successor in the chain, and the
+chain list of the layout is written again with it.
+
+13.4  Timing
+------------
+
+Repair after the change is limited to the new cells and nets. Every start
+cell and every net that the change does not touch is held. Hold is repaired
+with the flow's margin of 8 ps and setup with a margin of 5 ps, and the
+touched nets alone are routed again. The new paths end at a flag register
+and do not feed the datapath, so they start at registers that already meet
+setup and hold, and only the added gates and wire lengthen them. The run
+record gives their worst slack before and after repair.
