@@ -12,12 +12,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # The constraints are read from the project, so that the flow's results are
 # only read
-read_db $::env(RESULTS_DIR)/7_eco.odb
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "7_eco"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set corner [lindex $::env(CORNERS) 0]
-read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
+read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
 
 # Timing model
 write_timing_model -scene $corner $::env(VIEWS_DIR)/pomelo_psa_$corner.lib
