@@ -64,18 +64,18 @@
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=windows",
-      "+test=long",
-      "+test=saturation",
-      "+test=triggers",
-      "+test=abort",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=registers",
-      "+test=workload_swap"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=windows +cases=build/eco1/src/tests/cases",
+      "+test=long +cases=build/eco1/src/tests/cases",
+      "+test=saturation +cases=build/eco1/src/tests/cases",
+      "+test=triggers +cases=build/eco1/src/tests/cases",
+      "+test=abort +cases=build/eco1/src/tests/cases",
+      "+test=backpressure +cases=build/eco1/src/tests/cases",
+      "+test=reset_core +cases=build/eco1/src/tests/cases",
+      "+test=reset_apb +cases=build/eco1/src/tests/cases",
+      "+test=reset_both +cases=build/eco1/src/tests/cases",
+      "+test=registers +cases=build/eco1/src/tests/cases",
+      "+test=workload_swap +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

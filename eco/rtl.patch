@@ -177,7 +177,7 @@ diff -ruN a/rtl/psa_farrow.sv b/rtl/psa_farrow.sv
      always_ff @(posedge clk_i) begin
        if (scaled_q > 22'sd32767) begin
          result_q[comp] <= 16'h7fff;
-@@ -263,4 +268,33 @@
+@@ -263,4 +268,34 @@
    assign valid_o = valid_q[LATENCY-1];
    assign tag_o   = tag_q[LATENCY-1];
  
@@ -187,19 +187,20 @@ diff -ruN a/rtl/psa_farrow.sv b/rtl/psa_farrow.sv
 +
 +  // A point reads y[c+4] to y[c+7], which stand at the input and in the
 +  // history when its valid bit leaves the look-ahead delay. Its own rescale
-+  // saturates one stage ahead of the output.
-+  logic input_saturated_q [1:3];
++  // saturates one stage ahead of the output. The flag registers keep out of
++  // the _q names that the slice script places.
++  logic input_saturated_history [1:3];
 +
 +  always_ff @(posedge clk_i) begin
-+    input_saturated_q[1] <= saturated_i;
-+    input_saturated_q[2] <= input_saturated_q[1];
-+    input_saturated_q[3] <= input_saturated_q[2];
++    input_saturated_history[1] <= saturated_i;
++    input_saturated_history[2] <= input_saturated_history[1];
++    input_saturated_history[3] <= input_saturated_history[2];
 +  end
 +
 +  logic input_saturated;
 +  logic output_saturated;
 +
-+  assign input_saturated  = saturated_i | input_saturated_q[1] | input_saturated_q[2] | input_saturated_q[3];
++  assign input_saturated  = saturated_i | input_saturated_history[1] | input_saturated_history[2] | input_saturated_history[3];
 +  assign output_saturated = overflow[0] | overflow[1];
 +
 +  always_ff @(posedge clk_i) begin
@@ -224,16 +225,15 @@ diff -ruN a/rtl/psa_halfband.sv b/rtl/psa_halfband.sv
  );
  
    localparam int LATENCY = 5;
-@@ -63,6 +64,8 @@
+@@ -63,6 +64,7 @@
    logic signed [15:0] even_in  [2];
    logic signed [15:0] odd_in   [2];
    logic signed [15:0] result_q [2];
 +  logic               overflow [2];
-+  logic               saturated_q;
  
    assign even_in[0] = real0_i;
    assign even_in[1] = imag0_i;
-@@ -169,6 +172,8 @@
+@@ -169,6 +171,8 @@
      assign rounded_full = accumulator_q + 34'sd65535 + 34'(!accumulator_q[33]);
      assign rounded      = rounded_full[33:17];
  
@@ -242,17 +242,16 @@ diff -ruN a/rtl/psa_halfband.sv b/rtl/psa_halfband.sv
      always_ff @(posedge clk_i) begin
        if (rounded > 17'sd32767) begin
          result_q[comp] <= 16'sh7fff;
-@@ -184,6 +189,14 @@
+@@ -184,6 +188,13 @@
    assign real_o = result_q[0];
    assign imag_o = result_q[1];
  
 +  // Either component saturated, beside the output. It holds for the output
-+  // and not for a point, so it is not qualified by a valid bit.
++  // and not for a point, so it is not qualified by a valid bit. The flag
++  // registers keep out of the _q names that the slice script places.
 +  always_ff @(posedge clk_i) begin
-+    saturated_q <= overflow[0] | overflow[1];
++    saturated_o <= overflow[0] | overflow[1];
 +  end
-+
-+  assign saturated_o = saturated_q;
 +
    // ------------------------------------------------------------------------------
    // Tag and valid alignment
