@@ -270,3 +270,122 @@ adopted, so most fixes are settled by the return to R0 and MY.
      - Low
      - Corrected in sections 10.2, 10.4 and 11.2.
      - None needed
+
+5  Review of revision 1
+=======================
+
+Revision 1 adds the saturation flag to STATUS and the revision to the ID, as
+a functional ECO on the layout of release 1.1. The new and changed sections
+of the specification (3.9, 6, 12 and 13) and of the interface document (4.2
+and 4.4 to 4.7, and section 7) were worked through, before the ECO's layout
+was built for sign-off, by a reviewer who had no part in them and had only
+the requirements, the specification and the interface document. The
+reviewer recomputed every range of section 3.9 and found each "No"
+unreachable and each "Yes" reachable at both ends, and found the ID values
+and the cell estimate correct. The findings are listed below, and the
+documents were fixed before the sign-off run of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The title of the interface's section 5 was lost when sections 4.6 and 4.7 were added,
+       so 5.1 to 5.4 became subsections of 4.7 and the references to section 5 pointed at
+       nothing.
+     - Minor
+     - Title restored. The documents are parsed without an error.
+     - Parse of the documents
+   * - E2
+     - The bound of 54 cycles could not be rebuilt from the stated latencies: counted from the
+       last sample that a point uses, the deviation flag comes out at t + k + 59.
+     - Minor
+     - Section 3.9 says that the bound counts from the point's tag meeting line t + k at the
+       mixer, and that 7 of the aligner's 17 cycles wait for the look-ahead.
+     - Testbench check of the bound on the RTL
+   * - E3
+     - An abort taken while a saturating point is still in the datapath drops that point's
+       saturation, so "every snapshot from t + k + 54 on" is false across an abort.
+     - Minor
+     - Interface 4.7 and specification 3.9 state that such saturations are dropped and that
+       the flag keeps its value at the abort.
+     - Testbench abort run
+   * - E4
+     - The flag is taken in the RUN and DRAIN states, which the specification never defined, so
+       "done 1 covers every point" could not be checked.
+     - Minor
+     - Section 3.9 defines the two states and shows that the drain ends after the last
+       point's flags.
+     - Testbench check of the flag with done 1
+   * - E5
+     - The section 7 row allowed either flag value only before cycle t + k + 54, but a read
+       that starts later can still return an older snapshot, and b was not defined.
+     - Minor
+     - The row allows either value to a read that starts less than 54 core cycles and 16 APB
+       periods after port cycle t + k, and 4.7 cites the specification for b.
+     - Testbench check of the bound
+   * - E6
+     - Section 13.3 gave the snapshot register both the core clock and the read data's
+       inferred gate, which is in the APB domain. Read the second way, a core register would
+       sit on the APB clock without a synchronizer.
+     - Serious
+     - Section 13.3 lists each new register with the clock of its peers. The snapshot flags
+       are on the inferred gate of the status snapshot, in the core domain.
+     - ECO 1 run (clock of each new register in its log), sign-off crossings and equivalence
+   * - E7
+     - Figures of section 3.9: the halfband reaches 45,048, not 45,054, the Farrow's range is
+       about -40,961 to 40,961 from weights that sum to 1.25, and the CORDIC's X reaches
+       610,501.
+     - Minor
+     - Figures corrected. The classification is unchanged.
+     - Model unit tests of the flag
+   * - E8
+     - Registers joined to the nearest chained peer would pile onto few chains, and section 9.1
+       keeps the core chains within one flip-flop of each other.
+     - Minor
+     - The ECO takes the nearest peer on one of the shortest chains, so the 16 new core
+       registers go one to each core chain and a second to one of them.
+     - ECO 1 run (chain lengths), scan shift simulation of the ECO layout
+   * - E9
+     - The timing argument of section 13.4 covered only the new paths, but 265 register
+       outputs gain load and 19 leaves gain sinks, which moves existing paths and possibly the
+       port-register skew.
+     - Minor
+     - Section 13.4 says so. All paths and the skew are judged again on the ECO layout.
+     - Sign-off slack of the ECO, port skew check of the ECO layout
+   * - E10
+     - Fill cells are taken out and placed again, against "no start cell removed".
+     - Minor
+     - Section 13.3 explains that fill carries no function and that fill the new cells do not
+       displace returns under its own name to its own site.
+     - Sign-off frozen check of the ECO (placement kept, no fill change reported)
+   * - E11
+     - ``apb_prdata_o[4]`` is the OR of two registers, against "all outputs are registered" in
+       section 12.
+     - Minor
+     - Section 12 notes the exception, which meets the 5 ns APB budget.
+     - Sign-off slack of the ECO
+   * - E12
+     - Section 13.1 described bit 4 as the ID's revision or the flag, which would let a STATUS
+       read during a core reset return 0x18 instead of 0x8.
+     - Minor
+     - Section 13.1 gives bit 4 as 1 for the ID, the path's flag for a STATUS read outside core
+       reset, and 0 otherwise.
+     - Testbench reads of STATUS during and after a core reset
+   * - E13
+     - The halfband and aligner flags were named ``saturated_q`` and ``input_saturated_q``,
+       which the slice script's ``_q`` pattern would take as slices if it ran on the revision 1
+       netlist.
+     - Minor
+     - Renamed ``saturated_o`` and ``input_saturated_history``, outside the pattern.
+     - Slice check of the ECO layout
+   * - E14
+     - The new crossing from the snapshot flag to its APB copy had no stated constraint.
+     - Minor
+     - Section 13.4 states that the bound on every path between the two clocks covers it.
+     - Sign-off constrained and slack checks of the ECO

@@ -332,7 +332,7 @@ measurement, which is a point of the reference burst or of a measured burst,
 as follows:
 
 * halfband output: any of the four outputs y[b - 1] to y[b + 2] that the
-  point interpolates;
+  point interpolates (pomelo-psa specification, section 3.4);
 * Farrow output: the point's own output z;
 * amplitude deviation: the point's deviation, in measured bursts only.
 
@@ -351,6 +351,13 @@ after port cycle t + k returns it. The last point of burst N is processed
 before the packet is offered, so a read that shows done 1 shows the flag of
 the whole measurement.
 
+A saturation of a point that is still in the datapath when the core takes
+an abort, or the abort of an APB reset, is dropped, because the path stops
+and its datapath is cleared by the next arm. The flag keeps the value that
+it had when the abort was taken.
+
+===================
+5  Results stream
 ===================
 
 5.1  Stream rules
@@ -513,8 +520,10 @@ are given, and no mixture of them occurs.
        the header is first offered finds it offered. The order between an
        abort and the header is free.
    * - Saturation while the status snapshot is taken
-     - The snapshot shows the flag from the cycle given in section 4.7. A
-       read may return the flag either set or not set before that cycle.
+     - A snapshot taken in core cycle t + k + 54 or later shows the flag
+       (section 4.7). A STATUS read that starts less than 54 core cycles and
+       16 APB periods after port cycle t + k may return the flag either set
+       or not set.
    * - Trigger inside an open window
      - Missed (section 3.3). The open window is not changed.
    * - Trigger during the reference burst

@@ -367,8 +367,8 @@ wraps, are sized to hold their whole range.
 Rescale                Rounded value                  Range                  Wired
 =====================  =============================  =====================  =====
 Mixer I and Q          rnd(x * cos, 11), field 16     -32,767 to 32,767      No
-Halfband y             rnd(acc, 17), field 16         -45,054 to 45,054      Yes
-Farrow z               rnd(t0 * 10923, 16), field 16  beyond +-32,768        Yes
+Halfband y             rnd(acc, 17), field 16         -45,048 to 45,048      Yes
+Farrow z               rnd(t0 * 10923, 16), field 16  -40,961 to 40,961      Yes
 CORDIC magnitude       rnd(X * 39797, 19), field 16U  0 to 46,341            No
 Amplitude deviation    mag - ref_mag, field 16        -46,341 to 46,341      Yes
 Welford mean           mean + rnd(d * r_n, 18), 20    between mean and x     No
@@ -377,13 +377,14 @@ Welford M2             M2 + rnd(d * d2, 6), 44U       0 to 2^44 - 4.8e9      No
 
 The ranges that keep a rescale off the flag follow from its inputs. The
 mixer's sample is at most 2,048 in magnitude and the table at most 32,767,
-and 2,048 x 32,767 / 2^11 = 32,767 exactly. The CORDIC's X stays below
-8 K x 46,341 after 18 iterations, which scales to 46,341 at most. The
+and 2,048 x 32,767 / 2^11 = 32,767 exactly. The CORDIC's X reaches
+610,501 at most after 18 iterations, which scales to 46,341. The
 Welford mean and M2 cannot saturate, for the reasons given in section 3.8.
-The halfband's taps sum in magnitude to 180,192, or 1.375 times 2^17, so a
-full-scale input with the signs of the taps gives 45,054. The Farrow's
-Lagrange weights overshoot by up to 0.6 between samples of opposite sign,
-and at a fraction of 0 its gain is 1 + 2^-15 (section 3.4). The amplitude
+The halfband's taps sum in magnitude to 180,192, about 1.375 times 2^17, so
+a full-scale input with the signs of the taps gives up to 45,048. The
+Farrow's Lagrange weights sum in magnitude to 1.25 at a fraction of one
+half, which gives up to 40,961, and at a fraction of 0 its gain is
+1 + 2^-15 (section 3.4). The amplitude
 deviation spans the difference of two magnitudes of 0 to 46,341, and
 magnitudes above 32,767 need both components large, which the halfband's
 overshoot provides.
@@ -395,15 +396,21 @@ counts their OR when the point's valid bit leaves its look-ahead delay. The
 aligner's own flag and the deviation's flag are qualified by the valid bit of
 their stage, and the deviation's flag by a measured point only, since
 reference points stop before the subtraction. The aligner's two flags and
-the deviation's flag set the path's flag in the window unit, which is taken
-only in the RUN and DRAIN states. The gated datapath holds its last outputs
-while the path is idle and shows them in the first fill cycle of the next
-arm, before the clear reaches it.
+the deviation's flag set the path's flag in the window unit. It takes them
+only while the path measures (from the end of its fill until its last
+trigger window ends) and drains (until the Welford unit has taken the last
+point of burst N), because the gated datapath holds its last outputs while
+the path is idle and shows them in the first fill cycle of the next arm,
+before the clear reaches it. The drain ends after the last point's flags,
+since the last point leaves the compare unit before the Welford unit takes
+it. An abort ends both, so the saturations of points still in the datapath
+are dropped.
 
-The latest flag is the deviation's. Point k of a trigger accepted in port
-cycle t meets its samples at the mixer in cycle t + k + 3, and the mixer (2),
-halfband (5), aligner (17), CORDIC (20) and compare (6) bring its deviation
-flag out at cycle t + k + 53. The path's flag is set one cycle later, so a
+The latest flag is the deviation's. The tag of point k of a trigger accepted
+in port cycle t meets the samples of line t + k at the mixer in cycle
+t + k + 3. The mixer (2), the halfband (5), the aligner (17, of which 7 wait
+for the look-ahead to y[b + 2]), the CORDIC (20) and the compare unit (6)
+bring its deviation flag out at cycle t + k + 53. The path's flag is set one cycle later, so a
 snapshot taken in core cycle t + k + 54 or later holds it. The arm clears the
 flag in the cycle in which the core accepts it, with the other status
 fields, and a core reset clears it at edge 4 of the reset.
@@ -1163,7 +1170,9 @@ about 26 ps. The LVT scan flip-flop gives about
 53 ps clock to Q and 24 ps setup at SS. The hold uncertainty is 8 ps at both corners.
 
 No combinational path runs from one SRAM output to an SRAM input in one
-cycle, and all outputs are registered. The SRAMs have a typical-only model
+cycle, and all outputs are registered. In revision 1, ``apb_prdata_o[4]`` is
+the OR of two registers (section 13.1), which holds well within the 5 ns of
+the APB output budget. The SRAMs have a typical-only model
 (read 218 ps, setup and hold 50 ps), which is derated by 10% to a read of
 240 ps and setup and hold of 55 ps at both corners. All SRAM figures in this
 document are therefore estimates. The port budgets are derived in the
@@ -1190,14 +1199,15 @@ as it is.
 ===============================================  =====  ==================================================
 Register                                         Bits   Function
 ===============================================  =====  ==================================================
-``u_halfband.saturated_q``                       1      Either component of the output saturated
-``u_farrow.input_saturated_q[1:3]``              3      Halfband flags of the three outputs before the input
+``u_halfband.saturated_o``                       1      Either component of the output saturated
+``u_farrow.input_saturated_history[1:3]``        3      Halfband flags of the three outputs before the input
 ``u_farrow.saturated_o``                         1      A point's inputs saturated, or its own rescale
 ``u_compare.saturated_o``                        1      A measured point's deviation saturated
 ``u_window.saturated_q``                         1      The path's flag, cleared by an arm and a core reset
 ``u_apb_regs.status_snapshot_saturated_q[p]``    2      Flag in the status snapshot (core clock)
 ``u_apb_regs.copy_saturated_q[p]``               2      Flag in the APB copy
-``u_apb_regs.rdata_bit4_q``                      1      Read data bit 4: the ID's revision or the flag
+``u_apb_regs.rdata_bit4_q``                      1      Read data bit 4: 1 for the ID, the path's flag for
+                                                        a STATUS read outside core reset, else 0
 ===============================================  =====  ==================================================
 
 The first five registers are per path, so the change holds 19 registers.
@@ -1234,17 +1244,35 @@ changed, and the inferred clock gates are not touched.
 -------------------------------
 
 Each new cell starts at the mean of the cells that it connects to and is
-legalized into free sites, with every start cell locked. The fill cells are
-taken out and placed again around the new cells.
+legalized into free sites, with every start cell locked. The fill cells,
+which carry no function, are taken out and placed again around the new
+cells, and the fill that the new cells do not displace returns under its
+own name to its own site. The new registers are not slices. The halfband
+and aligner flags are named outside the ``_q`` pattern of the slice script
+(section 10.5), so that the script of the release, run on the revision 1
+netlist, places the same registers.
 
-Each new register takes the clock net and the scan enable net of the
-nearest start register that synthesis put on the same clock: the path gate
-for the halfband, Farrow and compare registers, the core clock for the
-window and snapshot registers, the inferred gate of the read data for
-``rdata_bit4_q`` and the snapshot, and the APB clock for the copies. It is
-thus a sink of an existing leaf, next to its neighbours. It joins the scan
-chain of that register, in front of its successor in the chain, and the
-chain list of the layout is written again with it.
+Each new register takes the clock net and the scan enable net of a start
+register that synthesis put on the same clock, as listed below. It is thus
+a sink of an existing leaf, next to its neighbours.
+
+=======================================  ===========================================
+New registers                            Clock of their peers
+=======================================  ===========================================
+Halfband, aligner and compare flags      Path clock gate (core clock)
+Window flag                              Core clock, ungated
+Snapshot flags                           Inferred gate of the status snapshot (core)
+Copies                                   APB clock, ungated
+``rdata_bit4_q``                         Inferred gate of the read data (APB)
+=======================================  ===========================================
+
+The register joins the scan chain of that peer, in front of the peer's
+successor, and never behind the last flip-flop of a chain. The peer is the
+nearest one on a chain that is among the shortest holding peers, so the 16
+new core registers go one to each of the 15 core chains and a second to one
+of them, and the core chains stay within one flip-flop of each other
+(section 9.1). The three APB registers join the APB chain. The chain list of
+the layout is written again with the new registers.
 
 13.4  Timing
 ------------
@@ -1255,4 +1283,9 @@ with the flow's margin of 8 ps and setup with a margin of 5 ps, and the
 touched nets alone are routed again. The new paths end at a flag register
 and do not feed the datapath, so they start at registers that already meet
 setup and hold, and only the added gates and wire lengthen them. The run
-record gives their worst slack before and after repair.
+record gives their worst slack before and after repair. The change also
+loads 265 tapped register outputs and adds 19 sinks to existing clock
+leaves, so the sign-off timing of all paths and the port-register skew are
+judged again on the ECO layout. The snapshot flag crosses to the APB domain
+under the bound that the constraints set on every path between the two
+clocks (section 7).
