@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization test-scan test-reset-x ci picture function function-eco1 signoff views handoff FORCE
+        check-utilization test-scan test-reset-x ci picture function function-eco1 model-test-eco1 signoff views handoff FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -273,8 +273,10 @@ check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 # Picture of the routed cells, banks and pins, without the supply grid
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-picture: $(FLOW_RESULTS)/7_eco.gds
-	LAYOUT_DB=$(FLOW_RESULTS)/7_eco.odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
+# The ECO layout marks the cells that the ECO added.
+picture: $(LAYOUT_GDS)
+	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT).odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
+	    $(if $(filter 8_eco1,$(LAYOUT)),PICTURE_NEW_CELLS=$(FLOW_RESULTS)/8_eco1_new_cells.txt) \
 	    $(PNR_RUN) flow/scripts/picture_boxes.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png
 
@@ -317,14 +319,17 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
 
-# The same checks on the patched copy of ECO 1
+# The same checks and the model's tests on the patched copy of ECO 1
+model-test-eco1: eco1-source
+	cd $(ECO1_SRC) && python3 model/test_psa_model.py
+
 function-eco1: eco1-source
 	signoff run signoff/pomelo_psa_eco1.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-eco1-function
 
 # The flow through the ECO stage and its checks, the scan shift simulation
 # and the proof of the ECO netlist, then ECO 1 through detailed routing with
 # its proof and scan shift
-ci: model-test function check-floorplan early check-route test-scan equiv-final function-eco1 eco1
+ci: model-test function check-floorplan early check-route test-scan equiv-final model-test-eco1 function-eco1 eco1
 	$(MAKE) --no-print-directory test-scan LAYOUT=8_eco1
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-eco1
 

@@ -62,6 +62,21 @@ proc patch_net {reference} {
                 error "eco_function: no port $name"
             }
             set net [$bterm getNet]
+
+            # An input port drives only its buffer, whose output the new
+            # logic taps
+            if {[$bterm getIoType] eq "INPUT"} {
+                set buffered ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                        set buffered [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                if {$buffered eq ""} {
+                    error "eco_function: input port $name has no buffer"
+                }
+                set net $buffered
+            }
         }
         default {
             error "eco_function: unknown reference $reference"
@@ -126,6 +141,19 @@ set or_gate [new_inst OR2x2_ASAP7_75t_L eco1_apb_prdata_4_or]
 [$or_gate findITerm B] connect $bit4_high
 [$or_gate findITerm Y] connect $port_net
 lappend new_cells $inverter $or_gate
+
+# Ends of the new paths: the new registers' inputs and read data bit 4
+set new_ends [get_ports {apb_prdata_o[4]}]
+foreach item $new_registers {
+    set name [string map {[ \\[ ] \\]} [lindex $item 2]]
+    lappend new_ends {*}[get_pins $name/D]
+}
+
+proc report_new_paths {label ends} {
+    puts "eco_function: new paths, $label"
+    report_checks -to $ends -path_delay max -digits 1
+    report_checks -to $ends -path_delay min -digits 1
+}
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -225,8 +253,8 @@ foreach inst $new_cells {
 # ------------------------------------------------------------------------------
 
 # Each new register takes the clock net and scan enable of the nearest
-# register that synthesis put on its clock, and joins the scan chain in
-# front of that register's chain successor.
+# register that synthesis put on its clock, and joins a chain of its clock
+# domain in front of the successor of a nearby register.
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set chains [dict create]
 set chain_of [dict create]
@@ -255,9 +283,9 @@ proc distance {a b} {
 foreach item $new_registers {
     lassign $item inst peers name
     set here [dict get $positions [$inst getName]]
+
+    # The clock comes from the nearest peer
     set best ""
-    set best_name ""
-    set best_distance 0
     foreach peer_name $peers {
         if {![dict exists $chain_of $peer_name]} {
             continue
@@ -275,6 +303,34 @@ foreach item $new_registers {
     }
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
     [$inst findITerm SE]  connect [[$best findITerm SE] getNet]
+
+    # The chain position is next to the nearest register of the same clock
+    # domain on one of that domain's shortest chains, so that the chains stay
+    # within one flip-flop of each other
+    lassign [dict get $chain_of $best_name] peer_chain
+    set domain [lindex [lindex [dict get $chains $peer_chain] 0] 1]
+    set shortest ""
+    dict for {chain members} $chains {
+        if {[lindex $members 0 1] eq $domain && ($shortest eq "" || [llength $members] < $shortest)} {
+            set shortest [llength $members]
+        }
+    }
+    set neighbour ""
+    dict for {chain members} $chains {
+        if {[lindex $members 0 1] ne $domain || [llength $members] != $shortest} {
+            continue
+        }
+        foreach member $members {
+            set member_name [lindex $member 0]
+            set d [distance $here [inst_centre [find_inst $member_name]]]
+            if {$neighbour eq "" || $d < $neighbour_distance} {
+                set neighbour $member_name
+                set neighbour_distance $d
+            }
+        }
+    }
+    set best_name $neighbour
+    set best [find_inst $neighbour]
 
     # In front of the peer's successor, or in front of the peer at a chain's end
     lassign [dict get $chain_of $best_name] chain position
@@ -302,7 +358,7 @@ foreach item $new_registers {
             incr k
         }
     }
-    puts "eco_function: $name on the clock of $best_name, chain $chain"
+    puts "eco_function: $name in chain $chain next to $best_name"
 }
 
 set handle [open $::env(RESULTS_DIR)/8_eco1_scan_chains.txt w]
@@ -369,8 +425,14 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_new_paths "placed, before repair" $new_ends
+
+# A flag register's output can run to a distant chain successor, so slew and
+# load are repaired with a margin for the routed wire
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
+report_new_paths "placed, after repair" $new_ends
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -422,6 +484,15 @@ dict for {name net} $touched {
 }
 puts "eco_function: $added cells added, [dict size $touched] nets routed again"
 
+set handle [open $::env(RESULTS_DIR)/8_eco1_new_cells.txt w]
+puts $handle "# Cells added by eco_function.tcl, written by it"
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle
+
 global_route -end_incremental
 
 set drc_report $::env(REPORTS_DIR)/8_eco1_drc.rpt
@@ -454,6 +525,7 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_new_paths "routed" $new_ends
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # ------------------------------------------------------------------------------
