@@ -30,8 +30,14 @@ foreach inst [$block getInsts] {
 
 source $::env(ECO_PATCH)
 
+# The database keeps the brackets of synthesized names escaped, and new
+# cells and nets are named the same way
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco_function: no instance $name in the start database"
     }
@@ -44,9 +50,9 @@ proc patch_net {reference} {
     lassign $reference kind name pin
     switch -- $kind {
         net {
-            set net [$block findNet $name]
+            set net [$block findNet [db_name $name]]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block [db_name $name]]
             }
         }
         pin {
@@ -90,7 +96,7 @@ proc new_inst {master_name name} {
     if {$master eq "NULL"} {
         error "eco_function: no cell $master_name"
     }
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    set inst [odb::dbInst_create [ord::get_db_block] $master [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco_function: $name exists already"
     }
@@ -121,25 +127,32 @@ foreach register $eco_registers {
 # Read data bit 4
 # ------------------------------------------------------------------------------
 
-# Revision 1 ORs its own register into bit 4 of the read data, behind the
-# port's present driver.
+# Revision 1 ORs its own register into bit 4 of the read data, ahead of the
+# port's output buffer.
 set port_net  [patch_net {port apb_prdata_o[4]}]
 set bit4_net  [patch_net {pin u_apb_regs.rdata_bit4_q$_DFFE_PP_ QN}]
-set old_net   [odb::dbNet_create $block eco1_apb_prdata_4_old]
-set bit4_high [odb::dbNet_create $block eco1_rdata_bit4]
+set port_buffer ""
 foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $old_net
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
     }
 }
+if {$port_buffer eq ""} {
+    error "eco_function: apb_prdata_o\[4\] has no output buffer"
+}
+set buffer_input [$port_buffer findITerm A]
+set old_net [$buffer_input getNet]
+set or_net [odb::dbNet_create $block eco1_apb_prdata_4]
+set bit4_high [odb::dbNet_create $block eco1_rdata_bit4]
+$buffer_input disconnect
+$buffer_input connect $or_net
 set inverter [new_inst INVx1_ASAP7_75t_L eco1_rdata_bit4_inverter]
 [$inverter findITerm A] connect $bit4_net
 [$inverter findITerm Y] connect $bit4_high
 set or_gate [new_inst OR2x2_ASAP7_75t_L eco1_apb_prdata_4_or]
 [$or_gate findITerm A] connect $old_net
 [$or_gate findITerm B] connect $bit4_high
-[$or_gate findITerm Y] connect $port_net
+[$or_gate findITerm Y] connect $or_net
 lappend new_cells $inverter $or_gate
 
 # Ends of the new paths: the new registers' inputs and read data bit 4
@@ -430,7 +443,7 @@ report_new_paths "placed, before repair" $new_ends
 # A flag register's output can run to a distant chain successor, so slew and
 # load are repaired with a margin for the routed wire
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
 report_new_paths "placed, after repair" $new_ends
 detailed_placement
@@ -484,31 +497,96 @@ dict for {name net} $touched {
 }
 puts "eco_function: $added cells added, [dict size $touched] nets routed again"
 
-set handle [open $::env(RESULTS_DIR)/8_eco1_new_cells.txt w]
-puts $handle "# Cells added by eco_function.tcl, written by it"
-foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} {
-        puts $handle [$inst getName]
-    }
-}
-close $handle
-
 global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/8_eco1_drc.rpt
-detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+proc route_and_check {report} {
+    detailed_route -output_drc $report -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "eco_function: $count routing violations"
+    if {$count} {
+        error "eco_function: the router left $count violations"
+    }
+}
+
+route_and_check $::env(REPORTS_DIR)/8_eco1_drc.rpt
+
+# ------------------------------------------------------------------------------
+# Hold on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Hold is judged again on the routed wires of the new nets, and any new miss
+# gets a delay buffer, which is placed and routed
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/8_eco1.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/8_eco1.spef
+}
+report_new_paths "routed, before the hold round" $new_ends
+
+set before_round [dict create]
+foreach inst [$block getInsts] {
+    dict set before_round [$inst getName] 1
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set round_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_round [$inst getName]]} {
+        lappend round_cells $inst
+    }
+}
+if {[llength $round_cells]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $round_cells} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set round_nets [dict create]
+    foreach inst $round_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set round_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $round_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    route_and_check $::env(REPORTS_DIR)/8_eco1_drc_hold.rpt
+} else {
+    global_route -end_incremental
+}
+puts "eco_function: [llength $round_cells] hold buffers on the routed wires"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-set handle [open $drc_report]
-set drc_count [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "eco_function: $drc_count routing violations"
-if {$drc_count} {
-    error "eco_function: the router left $drc_count violations"
+set handle [open $::env(RESULTS_DIR)/8_eco1_new_cells.txt w]
+puts $handle "# Cells added by eco_function.tcl, written by it"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
+        puts $handle [$inst getName]
+        incr added
+    }
 }
+close $handle
+puts "eco_function: $added cells added in all"
 
 # ------------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -517,7 +595,6 @@ if {$drc_count} {
 foreach object $held {
     $object setDoNotTouch 0
 }
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/8_eco1.spef
 foreach corner {slow fast} {
