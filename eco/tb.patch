@@ -254,7 +254,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
        digitizer.stop(path, 0);
        read_status(path, status);
        if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_DONE] !== 1'b0)
-@@ -778,6 +940,78 @@
+@@ -778,6 +940,101 @@
        wait_packet(1, count, 100);
        check_done(1);
        run_one(1, 0);
@@ -275,6 +275,29 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
 +      scenario = "saturated flag cleared by an accepted arm";
 +      load(0, "short");
 +      run_one(0);
++
++      // Every measured point of sat_dev_all saturates its deviation, and the
++      // samples play on through the abort, so it finds saturating points at
++      // every stage of the datapath. They are dropped, and the clean case
++      // armed next must end with the flag 0.
++      for (int p = 0; p < PATHS; p++) begin
++        scenario = $sformatf("abort while every point of path %0d saturates, then a clean arm", p);
++        load(p, "sat_dev_all");
++        configure(p);
++        arm(p);
++        wait_accepted(p, 2, case_timeout(p));
++        wait_cycles(100);
++        digitizer.blind[p] = 1;
++        sink.forget(p);
++        write_ok(path_reg(p, REG_CONTROL), CONTROL_ABORT);
++        flag_stop(p, apb.setup_time, apb.done_time);
++        digitizer.stop(p, 0);
++        digitizer.blind[p] = 0;
++        expect_idle(p, IDLE_STOPPED);
++        check_read(path_reg(p, REG_STATUS), 32'h12, 32'h17);
++        load(p, "short");
++        run_one(p);
++      end
 +
 +      run_abort_sweep();
 +    endtask
@@ -333,7 +356,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
      endtask
  
      // ------------------------------------------------------------------------------
-@@ -1055,6 +1289,31 @@
+@@ -1055,6 +1312,31 @@
          wait_packet(p, count[p], case_timeout(p));
          check_done(p);
        end
@@ -365,7 +388,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
      endtask
  
      // ------------------------------------------------------------------------------
-@@ -1143,6 +1402,34 @@
+@@ -1143,6 +1425,34 @@
  
        run_reset_drain(0);
        run_reset_drain(1);
@@ -400,7 +423,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
      endtask
  
      // ------------------------------------------------------------------------------
-@@ -1168,6 +1455,8 @@
+@@ -1168,6 +1478,8 @@
          #(0.25);
        else
          #(0.1);
@@ -409,7 +432,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
        apb_presetn_i = 1'b0;
        #(RESET_NS);
        quiet_point();
-@@ -1232,6 +1521,7 @@
+@@ -1232,6 +1544,7 @@
        write_ok(path_reg(path, REG_WINDOW), 32'(8 + $urandom % 1017));
        write_ok(path_reg(path, REG_BURSTS), 32'(2000 + $urandom % 2096));
        write_ok(path_reg(path, REG_CONTROL), CONTROL_ARM);
@@ -417,7 +440,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
      endtask
  
      // Core, APB, both
-@@ -1244,6 +1534,7 @@
+@@ -1244,6 +1557,7 @@
      endfunction
  
      static task automatic run_reset_both();
@@ -425,7 +448,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
        int arm_cycles;
        int abort_cycles;
        int start;
-@@ -1292,6 +1583,18 @@
+@@ -1292,6 +1606,18 @@
        // Every cycle of an abort
        for (int k = 0; k < abort_cycles + 14; k++)
          reset_in_command(k % 2, CONTROL_ABORT, k, k % 3);
@@ -444,7 +467,7 @@ diff -ruN a/tb/pomelo_psa_tb.sv b/tb/pomelo_psa_tb.sv
      endtask
  
      // A command raced with a reset that falls the given number of core cycles
-@@ -1496,9 +1799,10 @@
+@@ -1496,9 +1822,10 @@
  
      // Watchdog in simulated time
      case (test)
