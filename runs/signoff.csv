@@ -16,3 +16,20 @@ pomelo_psa,setup_slack_ns,0.012123
 pomelo_psa,synth_cells,87917
 pomelo_psa,timed_endpoints,91516
 pomelo_psa,wire_length_um,878482
+pomelo_psa_eco1,bench_cycles,3588
+pomelo_psa_eco1,bench_points_per_cycle,1
+pomelo_psa_eco1,bench_workload_end_ns,2094.9
+pomelo_psa_eco1,bench_workload_start_ns,502.7
+pomelo_psa_eco1,cell_area_um2,16322.3
+pomelo_psa_eco1,core_area_um2,44425.8
+pomelo_psa_eco1,die_area_um2,46376.1
+pomelo_psa_eco1,excepted_endpoints,552
+pomelo_psa_eco1,exceptions,11
+pomelo_psa_eco1,hold_slack_ns,0.008123
+pomelo_psa_eco1,max_delays_ns,0.714
+pomelo_psa_eco1,period_ns,0.714
+pomelo_psa_eco1,power_mw,196.138
+pomelo_psa_eco1,setup_slack_ns,0.012772
+pomelo_psa_eco1,synth_cells,88157
+pomelo_psa_eco1,timed_endpoints,91592
+pomelo_psa_eco1,wire_length_um,883701
