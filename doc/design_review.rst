@@ -348,8 +348,9 @@ documents were fixed before the sign-off run of the ECO.
      - Registers joined to the nearest chained peer would pile onto few chains, and section 9.1
        keeps the core chains within one flip-flop of each other.
      - Minor
-     - The ECO takes the nearest peer on one of the shortest chains, so the 16 new core
-       registers go one to each core chain and a second to one of them.
+     - The ECO joins each new register next to the nearest register of its clock domain on one
+       of the shortest chains, so the 16 new core registers go one to each core chain and a
+       second to one of them (chains of 1,439 and 1,440).
      - ECO 1 run (chain lengths), scan shift simulation of the ECO layout
    * - E9
      - The timing argument of section 13.4 covered only the new paths, but 265 register

@@ -466,3 +466,62 @@ VSS shapes on M9       55                  55, of which 30 now reach from y 2.12
 
 All 55 VDD shapes reach from y 2.151 to 151.209 um, as the 54 did at the
 RTL freeze. The added VDD strap lies under one of the VDD bumps of section 9.
+
+=====================================
+14  Revision 1 (saturation flag ECO)
+=====================================
+
+Revision 1 is release 1.1's routed block with the saturation flag added as a
+functional ECO (pomelo-psa specification, section 13). Its ID reads
+0x5053_4112, and STATUS bit 4 of each path holds the flag (pomelo-psa
+interface document, sections 4.6 and 4.7). Software that reads bit 4 of a
+revision 0 block sees 0 there. Nothing else changes at the ports.
+
+``make views`` writes revision 1's views into ``build/views-eco1``, beside
+revision 0's in ``build/views``, with the same files and names as section 10
+lists. The chip team takes the following from ``build/views-eco1``.
+
+========================  =====================================================
+View                      Change for revision 1
+========================  =====================================================
+``pomelo_psa.gds``        New: the added cells and their wiring
+``pomelo_psa.v``          New: 19 registers and their logic added, no cell
+                          removed
+``pomelo_psa.spef``       New, extracted from the ECO layout
+``pomelo_psa_slow.lib``,  New timing models. The slow view's minimum period is
+``pomelo_psa_fast.lib``   707.6 ps, from 707.5 ps in revision 0 (views)
+``pomelo_psa.sdc``        Same constraints, written from the ECO layout
+``pomelo_psa.lef``        Unchanged: equal to the committed abstract
+Digitizer pin order       Unchanged: equal to the committed order
+Slice sites and script    Unchanged: the new registers are not slices
+========================  =====================================================
+
+The abstract, the pin order, the outline, the supply pins and the clock
+ports are those of revision 0, so a chip floorplan built on the committed
+abstract takes revision 1 without change. The block's insertion delay and
+the port-register skew are those of section 4 within the figures below,
+because the new registers joined existing clock leaves.
+
+The scan chains of revision 1 hold the new registers. Chains 0 to 14 carry
+1,439 flip-flops each but chain 4, which carries 1,440, and chain 15 carries
+240. The order of every chain is written with the layout
+(``8_eco1_scan_chains.txt`` in the flow results), and a chip-level pattern
+set for revision 0 does not fit revision 1.
+
+The figures of revision 1, from the sign-off run of the ECO in the
+release 1.2 build (S13), the project's checks in that build and the views
+that it wrote, are listed below. Revision 0's figures are those of the
+earlier sections, which the same build repeated (S12).
+
+=============================  ==========================  ========
+Figure                         Value                       Run
+=============================  ==========================  ========
+Setup slack, func, SS          +12.8 ps (12.1 in rev. 0)   S13
+Hold slack, FF                 +8.1 ps                     S13
+Port-register skew             9.7 ps at most (FF)         checks
+Static drop, VDD               13.3 mV (1.91%)             S13
+Static drop, VSS               13.9 mV (1.99%)             S13
+Power on the workload run      196.1 mW                    S13
+Placed cells                   99,013 (374 added)          S13
+Slow view's minimum period     707.6 ps                    views
+=============================  ==========================  ========

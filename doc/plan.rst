@@ -1266,13 +1266,15 @@ Copies                                   APB clock, ungated
 ``rdata_bit4_q``                         Inferred gate of the read data (APB)
 =======================================  ===========================================
 
-The register joins the scan chain of that peer, in front of the peer's
-successor, and never behind the last flip-flop of a chain. The peer is the
-nearest one on a chain that is among the shortest holding peers, so the 16
-new core registers go one to each of the 15 core chains and a second to one
-of them, and the core chains stay within one flip-flop of each other
-(section 9.1). The three APB registers join the APB chain. The chain list of
-the layout is written again with the new registers.
+The register joins a chain of its clock domain in front of the successor
+of the nearest register on one of that domain's shortest chains, and never
+behind the last flip-flop of a chain. The 16 new core registers thus go one
+to each of the 15 core chains and a second to one of them, and the core
+chains stay within one flip-flop of each other (section 9.1). The three APB
+registers join the APB chain. Registers placed late in this order find only
+distant chains free, so some of their scan links cross a path's half of
+the block. The chain list of the layout is written again with the new
+registers.
 
 13.4  Timing
 ------------

@@ -121,3 +121,24 @@ sample (``--seed 2``) on the same layout. Not met from the job's brief: the
 configuration registers and the datapath share only the first levels of
 the tree, since every copy of the path gate that would let them share more
 was left unproved by equivalence (run 15).
+
+6 Random cycles in the rtl check
+--------------------------------
+
+The sections above do not say that S10's rtl check rested part of its
+comparison on random cycles. Its notes read, for this build::
+
+  note: not a full proof: 1638 of 67978 compare points rest on 20000 random cycles
+        (g_path[0].u_path.u_cordic.gain_high_q[10], ... and 1635 more)
+  registers: 20577 of 22215 registers' next states proved equal to the RTL
+  random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+The 1,638 undecided points are the pipeline registers of the multipliers
+and their sums: 496 in the halfbands, 224 in the mixers, 847 in the Farrow
+aligners and 71 in the CORDICs' gain correction (``gain_high_q`` and
+``gain_low_q``), which the check's note names first. The project's own
+proof of the ECO netlist (``equiv-final``) compares the outputs and the SRAM
+input pins with the registers free and found no difference, so it covers
+what these registers feed, though not each register one to one. This
+section was added with release 1.2, whose record gives the same figures
+again (``runs/eco-1.rst``, section 6).
