@@ -117,9 +117,9 @@ checks failed, and ``signoff/pending`` lists nothing. Global routing leaves
 436 tracks of overflow before detailed routing (run 15), which no check of
 the specification judges and the router closes with no violation. DRC
 judged a sample of 100 of the die's 496 windows in each run, and one more
-sample (``--seed 2``) on the same layout. Not met from the job's brief: the
-configuration registers and the datapath share only the first levels of
-the tree, since every copy of the path gate that would let them share more
+sample (``--seed 2``) on the same layout. Not met from the design goals of
+release 1.1: the configuration registers and the datapath share only the
+first levels of the tree, since every copy of the path gate that would let them share more
 was left unproved by equivalence (run 15).
 
 6 Random cycles in the rtl check
