@@ -28,6 +28,11 @@ def sat_s(value, bits):
     return low if value < low else high if value > high else value
 
 
+def sat_s_flag(value, bits):
+    clamped = sat_s(value, bits)
+    return clamped, clamped != value
+
+
 def sat_u(value, bits):
     high = (1 << bits) - 1
     return 0 if value < 0 else high if value > high else value
@@ -83,25 +88,32 @@ HALFBAND_TAPS = [HALFBAND[abs(2 * i - 11)] for i in range(12)]
 HALFBAND_CENTRE = 65536
 
 
-def halfband(x0, x1):
+def halfband_flags(x0, x1):
     count = len(x0)
     if len(x1) != count:
         raise ValueError("halfband inputs differ in length")
     y = []
+    saturated = []
     for c in range(count):
         acc = HALFBAND_CENTRE * x0[c - 5] if c >= 5 else 0
         for i, tap in enumerate(HALFBAND_TAPS):
             if c - i >= 0:
                 acc += tap * x1[c - i]
-        y.append(sat_s(rnd(acc, 17), 16))
-    return y
+        value, flag = sat_s_flag(rnd(acc, 17), 16)
+        y.append(value)
+        saturated.append(flag)
+    return y, saturated
+
+
+def halfband(x0, x1):
+    return halfband_flags(x0, x1)[0]
 
 
 # ------------------------------------------------------------------------------
 # Farrow aligner
 # ------------------------------------------------------------------------------
 
-def farrow(ym, y0, y1, y2, frac):
+def farrow_rounded(ym, y0, y1, y2, frac):
     a3 = -ym + 3 * y0 - 3 * y1 + y2
     a2 = 3 * ym - 6 * y0 + 3 * y1
     a1 = -2 * ym - 3 * y0 + 6 * y1 - y2
@@ -109,7 +121,15 @@ def farrow(ym, y0, y1, y2, frac):
     t2 = a2 + rnd(a3 * frac, 12)
     t1 = a1 + rnd(t2 * frac, 12)
     t0 = a0 + rnd(t1 * frac, 12)
-    return sat_s(rnd(t0 * 10923, 16), 16)
+    return rnd(t0 * 10923, 16)
+
+
+def farrow_flag(ym, y0, y1, y2, frac):
+    return sat_s_flag(farrow_rounded(ym, y0, y1, y2, frac), 16)
+
+
+def farrow(ym, y0, y1, y2, frac):
+    return farrow_flag(ym, y0, y1, y2, frac)[0]
 
 
 # ------------------------------------------------------------------------------
@@ -141,10 +161,14 @@ def cordic(i, q):
 # Compare, reciprocal and Welford update
 # ------------------------------------------------------------------------------
 
-def deviation(magnitude, phase, ref_magnitude, ref_phase):
-    amp_dev = sat_s(magnitude - ref_magnitude, 16)
+def deviation_flag(magnitude, phase, ref_magnitude, ref_phase):
+    amp_dev, flag = sat_s_flag(magnitude - ref_magnitude, 16)
     ph_dev = to_signed(phase - ref_phase, 16)
-    return amp_dev, ph_dev
+    return amp_dev, ph_dev, flag
+
+
+def deviation(magnitude, phase, ref_magnitude, ref_phase):
+    return deviation_flag(magnitude, phase, ref_magnitude, ref_phase)[:2]
 
 
 def recip(n):
@@ -181,7 +205,7 @@ def state_beat(mean, m2):
 # One path, port level
 # ------------------------------------------------------------------------------
 
-def downconvert(stim, tuning):
+def downconvert_flags(stim, tuning):
     # Line j is mixed with phase 2*F*j (sample 0) and 2*F*j + F (sample 1).
     i0, q0, i1, q1 = [], [], [], []
     for j, line in enumerate(stim):
@@ -195,7 +219,13 @@ def downconvert(stim, tuning):
         a, b = mix(s1, sin, cos)
         i1.append(a)
         q1.append(b)
-    return halfband(i0, i1), halfband(q0, q1)
+    yi, flag_i = halfband_flags(i0, i1)
+    yq, flag_q = halfband_flags(q0, q1)
+    return yi, yq, flag_i, flag_q
+
+
+def downconvert(stim, tuning):
+    return downconvert_flags(stim, tuning)[:2]
 
 
 # The enable output is low from this many lines after the trigger of the last burst.
@@ -240,7 +270,7 @@ def run_path(stim, window, bursts, tuning, path=0, trace=False):
     needed = accepted[-1] + window + 8
     if len(lines) < needed:
         lines = lines + [(0, 0, 0, 0)] * (needed - len(lines))
-    yi, yq = downconvert(lines, tuning)
+    yi, yq, flag_i, flag_q = downconvert_flags(lines, tuning)
 
     reference = []
     mean_amp = [0] * window
@@ -248,22 +278,30 @@ def run_path(stim, window, bursts, tuning, path=0, trace=False):
     mean_ph = [0] * window
     m2_ph = [0] * window
     points = []
+    saturations = []
     for burst, start in enumerate(accepted):
         frac = lines[start][3] & 0xFFF
         for k in range(window):
             b = start + 5 + k
-            zi = farrow(yi[b - 1], yi[b], yi[b + 1], yi[b + 2], frac)
-            zq = farrow(yq[b - 1], yq[b], yq[b + 1], yq[b + 2], frac)
+            zi, far_i = farrow_flag(yi[b - 1], yi[b], yi[b + 1], yi[b + 2], frac)
+            zq, far_q = farrow_flag(yq[b - 1], yq[b], yq[b + 1], yq[b + 2], frac)
             magnitude, phase = cordic(zi, zq)
+            events = [("halfband I", c) for c in range(b - 1, b + 3) if flag_i[c]]
+            events += [("halfband Q", c) for c in range(b - 1, b + 3) if flag_q[c]]
+            events += [(name, b + 2) for name, flag in (("farrow I", far_i), ("farrow Q", far_q)) if flag]
             if burst == 0:
                 reference.append((magnitude, phase))
                 amp_dev = ph_dev = None
             else:
-                amp_dev, ph_dev = deviation(magnitude, phase, *reference[k])
+                amp_dev, ph_dev, dev_flag = deviation_flag(magnitude, phase, *reference[k])
+                if dev_flag:
+                    events.append(("deviation", b + 2))
                 mean_amp[k], m2_amp[k] = welford_update(mean_amp[k], m2_amp[k],
                                                         amp_dev, burst)
                 mean_ph[k], m2_ph[k] = welford_update(mean_ph[k], m2_ph[k],
                                                       ph_dev, burst)
+            for name, line in events:
+                saturations.append((burst, k, start + k, line, name))
             if trace:
                 points.append((burst, k, zi, zq, magnitude, phase, amp_dev, ph_dev))
 
@@ -272,7 +310,18 @@ def run_path(stim, window, bursts, tuning, path=0, trace=False):
         beats.append(state_beat(mean_amp[k], m2_amp[k]))
         beats.append(state_beat(mean_ph[k], m2_ph[k]))
     result["beats"] = beats
+    result["saturations"] = saturations
+    result["saturated"] = int(bool(saturations))
     result["state"] = list(zip(mean_amp, m2_amp, mean_ph, m2_ph))
     if trace:
         result["points"] = points
     return result
+
+
+def flag_lines(result):
+    # Line t + k of the first saturating point, and the earliest line whose
+    # samples reach any saturation that counts
+    events = result.get("saturations", [])
+    if not events:
+        return None, None
+    return min(event[2] for event in events), min(event[3] for event in events)

@@ -347,6 +347,99 @@ class PathTest(unittest.TestCase):
 
 
 # ------------------------------------------------------------------------------
+# Saturation flag
+# ------------------------------------------------------------------------------
+
+def flag_window_case(output_offset, sign=1, window=8, gap=4):
+    # Both bursts at fraction 0, one halfband output steered past the field at
+    # trigger 0 + output_offset
+    first = gen_cases.FLAG_FIRST
+    triggers = [first, first + window + gap]
+    samples = gen_cases.steer(0, {first + output_offset: 1}, (sign, 0))
+    case = gen_cases.FlagCase("probe", 0, window, triggers, [0, 0], samples, set())
+    return model.run_path(gen_cases.flag_stim(case), window, 1, 0)
+
+
+class SaturationFlagTest(unittest.TestCase):
+
+    def test_field_ends(self):
+        self.assertEqual(model.sat_s_flag(32767, 16), (32767, False))
+        self.assertEqual(model.sat_s_flag(32766, 16), (32766, False))
+        self.assertEqual(model.sat_s_flag(32768, 16), (32767, True))
+        self.assertEqual(model.sat_s_flag(-32768, 16), (-32768, False))
+        self.assertEqual(model.sat_s_flag(-32767, 16), (-32767, False))
+        self.assertEqual(model.sat_s_flag(-32769, 16), (-32768, True))
+
+    def test_halfband_ends(self):
+        taps = model.HALFBAND_TAPS
+        for sign in (1, -1):
+            x1 = [sign * 32767 * (1 if tap > 0 else -1) for tap in reversed(taps)]
+            x0 = [0] * 6 + [sign * 32767] + [0] * 5
+            y, flags = model.halfband_flags(x0, x1)
+            self.assertEqual((y[11], flags[11]), (32767 if sign > 0 else -32768, True))
+            self.assertFalse(any(flags[:11]))
+        for target, component, direction in ((32767, 0, (1, 0)), (-32768, 0, (-1, 0)), (32766, 0, (1, 0)),
+                                             (-32767, 0, (-1, 0)), (32767, 1, (0, 1))):
+            output = gen_cases.Q_OUTPUT if component else 40
+            tuning = gen_cases.TUNING_Q if component else gen_cases.TUNING_I
+            samples = gen_cases.trimmed(tuning, output, direction, component, target)
+            lines = [tuple(samples.get(j, [0, 0])) + (0, 0) for j in range(output + 1)]
+            yi, yq, flag_i, flag_q = model.downconvert_flags(lines, tuning)
+            self.assertEqual((yq if component else yi)[output], target)
+            self.assertFalse(flag_i[output] or flag_q[output])
+
+    def test_farrow_ends(self):
+        self.assertEqual(model.farrow_flag(0, 32767, 0, 0, 0), (32767, True))
+        self.assertEqual(model.farrow_flag(0, 32766, 0, 0, 0), (32767, False))
+        self.assertEqual(model.farrow_flag(0, 32765, 0, 0, 0), (32766, False))
+        self.assertEqual(model.farrow_flag(0, -32767, 0, 0, 0), (-32768, False))
+        self.assertEqual(model.farrow_flag(0, -32768, 0, 0, 0), (-32768, True))
+        self.assertEqual(model.farrow_flag(-27000, 27000, 27000, -27000, 2048), (32767, True))
+        self.assertEqual(model.farrow_flag(27000, -27000, -27000, 27000, 2048), (-32768, True))
+        self.assertEqual(model.farrow_rounded(-27000, 27000, 27000, -27000, 2048), 33751)
+
+    def test_deviation_ends(self):
+        self.assertEqual(model.deviation_flag(32767, 0, 0, 0)[::2], (32767, False))
+        self.assertEqual(model.deviation_flag(32768, 0, 0, 0)[::2], (32767, True))
+        self.assertEqual(model.deviation_flag(46341, 0, 13574, 0)[::2], (32767, False))
+        self.assertEqual(model.deviation_flag(0, 0, 32768, 0)[::2], (-32768, False))
+        self.assertEqual(model.deviation_flag(0, 0, 32769, 0)[::2], (-32768, True))
+        self.assertEqual(model.deviation_flag(1, 0, 32768, 0)[::2], (-32767, False))
+
+    def test_outputs_read_by_a_window(self):
+        # ym of point 0 is y[t + 4] and y2 of point W - 1 is y[t + W + 6]
+        counted = {3: 0, 4: 1, 8 + 6: 1, 8 + 7: 0, 12 + 3: 0, 12 + 4: 1, 12 + 14: 1, 12 + 15: 0}
+        for offset, expected in counted.items():
+            for sign in (1, -1):
+                result = flag_window_case(offset, sign)
+                self.assertEqual(result["saturated"], expected, (offset, sign))
+                if expected:
+                    self.assertTrue(all(event[4] == "halfband I" for event in result["saturations"]))
+
+    def test_reference_points_have_no_deviation(self):
+        cases = {case.name: case for case in gen_cases.flag_case_list()}
+        result = model.run_path(gen_cases.flag_stim(cases["large_steady"]), 8, 1, gen_cases.TUNING_IQ, trace=True)
+        reference = [point[4] for point in result["points"] if point[0] == 0]
+        self.assertGreater(max(reference), 32767)
+        self.assertEqual(result["saturated"], 0)
+
+    def test_flag_cases(self):
+        for case in gen_cases.flag_case_list():
+            stim = gen_cases.flag_stim(case)
+            result = model.run_path(stim, case.window, case.bursts, case.tuning)
+            self.assertEqual(result["saturated"], int(bool(case.rescales)), case.name)
+            self.assertEqual({event[4] for event in result["saturations"]}, case.rescales, case.name)
+
+    def test_flag_lines(self):
+        result = flag_window_case(4)
+        first = gen_cases.FLAG_FIRST
+        self.assertEqual(model.flag_lines(result), (first, first + 4))
+        result = flag_window_case(12 + 14, -1)
+        self.assertEqual(model.flag_lines(result), (first + 12 + 7, first + 12 + 14))
+        self.assertEqual(model.flag_lines(flag_window_case(3)), (None, None))
+
+
+# ------------------------------------------------------------------------------
 # Welford state pipeline
 # ------------------------------------------------------------------------------
 
@@ -399,26 +492,37 @@ def read_case(directory):
     return tuning, window, bursts, stim, packet, missed
 
 
+def all_case_names():
+    return [case.name for case in gen_cases.case_list()] + [case.name for case in gen_cases.flag_case_list()]
+
+
 class CaseFilesTest(unittest.TestCase):
 
     def test_packets_match_model(self):
-        for case in gen_cases.case_list():
-            directory = os.path.join(gen_cases.CASES_DIR, case.name)
+        for name in all_case_names():
+            directory = os.path.join(gen_cases.CASES_DIR, name)
             tuning, window, bursts, stim, packet, missed = read_case(directory)
             self.assertEqual(stim[:model.FILL], [(0, 0, 0, 0)] * model.FILL)
             result = model.run_path(stim, window, bursts, tuning)
-            self.assertEqual(result["missed"], missed, case.name)
-            self.assertEqual(result["beats"], packet, case.name)
-            self.assertEqual(packet[0] >> 47, 0x1FFFE, case.name)
+            self.assertEqual(result["missed"], missed, name)
+            self.assertEqual(result["beats"], packet, name)
+            self.assertEqual(packet[0] >> 47, 0x1FFFE, name)
+            point, earliest = model.flag_lines(result)
+            expected = [result["saturated"], gen_cases.NO_LINE if point is None else point,
+                        gen_cases.NO_LINE if earliest is None else earliest]
+            self.assertEqual(read_hex(os.path.join(directory, "flag.hex")), expected, name)
 
     def test_generator_reproduces_files(self):
         with tempfile.TemporaryDirectory() as scratch:
             for case in gen_cases.case_list():
                 gen_cases.write_case(case, scratch)
-                for name in ("cfg.hex", "stim.hex", "packet.hex"):
-                    with open(os.path.join(scratch, case.name, name), "rb") as fresh, \
-                         open(os.path.join(gen_cases.CASES_DIR, case.name, name), "rb") as kept:
-                        self.assertTrue(fresh.read() == kept.read(), case.name + "/" + name)
+            for case in gen_cases.flag_case_list():
+                gen_cases.write_flag_case(case, scratch)
+            for case_name in all_case_names():
+                for name in ("cfg.hex", "stim.hex", "packet.hex", "flag.hex"):
+                    with open(os.path.join(scratch, case_name, name), "rb") as fresh, \
+                         open(os.path.join(gen_cases.CASES_DIR, case_name, name), "rb") as kept:
+                        self.assertTrue(fresh.read() == kept.read(), case_name + "/" + name)
 
 
 # ------------------------------------------------------------------------------
@@ -448,6 +552,37 @@ class MutantTest(unittest.TestCase):
             return new_mean, model.sat_u(m2 + model.rnd(delta * (x - new_mean), 6), 44)
         found = any(welford_failures(wrong, devs) for devs in welford_sequences())
         self.assertTrue(found)
+
+    def flag_cases_disagree(self, wrong_flag):
+        kept = model.sat_s_flag
+        model.sat_s_flag = wrong_flag
+        try:
+            for case in gen_cases.flag_case_list():
+                result = model.run_path(gen_cases.flag_stim(case), case.window, case.bursts, case.tuning)
+                if result["saturated"] != int(bool(case.rescales)):
+                    return True
+            return False
+        finally:
+            model.sat_s_flag = kept
+
+    def test_flag_on_end_value(self):
+        def wrong(value, bits):
+            clamped = model.sat_s(value, bits)
+            return clamped, abs(clamped) >= (1 << (bits - 1)) - 1
+        self.assertTrue(self.flag_cases_disagree(wrong))
+
+    def test_flag_on_positive_end_only(self):
+        def wrong(value, bits):
+            clamped = model.sat_s(value, bits)
+            return clamped, value > clamped
+        self.assertTrue(self.flag_cases_disagree(wrong))
+
+    def test_flag_on_unread_outputs(self):
+        cases = {case.name: case for case in gen_cases.flag_case_list()}
+        case = cases["unread_hb"]
+        yi, yq, flag_i, flag_q = model.downconvert_flags(gen_cases.flag_stim(case), case.tuning)
+        self.assertTrue(any(flag_i))
+        self.assertEqual(model.run_path(gen_cases.flag_stim(case), case.window, 1, case.tuning)["saturated"], 0)
 
     def test_welford_with_whole_lsb_m2(self):
         def wrong(mean, m2, dev, n):

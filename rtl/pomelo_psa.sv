@@ -100,6 +100,7 @@ module pomelo_psa #(
   logic [PATHS-1:0]        status_done;
   logic [PATHS-1:0][11:0]  status_bursts;
   logic [PATHS-1:0][15:0]  status_missed;
+  logic [PATHS-1:0]        status_saturated;
 
   psa_apb_regs #(
     .PATHS (PATHS)
@@ -131,7 +132,8 @@ module pomelo_psa #(
     .status_ref_done_i (status_ref_done),
     .status_done_i     (status_done),
     .status_bursts_i   (status_bursts),
-    .status_missed_i   (status_missed)
+    .status_missed_i    (status_missed),
+    .status_saturated_i (status_saturated)
   );
 
   // ------------------------------------------------------------------------------
@@ -181,7 +183,8 @@ module pomelo_psa #(
       .ref_done_o     (status_ref_done[p]),
       .done_o         (status_done[p]),
       .bursts_done_o  (status_bursts[p]),
-      .missed_o       (status_missed[p])
+      .missed_o       (status_missed[p]),
+      .saturated_o    (status_saturated[p])
     );
   end
 

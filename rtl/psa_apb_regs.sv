@@ -35,9 +35,11 @@ module psa_apb_regs #(
   input  logic [PATHS-1:0]        status_ref_done_i,
   input  logic [PATHS-1:0]        status_done_i,
   input  logic [PATHS-1:0][11:0]  status_bursts_i,
-  input  logic [PATHS-1:0][15:0]  status_missed_i
+  input  logic [PATHS-1:0][15:0]  status_missed_i,
+  input  logic [PATHS-1:0]        status_saturated_i
 );
 
+  // Revision 0 value. Revision 1 sets bit 4 through rdata_bit4_q.
   localparam logic [31:0] ID_VALUE = 32'h5053_4100 | 32'(PATHS);
 
   localparam logic [3:0] REG_CONTROL = 4'd0;
@@ -100,6 +102,7 @@ module psa_apb_regs #(
   logic                         status_ack_q;
   logic                         status_ack_core;
   logic [PATHS-1:0][STATUS_BITS-1:0] status_snapshot_q;
+  logic [PATHS-1:0]                  status_snapshot_saturated_q;
 
   // ------------------------------------------------------------------------------
   // APB decode
@@ -186,6 +189,7 @@ module psa_apb_regs #(
   logic [PATHS-1:0][11:0] copy_bursts_q;
   logic [PATHS-1:0][15:0] copy_missed_q;
   logic [PATHS-1:0]       copy_skip_q;
+  logic [PATHS-1:0]       copy_saturated_q;
 
   logic       status_capture;
   cmd_state_e cmd_state_q;
@@ -225,6 +229,17 @@ module psa_apb_regs #(
         copy_done_q[p]     <= status_snapshot_q[p][2];
         copy_bursts_q[p]   <= status_snapshot_q[p][14:3];
         copy_missed_q[p]   <= status_snapshot_q[p][30:15];
+      end
+    end
+
+    // Revision 1 flag, set and kept as MISSED is
+    always_ff @(posedge apb_clk_i) begin
+      if (apb_endpoint_rst) begin
+        copy_saturated_q[p] <= 1'b0;
+      end else if (command_done & ~cmd_abort_q) begin
+        copy_saturated_q[p] <= 1'b0;
+      end else if (status_capture & ~copy_skip_q[p] & ~command_done) begin
+        copy_saturated_q[p] <= status_snapshot_saturated_q[p];
       end
     end
   end
@@ -362,7 +377,28 @@ module psa_apb_regs #(
     end
   end
 
-  assign apb_prdata_o  = rdata_q;
+  // Bit 4 of revision 1 (the ID's revision and STATUS saturated) has a
+  // register of its own beside the read data, so that the other bits keep
+  // their revision 0 logic.
+  logic rdata_bit4;
+  logic rdata_bit4_q;
+
+  always_comb begin
+    rdata_bit4 = id_hit;
+    for (int p = 0; p < PATHS; p++) begin
+      if (block_hit & (path_index == 2'(p)) & (reg_index == REG_STATUS) & ~core_rst_seen) begin
+        rdata_bit4 = copy_saturated_q[p];
+      end
+    end
+  end
+
+  always_ff @(posedge apb_clk_i) begin
+    if (transfer_start | status_answer) begin
+      rdata_bit4_q <= ~apb_pwrite_i & rdata_bit4;
+    end
+  end
+
+  assign apb_prdata_o  = rdata_q | {27'd0, rdata_bit4_q, 4'd0};
   assign apb_pready_o  = ready_q;
   assign apb_pslverr_o = error_q;
 
@@ -537,6 +573,7 @@ module psa_apb_regs #(
     always_ff @(posedge clk_i) begin
       if (status_launch) begin
         status_snapshot_q[p] <= {status_missed_i[p], status_bursts_i[p], status_done_i[p], status_ref_done_i[p], status_busy_i[p]};
+        status_snapshot_saturated_q[p] <= status_saturated_i[p];
       end
     end
   end

@@ -16,7 +16,8 @@ module psa_compare #(
   output logic                  valid_o,
   output logic [TAG_WIDTH-1:0]  tag_o,
   output logic signed [15:0]    amp_dev_o,
-  output logic signed [15:0]    ph_dev_o
+  output logic signed [15:0]    ph_dev_o,
+  output logic                  saturated_o
 );
 
   // Tag fields: burst in 11:0, point in 21:12, reference flag in 23
@@ -178,6 +179,15 @@ module psa_compare #(
       valid_o <= 1'b0;
     end else begin
       valid_o <= pipe_valid_q[LATENCY-1];
+    end
+  end
+
+  // Saturation of a measured point, beside its deviation
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      saturated_o <= 1'b0;
+    end else begin
+      saturated_o <= pipe_valid_q[LATENCY-1] & ((amp_difference > 17'sd32767) | (amp_difference < -17'sd32768));
     end
   end
 

@@ -18,7 +18,9 @@ module psa_farrow #(
   output logic                  valid_o,
   output logic [TAG_WIDTH-1:0]  tag_o,
   output logic signed [15:0]    real_o,
-  output logic signed [15:0]    imag_o
+  output logic signed [15:0]    imag_o,
+  input  logic                  saturated_i,
+  output logic                  saturated_o
 );
 
   // A point enters with y[c] and is computed from y[c+4] to y[c+7], so it
@@ -69,6 +71,7 @@ module psa_farrow #(
 
   logic signed [15:0] component_in [2];
   logic signed [15:0] result_q     [2];
+  logic               overflow     [2];
 
   assign component_in[0] = real_i;
   assign component_in[1] = imag_i;
@@ -224,6 +227,8 @@ module psa_farrow #(
       scaled_q <= scale_sum[29:8];
     end
 
+    assign overflow[comp] = (scaled_q > 22'sd32767) | (scaled_q < -22'sd32768);
+
     always_ff @(posedge clk_i) begin
       if (scaled_q > 22'sd32767) begin
         result_q[comp] <= 16'h7fff;
@@ -262,5 +267,35 @@ module psa_farrow #(
 
   assign valid_o = valid_q[LATENCY-1];
   assign tag_o   = tag_q[LATENCY-1];
+
+  // ------------------------------------------------------------------------------
+  // Saturation
+  // ------------------------------------------------------------------------------
+
+  // A point reads y[c+4] to y[c+7], which stand at the input and in the
+  // history when its valid bit leaves the look-ahead delay. Its own rescale
+  // saturates one stage ahead of the output. The flag registers keep out of
+  // the _q names that the slice script places.
+  logic input_saturated_history [1:3];
+
+  always_ff @(posedge clk_i) begin
+    input_saturated_history[1] <= saturated_i;
+    input_saturated_history[2] <= input_saturated_history[1];
+    input_saturated_history[3] <= input_saturated_history[2];
+  end
+
+  logic input_saturated;
+  logic output_saturated;
+
+  assign input_saturated  = saturated_i | input_saturated_history[1] | input_saturated_history[2] | input_saturated_history[3];
+  assign output_saturated = overflow[0] | overflow[1];
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      saturated_o <= 1'b0;
+    end else begin
+      saturated_o <= (valid_q[LOOKAHEAD-1] & input_saturated) | (valid_q[LATENCY-2] & output_saturated);
+    end
+  end
 
 endmodule

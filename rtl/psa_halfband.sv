@@ -18,7 +18,8 @@ module psa_halfband #(
   output logic                  valid_o,
   output logic [TAG_WIDTH-1:0]  tag_o,
   output logic signed [15:0]    real_o,
-  output logic signed [15:0]    imag_o
+  output logic signed [15:0]    imag_o,
+  output logic                  saturated_o
 );
 
   localparam int LATENCY = 5;
@@ -63,6 +64,7 @@ module psa_halfband #(
   logic signed [15:0] even_in  [2];
   logic signed [15:0] odd_in   [2];
   logic signed [15:0] result_q [2];
+  logic               overflow [2];
 
   assign even_in[0] = real0_i;
   assign even_in[1] = imag0_i;
@@ -169,6 +171,8 @@ module psa_halfband #(
     assign rounded_full = accumulator_q + 34'sd65535 + 34'(!accumulator_q[33]);
     assign rounded      = rounded_full[33:17];
 
+    assign overflow[comp] = (rounded > 17'sd32767) | (rounded < -17'sd32768);
+
     always_ff @(posedge clk_i) begin
       if (rounded > 17'sd32767) begin
         result_q[comp] <= 16'sh7fff;
@@ -183,6 +187,13 @@ module psa_halfband #(
 
   assign real_o = result_q[0];
   assign imag_o = result_q[1];
+
+  // Either component saturated, beside the output. It holds for the output
+  // and not for a point, so it is not qualified by a valid bit. The flag
+  // registers keep out of the _q names that the slice script places.
+  always_ff @(posedge clk_i) begin
+    saturated_o <= overflow[0] | overflow[1];
+  end
 
   // ------------------------------------------------------------------------------
   // Tag and valid alignment

@@ -41,7 +41,8 @@ module psa_path (
   output logic          ref_done_o,
   output logic          done_o,
   output logic [11:0]   bursts_done_o,
-  output logic [15:0]   missed_o
+  output logic [15:0]   missed_o,
+  output logic          saturated_o
 );
 
   // Tag: reference in 23, last point of the burst in 22, point in 21:12,
@@ -85,6 +86,12 @@ module psa_path (
   logic [11:0]          burst_start_index;
   logic                 last_done;
   logic                 pipeline_idle;
+  logic                 hb_saturated;
+  logic                 far_saturated;
+  logic                 dev_saturated;
+  logic                 point_saturated;
+
+  assign point_saturated = far_saturated | dev_saturated;
 
   // A trigger at port cycle t reaches the window in t + 2, and the enable that
   // the port shows in t left the window in t - 1. The NCO restart marks port
@@ -121,6 +128,7 @@ module psa_path (
     .burst_start_index_o (burst_start_index),
     .last_done_i         (last_done),
     .pipeline_idle_i     (pipeline_idle),
+    .saturated_i         (point_saturated),
     .stream_req_o        (stream_req_o),
     .stream_send_o       (stream_send_o),
     .stream_grant_i      (stream_grant_i),
@@ -129,7 +137,8 @@ module psa_path (
     .ref_done_o          (ref_done_o),
     .done_o              (done_o),
     .bursts_done_o       (bursts_done_o),
-    .missed_o            (missed_o)
+    .missed_o            (missed_o),
+    .saturated_o         (saturated_o)
   );
 
   for (genvar c = 0; c < 4; c++) begin : g_trig_en
@@ -221,18 +230,19 @@ module psa_path (
   psa_halfband #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_halfband (
-    .clk_i   (gclk),
-    .rst_i   (datapath_rst),
-    .valid_i (mix_valid),
-    .tag_i   (mix_tag),
-    .real0_i (mix_real0),
-    .imag0_i (mix_imag0),
-    .real1_i (mix_real1),
-    .imag1_i (mix_imag1),
-    .valid_o (hb_valid),
-    .tag_o   (hb_tag),
-    .real_o  (hb_real),
-    .imag_o  (hb_imag)
+    .clk_i       (gclk),
+    .rst_i       (datapath_rst),
+    .valid_i     (mix_valid),
+    .tag_i       (mix_tag),
+    .real0_i     (mix_real0),
+    .imag0_i     (mix_imag0),
+    .real1_i     (mix_real1),
+    .imag1_i     (mix_imag1),
+    .valid_o     (hb_valid),
+    .tag_o       (hb_tag),
+    .real_o      (hb_real),
+    .imag_o      (hb_imag),
+    .saturated_o (hb_saturated)
   );
 
   // ------------------------------------------------------------------------------
@@ -264,7 +274,9 @@ module psa_path (
     .valid_o     (far_valid),
     .tag_o       (far_tag),
     .real_o      (far_real),
-    .imag_o      (far_imag)
+    .imag_o      (far_imag),
+    .saturated_i (hb_saturated),
+    .saturated_o (far_saturated)
   );
 
   logic                 cordic_valid;
@@ -299,16 +311,17 @@ module psa_path (
   psa_compare #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_compare (
-    .clk_i     (gclk),
-    .rst_i     (datapath_rst),
-    .valid_i   (cordic_valid),
-    .tag_i     (cordic_tag),
-    .mag_i     (cordic_mag),
-    .phase_i   (cordic_phase),
-    .valid_o   (dev_valid),
-    .tag_o     (dev_tag),
-    .amp_dev_o (amp_dev),
-    .ph_dev_o  (ph_dev)
+    .clk_i       (gclk),
+    .rst_i       (datapath_rst),
+    .valid_i     (cordic_valid),
+    .tag_i       (cordic_tag),
+    .mag_i       (cordic_mag),
+    .phase_i     (cordic_phase),
+    .valid_o     (dev_valid),
+    .tag_o       (dev_tag),
+    .amp_dev_o   (amp_dev),
+    .ph_dev_o    (ph_dev),
+    .saturated_o (dev_saturated)
   );
 
   logic burst_end;

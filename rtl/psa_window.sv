@@ -39,6 +39,7 @@ module psa_window #(
 
   input  logic        last_done_i,
   input  logic        pipeline_idle_i,
+  input  logic        saturated_i,
 
   output logic        stream_req_o,
   output logic        stream_send_o,
@@ -49,7 +50,8 @@ module psa_window #(
   output logic        ref_done_o,
   output logic        done_o,
   output logic [11:0] bursts_done_o,
-  output logic [15:0] missed_o
+  output logic [15:0] missed_o,
+  output logic        saturated_o
 );
 
   typedef enum logic [2:0] {
@@ -347,10 +349,23 @@ module psa_window #(
     end
   end
 
+  // The gated datapath can still show the last measurement's flags in the
+  // first fill cycle, so they are taken in RUN and DRAIN only.
+  logic saturated_q;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i | arm) begin
+      saturated_q <= 1'b0;
+    end else if (saturated_i & ((state_q == RUN) | (state_q == DRAIN))) begin
+      saturated_q <= 1'b1;
+    end
+  end
+
   assign busy_o        = state_q != IDLE;
   assign ref_done_o    = ref_done_q;
   assign done_o        = done_q;
   assign bursts_done_o = bursts_done_q;
   assign missed_o      = missed_q;
+  assign saturated_o   = saturated_q;
 
 endmodule

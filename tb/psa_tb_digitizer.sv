@@ -29,6 +29,7 @@ module psa_tb_digitizer
   int      line             [PATHS];
   int      arm_cycle        [PATHS];
   realtime rise_time        [PATHS];
+  int      rise_cycle       [PATHS];
   bit      enable           [PATHS];
   int      fall_cycle       [PATHS];
   int      window_end       [PATHS];
@@ -42,6 +43,7 @@ module psa_tb_digitizer
   bit      hold_trigger     [PATHS];
   bit      add_missed       [PATHS];
   int      noise_cycles     [PATHS];
+  bit      blind            [PATHS];
 
   bit     checking      = 0;
   int     noise_trigger = 4;
@@ -58,6 +60,7 @@ module psa_tb_digitizer
       line[p]             = 0;
       arm_cycle[p]        = 0;
       rise_time[p]        = 0.0;
+      rise_cycle[p]       = 0;
       enable[p]           = 0;
       fall_cycle[p]       = 0;
       window_end[p]       = 0;
@@ -71,6 +74,7 @@ module psa_tb_digitizer
       hold_trigger[p]     = 0;
       add_missed[p]       = 0;
       noise_cycles[p]     = 0;
+      blind[p]            = 0;
       finished_o[p]       = 0;
     end
   end
@@ -167,6 +171,7 @@ module psa_tb_digitizer
             state[p]      = PLAYING;
             line[p]       = FILL;
             rise_time[p]  = $realtime;
+            rise_cycle[p] = cycle_i;
             enable[p]     = 1;
             if (cycle_i - arm_cycle[p] < fill_latency_min)
               fill_latency_min = cycle_i - arm_cycle[p];
@@ -187,6 +192,10 @@ module psa_tb_digitizer
 
       if (cycle_i >= fall_cycle[p])
         enable[p] = 0;
+
+      // The case plays on while its enable may fall at any time
+      if (blind[p])
+        enable_known[c] = 0;
 
       // Play one line and judge its trigger as the path must
       if (state[p] == PLAYING) begin

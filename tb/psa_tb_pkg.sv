@@ -17,8 +17,9 @@ package psa_tb_pkg;
   // The path enable is 0 from this many cycles after the trigger of burst N
   localparam int ENABLE_FALL = 4;
 
-  // Register map
-  localparam logic [31:0] ID_VALUE     = 32'h5053_4100 | PATHS;
+  // Register map, revision 1
+  localparam int          REVISION     = 1;
+  localparam logic [31:0] ID_VALUE     = 32'h5053_4100 | (REVISION << 4) | PATHS;
   localparam logic [11:0] ADDR_ID      = 12'h000;
   localparam logic [11:0] PATH_BASE    = 12'h100;
   localparam logic [11:0] PATH_STRIDE  = 12'h040;
@@ -37,6 +38,16 @@ package psa_tb_pkg;
   localparam int STATUS_REF_DONE = 1;
   localparam int STATUS_DONE     = 2;
   localparam int STATUS_IN_RESET = 3;
+  localparam int STATUS_SATURATED = 4;
+
+  // Bits of STATUS that read as 0
+  localparam logic [31:0] STATUS_UNUSED = 32'hF000_FFE0;
+
+  // A saturation of point k of a burst triggered in port cycle t is in every
+  // snapshot from core cycle t + k + FLAG_CYCLES on, and the status copy is at
+  // most COPY_AGE_NS old when a read starts.
+  localparam int  FLAG_CYCLES = 54;
+  localparam real COPY_AGE_NS = 160.0;
 
   localparam logic [15:0] HEADER_MARKER = 16'hFFFF;
 
@@ -58,6 +69,10 @@ package psa_tb_pkg;
   // APB transfer outcome, and the response that a test expects
   typedef enum int {DONE_OK, DONE_ERROR, ABANDONED} outcome_t;
   typedef enum int {EXPECT_OK, EXPECT_ERROR, EXPECT_ANY} expect_t;
+
+  // Saturation flag that a STATUS read must show: fixed, either, or tracked
+  // from the case of a running measurement
+  typedef enum int {FLAG_ZERO, FLAG_ONE, FLAG_OPEN, FLAG_TRACK} flag_t;
 
   // Patterns of res_tready_i
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTY, READY_HOLD, READY_HOLD_LAST} ready_t;
@@ -82,7 +97,12 @@ package psa_tb_pkg;
   // One slot per path: the case that the path runs now. Triggers that the
   // bench adds inside open windows are counted as missed on top of the
   // case's own.
+  // The flag of a case, line t + k of its first saturating point, and the
+  // earliest line whose samples reach a saturation (-1 for none)
   case_t       slot_case  [PATHS];
+  bit          slot_flag       [PATHS];
+  int          slot_flag_point [PATHS];
+  int          slot_flag_early [PATHS];
   logic [39:0] slot_stim  [PATHS][STIM_DEPTH];
   logic [63:0] slot_beat  [PATHS][PACKET_DEPTH];
   int          slot_added [PATHS];
@@ -123,10 +143,13 @@ package psa_tb_pkg;
   localparam logic [39:0] STIM_UNSET   = 40'hFF_FFFF_FFFF;
   localparam logic [63:0] PACKET_UNSET = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [31:0] CFG_UNSET    = 32'hFFFF_FFFF;
+  localparam logic [31:0] FLAG_UNSET   = 32'hEEEE_EEEE;
+  localparam logic [31:0] NO_LINE      = 32'hFFFF_FFFF;
 
   logic [39:0] stim_buffer   [STIM_DEPTH];
   logic [63:0] packet_buffer [PACKET_DEPTH];
   logic [31:0] cfg_buffer    [8];
+  logic [31:0] flag_buffer   [4];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -137,13 +160,19 @@ package psa_tb_pkg;
     return 1;
   endfunction
 
+  // A patched copy of the project keeps its cases in a folder of its own,
+  // which +cases names
   function automatic bit load_case(int slot, string name);
     string dir;
+    string cases;
     case_t loaded;
-    dir = {"tests/cases/", name, "/"};
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    dir = {cases, "/", name, "/"};
     foreach (cfg_buffer[i])
       cfg_buffer[i] = CFG_UNSET;
-    if (!file_exists({dir, "cfg.hex"}) || !file_exists({dir, "stim.hex"}) || !file_exists({dir, "packet.hex"})) begin
+    if (!file_exists({dir, "cfg.hex"}) || !file_exists({dir, "stim.hex"}) || !file_exists({dir, "packet.hex"})
+        || !file_exists({dir, "flag.hex"})) begin
       fail($sformatf("case %s: files missing in %s", name, dir));
       return 0;
     end
@@ -181,12 +210,24 @@ package psa_tb_pkg;
       return 0;
     end
 
+    foreach (flag_buffer[i])
+      flag_buffer[i] = FLAG_UNSET;
+    $readmemh({dir, "flag.hex"}, flag_buffer);
+    if (flag_buffer[2] == FLAG_UNSET || flag_buffer[0] > 1
+        || (flag_buffer[0] == 1) != (flag_buffer[1] != NO_LINE && flag_buffer[2] != NO_LINE)) begin
+      fail($sformatf("case %s: flag.hex malformed", name));
+      return 0;
+    end
+
     for (int i = 0; i < loaded.lines; i++)
       slot_stim[slot][i] = stim_buffer[i];
     for (int i = 0; i < loaded.beats; i++)
       slot_beat[slot][i] = packet_buffer[i];
     slot_case[slot] = loaded;
     slot_added[slot] = 0;
+    slot_flag[slot] = flag_buffer[0][0];
+    slot_flag_point[slot] = slot_flag[slot] ? int'(flag_buffer[1]) : -1;
+    slot_flag_early[slot] = slot_flag[slot] ? int'(flag_buffer[2]) : -1;
     return 1;
   endfunction
 
