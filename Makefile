@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization test-scan test-reset-x ci picture function function-eco1 model-test-eco1 signoff views handoff FORCE
+        check-utilization test-scan test-reset-x ci picture function signoff views handoff FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -160,70 +160,6 @@ $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	cp $(FLOW_RESULTS)/7_2_merged.gds $@
 
 # ------------------------------------------------------------------------------
-# Functional ECO 1: saturation flag
-# ------------------------------------------------------------------------------
-
-# The released sources stay as they are. The ECO's changes to the RTL, the
-# model, the testbench and the cases are patches in eco/, applied to a copy
-# under build/, which eco/design.json describes.
-ECO1_DIR      := $(BUILD)/eco1
-ECO1_SRC      := $(ECO1_DIR)/src
-ECO1_SYNTH    := $(ECO1_DIR)/synth
-ECO1_NETLIST  := $(ECO1_SYNTH)/pomelo_psa.v
-ECO1_PATCHES   = $(sort $(wildcard eco/*.patch))
-ECO1_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO1_SOURCES   = $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*.sv) tests/rtl.f \
-                 $(shell find tests/cases -type f | sort)
-
-$(eval $(call stamp,eco1_source,$(ECO1_PATCHES) $(ECO1_SOURCES)))
-$(eval $(call stamp,eco1_synth,tools/synth.tcl constraints/func.sdc eco/design.json))
-$(eval $(call stamp,eco1,flow/scripts/eco_patch.py flow/scripts/eco_function.tcl))
-
-.PHONY: eco1-source eco1-synth eco1
-
-eco1-source: $(ECO1_SRC)/applied.txt
-eco1-synth:  $(ECO1_NETLIST)
-eco1:        $(FLOW_RESULTS)/8_eco1.gds
-
-$(ECO1_SRC)/applied.txt: $(STAMPS)/eco1_source.sha256
-	@test -n "$(ECO1_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl model tb $(ECO1_SRC)/
-	cp -r tests/cases tests/rtl.f $(ECO1_SRC)/tests/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO1_SRC)/patch.log \
-	    || { cat $(ECO1_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
-	  echo $$patch >> $@.new; \
-	done
-	mv $@.new $@
-
-$(ECO1_NETLIST): $(ECO1_SRC)/applied.txt $(STAMPS)/eco1_synth.sha256
-	rm -rf $(ECO1_SYNTH)
-	mkdir -p $(ECO1_SYNTH)
-	$(SYNTHESIZE) $(ECO1_SYNTH) constraints/func.sdc $(ECO1_RTL) > $(ECO1_SYNTH)/synth.log 2>&1 \
-	    || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
-	cat $(ECO1_SYNTH)/units.txt
-
-# New registers and their logic, taken from the patched netlist, are added to
-# the routed database of the release, which is otherwise left as it is.
-$(FLOW_RESULTS)/8_eco1.gds: $(FLOW_RESULTS)/7_eco.gds $(ECO1_NETLIST) $(STAMPS)/eco1.sha256
-	rm -f $(FLOW_RESULTS)/8_* $(FLOW_LOGS)/8_*
-	python3 flow/scripts/eco_patch.py --patched $(ECO1_NETLIST) --start $(FLOW_RESULTS)/7_eco.v \
-	    --out $(FLOW_RESULTS)/8_eco1_patch.tcl
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_function.tcl RUN_LOG_NAME_STEM=8_1_eco1 \
-	    ECO_PATCH=$(FLOW_RESULTS)/8_eco1_patch.tcl > /dev/null \
-	    || { tail -20 $(FLOW_LOGS)/8_1_eco1.log; exit 1; }
-	grep '^eco_function:' $(FLOW_LOGS)/8_1_eco1.log | tail -5
-	$(FLOW) do-klayout_tech do-klayout
-	KLAYOUT_CMD=$(call FLOW_VALUE,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
-	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pomelo_psa \
-	    -rd in_def=$(FLOW_RESULTS)/8_eco1.def -rd in_files="$(call FLOW_VALUE,GDSOAS_FILES)" \
-	    -rd seal_file="" -rd out_file=$(FLOW_RESULTS)/8_2_merged.gds -rd tech_file=$(call FLOW_VALUE,OBJECTS_DIR)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/8_2_merge.log 2>&1
-	cp $(FLOW_RESULTS)/8_2_merged.gds $@
-
-# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -231,11 +167,10 @@ $(FLOW_RESULTS)/8_eco1.gds: $(FLOW_RESULTS)/7_eco.gds $(ECO1_NETLIST) $(STAMPS)/
 # each corner and mode of the port skew and clock slew in a session of its own
 CHECK_RUN = CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(LAYOUT) $(PNR_RUN)
 
-# The layout that the checks read: the release's ECO stage, or with
-# LAYOUT=8_eco1 the functional ECO, whose scan chains are listed apart
+# The layout that the checks read: the routed layout after the ECO stage
 LAYOUT      ?= 7_eco
 LAYOUT_GDS   = $(FLOW_RESULTS)/$(LAYOUT).gds
-SCAN_CHAINS ?= $(if $(filter 7_eco,$(LAYOUT)),$(FLOW_RESULTS)/scan_chains.txt,$(FLOW_RESULTS)/$(LAYOUT)_scan_chains.txt)
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 # Router violations, errors in the route logs and routed slack not listed
 # as pending
@@ -273,10 +208,8 @@ check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 # Picture of the routed cells, banks and pins, without the supply grid
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-# The ECO layout marks the cells that the ECO added.
 picture: $(LAYOUT_GDS)
 	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT).odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
-	    $(if $(filter 8_eco1,$(LAYOUT)),PICTURE_NEW_CELLS=$(FLOW_RESULTS)/8_eco1_new_cells.txt) \
 	    $(PNR_RUN) flow/scripts/picture_boxes.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png
 
@@ -319,33 +252,18 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
 
-# The same checks and the model's tests on the patched copy of ECO 1
-model-test-eco1: eco1-source
-	cd $(ECO1_SRC) && python3 model/test_psa_model.py
-
-function-eco1: eco1-source
-	signoff run signoff/pomelo_psa_eco1.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-eco1-function
-
 # The flow through the ECO stage and its checks, the scan shift simulation
-# and the proof of the ECO netlist, then ECO 1 through detailed routing with
-# its proof and scan shift
-ci: model-test function check-floorplan early check-route test-scan equiv-final model-test-eco1 function-eco1 eco1
-	$(MAKE) --no-print-directory test-scan LAYOUT=8_eco1
-	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-eco1
+# and the proof of the ECO netlist
+ci: model-test function check-floorplan early check-route test-scan equiv-final
 
 # The whole block to GDS and its hand-off views, the whole sign-off run and
-# the project's own checks, for release 1.1's layout and then for ECO 1.
-# The views come first, since sign-off compares the committed abstract and
-# pin order with the ones just built.
+# the project's own checks. The views come first, since sign-off compares
+# the committed abstract and pin order with the ones just built.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco eco1 views
+signoff: eco views
 	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory checks test-scan test-reset-x
-	signoff run signoff/pomelo_psa_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)-eco1
-	$(MAKE) --no-print-directory checks test-scan LAYOUT=8_eco1
-	$(MAKE) --no-print-directory -f tools/dft.mk test-reset-x RESET_X_DESIGN=eco/design.json \
-	    RESET_X_BUILD=$(BUILD)/reset_x-eco1
 
 include flow/handoff.mk

@@ -6,11 +6,10 @@
 
 VIEWS_DIR      := $(CURDIR)/$(BUILD)/views
 HANDOFF_DIR    := $(VIEWS_DIR)/handoff
-VIEWS_ECO1_DIR := $(CURDIR)/$(BUILD)/views-eco1
 CHECK_DIR      ?= $(CURDIR)/$(BUILD)/views-check
 CHECK_VIEWS    ?= $(VIEWS_DIR)
 
-.PHONY: views views-release views-eco1 handoff views-check views-check-one insertion-delay
+.PHONY: views views-release handoff views-check views-check-one insertion-delay
 
 # ------------------------------------------------------------------------------
 # Views
@@ -20,7 +19,7 @@ CHECK_VIEWS    ?= $(VIEWS_DIR)
 # fast view carries no slow delay. The flow leaves the scan enable free for
 # hold repair, but the views are the functional mode, so it is held low here.
 # Logs go to the views folder, and nothing is written into the flow's results.
-views: views-release views-eco1
+views: views-release
 
 # Views of one layout stage into one folder: $(call write_views,STAGE,DIR)
 define write_views
@@ -47,10 +46,6 @@ endef
 views-release: $(FLOW_RESULTS)/7_eco.gds
 	$(call write_views,7_eco,$(VIEWS_DIR))
 
-# The functional ECO's views, which the chip team takes for revision 1
-views-eco1: $(FLOW_RESULTS)/8_eco1.gds
-	$(call write_views,8_eco1,$(VIEWS_ECO1_DIR))
-
 # The committed abstract and digitizer pin order, as the views have them.
 # The writer's own stamp line is left out of the abstract, since it names
 # the tool. Sign-off compares the committed copies with the built ones.
@@ -65,7 +60,6 @@ handoff: views
 # netlist with its constraints, each corner in a session of its own
 views-check:
 	$(MAKE) --no-print-directory views-check-one
-	$(MAKE) --no-print-directory views-check-one CHECK_VIEWS=$(VIEWS_ECO1_DIR) CHECK_DIR=$(CURDIR)/$(BUILD)/views-check-eco1
 
 views-check-one:
 	mkdir -p $(CHECK_DIR)
