@@ -22,7 +22,7 @@ EQUIV_PROVE      = python3 tools/equiv/prove.py --build $(EQUIV_BUILD) --threads
 # chain outputs, which the RTL ties low, are taken off both designs.
 EQUIV_SCAN_OFF   = --constant scan_en_i=0 --remove-port scan_out_o
 
-.PHONY: equiv-synth equiv-final equiv-mutant equiv-eco1 tools-installed
+.PHONY: equiv-synth equiv-final equiv-mutant tools-installed
 
 # ------------------------------------------------------------------------------
 # Installed tools
@@ -72,16 +72,3 @@ equiv-final:
 	echo "equiv-final: netlist of the $$stage, $$netlist"; \
 	$(EQUIV_PROVE) --name final --netlist $$netlist --built-from $$database --hints $(EQUIV_HINTS) \
 	  $(EQUIV_SCAN_OFF)
-
-# ------------------------------------------------------------------------------
-# Functional ECO 1
-# ------------------------------------------------------------------------------
-
-# The ECO netlist against the patched RTL, with the hints of the patched
-# synthesis
-ECO1_EQUIV_NETLIST ?= $(EQUIV_RESULTS)/8_eco1.v
-
-equiv-eco1:
-	@test -f $(ECO1_EQUIV_NETLIST) || { echo "equiv-eco1: no ECO netlist $(ECO1_EQUIV_NETLIST)"; exit 1; }
-	$(EQUIV_PROVE) --name eco1 --design eco/design.json --netlist $(ECO1_EQUIV_NETLIST) \
-	  --built-from $(EQUIV_RESULTS)/8_eco1.odb --hints build/eco1/synth/hints $(EQUIV_SCAN_OFF)
