@@ -8,10 +8,6 @@ at these ports and in the registers is specified here. The datapath, the
 number formats, the clocks and the resets behind them are specified in the
 pomelo-psa specification.
 
-This document covers revisions 0 and 1 of the block, which the ID register
-tells apart (section 4.6). Revision 1 adds the saturation flag in STATUS bit
-4. Ports, pins, clocks, memories and the results packet are the same in both.
-
 ==========
 1  Ports
 ==========
@@ -199,8 +195,8 @@ block + 0x08   TUNING      RW      0             [31:0] NCO tuning word F
 block + 0x0C   WINDOW      RW      8             [10:0] window length W, 8 to 1,024
 block + 0x10   BURSTS      RW      1             [11:0] burst count N, 1 to 4,095
 block + 0x14   STATUS      RO      see 4.5       [0] busy, [1] reference done, [2] done,
-                                                 [3] core in reset, [4] saturated
-                                                 (revision 1), [27:16] measured bursts
+                                                 [3] core in reset, [4] saturated,
+                                                 [27:16] measured bursts
 block + 0x18   MISSED      RO      see 4.5       [15:0] missed triggers
 =============  ==========  ======  ============  ===========================================
 
@@ -294,7 +290,7 @@ done                    1 once the last beat of the packet has been accepted, un
 core in reset           1 while the APB side sees the core domain in reset
 saturated               1 once a saturating rescale of the path has saturated for a
                         point of the measurement, until the next accepted arm or a
-                        core reset (revision 1, section 4.7). 0 in revision 0.
+                        core reset (section 4.7)
 measured bursts         Measured bursts whose window has ended, N when done
 MISSED                  Missed triggers of the measurement (section 3.3)
 ======================  ==============================================================
@@ -317,8 +313,9 @@ Revision    PATHS = 1    PATHS = 2    Difference
 1           0x5053_4111  0x5053_4112  STATUS bit 4, saturated (section 4.7)
 ==========  ===========  ===========  ==========================================
 
-In revision 0, STATUS bit 4 reads 0. Everything else in this document holds
-for both revisions.
+In revision 0, STATUS bit 4 reads 0. Revision 1 was first delivered as
+release 1.2, a functional ECO on the layout of release 1.1 (run record
+"ECO 1: the saturation flag on the release 1.1 layout" in runs/).
 
 4.7  Saturation flag
 --------------------

@@ -355,11 +355,10 @@ bit-exactness with the model.
 3.9  Saturation flag
 --------------------
 
-Revision 1 of the block reports, for each path, whether a rescale saturated
-during the measurement (pomelo-psa interface document, sections 4.6 and
-4.7). Each rescale of a path is listed below with the range of its rounded
-value. A rescale whose range lies inside its field cannot saturate and is
-not wired to the flag. Rescales that round without a clamp, such as the
+The block reports, for each path, whether a rescale saturated during the
+measurement (pomelo-psa interface document, section 4.7). Each rescale of a
+path is listed below with the range of its rounded value. A rescale whose
+range lies inside its field cannot saturate and is not wired to the flag. Rescales that round without a clamp, such as the
 Farrow steps t2, t1 and t0, the CORDIC phase and the phase deviation, which
 wraps, are sized to hold their whole range.
 
@@ -553,9 +552,9 @@ each reference word before it is read.
 
 The APB register file holds the ID register and, for each path, the
 configuration (channel, tuning word, W, N), the control bits (arm, abort) and
-the status (busy, reference done, done, core in reset, measured bursts,
-missed triggers, and in revision 1 the saturation flag). An arm carries the whole configuration into the core,
-which keeps it for the measurement. Status comes back as whole snapshots.
+the status (busy, reference done, done, core in reset, saturated, measured
+bursts, missed triggers). An arm carries the whole configuration into the
+core, which keeps it for the measurement. Status comes back as whole snapshots.
 The map, the fields and the outcome of each access are given in the
 pomelo-psa interface document, section 4.
 
@@ -874,11 +873,14 @@ slices, in bit order from south to north within each path, and marks them
 fixed. The tag, valid and trigger fraction pipes and the Welford unit's bank
 ports, held words and write queues are left to the placer, because their
 bits do not line up with the data bits and because the bank interface lies in
-the pin channels, which the slices keep out of. A register wider than the
-116 rows of a band (the Welford unit's 128-bit words) takes two bits to a
-row. The placer puts the remaining logic around the slices. After routing, each
-scripted register must lie within 1 um of its scripted site, as measured by
-the project's slice check.
+the pin channels, which the slices keep out of. The saturation flags of
+section 3.9 are left to the placer as well, and those of the halfband and
+the aligner are named outside the ``_q`` pattern so that the slice script
+does not take them. A register wider than the 116 rows of a band (the
+Welford unit's 128-bit words) takes two bits to a row. The placer puts the
+remaining logic around the slices. After routing, each scripted register
+must lie within 1 um of its scripted site, as measured by the project's
+slice check.
 
 ===============================
 11  Clock tree and power grid
@@ -890,8 +892,8 @@ the project's slice check.
 The tree is built from ``clk_i`` by the tree builder, over the registers,
 the inferred clock gates and the two path clock gates. Each path's gate (the
 SLVT ICGx3 in place of the wrapper's RVT cell) stands at the centre of its
-path's 8,438 registers, so that its subtree is balanced by construction
-across the path's datapath. Its output also drives the path's eight banks,
+path's registers (about 8,440), so that its subtree is balanced by
+construction across the path's datapath. Its output also drives the path's eight banks,
 through a branch buffer beside the gate and one buffer for each pair, which
 are added after the tree so that the builder does not balance the banks
 against the registers. The targets below apply at all corners.
@@ -910,8 +912,8 @@ but both groups are about 150 um in x from the root, where matched branches
 can balance them.
 
 The depth of the tree follows from its sinks. A leaf buffer drives up to 24
-registers, which keeps the slew at a register under 60 ps at TT, so a path's
-8,438 registers need 352 leaves. With up to eight loads a level, as the
+registers, which keeps the slew at a register under 60 ps at TT, so the
+registers of a path need 352 leaves. With up to eight loads a level, as the
 builder sizes its BUFx12 to BUFx24 levels, 352 leaves take three levels
 above them, and the spans of a path's registers (about 300 by 75 um) add
 about two repeaters. Above the gate stand the root and one level, so the
@@ -1170,124 +1172,11 @@ about 26 ps. The LVT scan flip-flop gives about
 53 ps clock to Q and 24 ps setup at SS. The hold uncertainty is 8 ps at both corners.
 
 No combinational path runs from one SRAM output to an SRAM input in one
-cycle, and all outputs are registered. In revision 1, ``apb_prdata_o[4]`` is
-the OR of two registers (section 13.1), which holds well within the 5 ns of
-the APB output budget. The SRAMs have a typical-only model
+cycle, and all outputs but ``apb_prdata_o[4]`` are registered. That bit is
+the OR of the read data register and a one-bit register that holds bit 4
+of the ID or the saturation flag of a STATUS read. The OR fits well within
+the 5 ns of the APB output budget. The SRAMs have a typical-only model
 (read 218 ps, setup and hold 50 ps), which is derated by 10% to a read of
 240 ps and setup and hold of 55 ps at both corners. All SRAM figures in this
 document are therefore estimates. The port budgets are derived in the
 pomelo-psa interface document, section 2.
-
-=======================================
-13  ECO 1: saturation flag (revision 1)
-=======================================
-
-Revision 1 adds the saturation flag of section 3.9 to the signed-off layout
-of release 1.1 as a functional ECO. The RTL, scripts and database of release
-1.1 are kept, and the change is made by a script on that database. Ports,
-pins, outline, clocks, memories and the results packet are unchanged.
-
-13.1  RTL change
-----------------
-
-The change adds the registers listed below to each path and to the register
-file. No existing register changes its function. Bit 4 of the read data has
-a register of its own beside the 32-bit read data register, and the port
-takes the OR of the two, so that the read multiplexer of revision 0 is kept
-as it is.
-
-===============================================  =====  ==================================================
-Register                                         Bits   Function
-===============================================  =====  ==================================================
-``u_halfband.saturated_o``                       1      Either component of the output saturated
-``u_farrow.input_saturated_history[1:3]``        3      Halfband flags of the three outputs before the input
-``u_farrow.saturated_o``                         1      A point's inputs saturated, or its own rescale
-``u_compare.saturated_o``                        1      A measured point's deviation saturated
-``u_window.saturated_q``                         1      The path's flag, cleared by an arm and a core reset
-``u_apb_regs.status_snapshot_saturated_q[p]``    2      Flag in the status snapshot (core clock)
-``u_apb_regs.copy_saturated_q[p]``               2      Flag in the APB copy
-``u_apb_regs.rdata_bit4_q``                      1      Read data bit 4: 1 for the ID, the path's flag for
-                                                        a STATUS read outside core reset, else 0
-===============================================  =====  ==================================================
-
-The first five registers are per path, so the change holds 19 registers.
-The snapshot register crosses to the APB domain with the other snapshot
-fields and under the same handshake (section 7).
-
-13.2  Netlist change
---------------------
-
-The patched RTL is synthesized with the script of the release. Its new
-registers are those that the release database lacks, and each one's logic
-cone is taken back to registers of the release database (by name), ports
-and other new registers. The cones are copied into the database with new
-names, their inputs tapped from the existing registers' outputs. The cones
-hold the cells below, which are the estimate of the change's own cells.
-
-=====================  ========  =========  =====================================
-Unit, per path         Gates     Registers  Taps
-=====================  ========  =========  =====================================
-Halfband               57        1          Both 34-bit accumulators
-Farrow                 21        4          Both scaled outputs, two valid bits
-Compare                42        1          Magnitude, reference, valid bit
-Window and path        15        1          State, command, resets
-=====================  ========  =========  =====================================
-
-The register file adds 64 gates and 5 registers, and the port of read data
-bit 4 an inverter and an OR gate. The estimate is 2 x 142 + 69 + 2 = 355
-cells, of which 137 are inverters, most of them on the tapped registers'
-inverted outputs. The goal allows twice that, 710 cells with repair buffers.
-The cones tap 265 registers of the release. No start cell is removed or
-changed, and the inferred clock gates are not touched.
-
-13.3  Placement, clock and scan
--------------------------------
-
-Each new cell starts at the mean of the cells that it connects to and is
-legalized into free sites, with every start cell locked. The fill cells,
-which carry no function, are taken out and placed again around the new
-cells, and the fill that the new cells do not displace returns under its
-own name to its own site. The new registers are not slices. The halfband
-and aligner flags are named outside the ``_q`` pattern of the slice script
-(section 10.5), so that the script of the release, run on the revision 1
-netlist, places the same registers.
-
-Each new register takes the clock net and the scan enable net of a start
-register that synthesis put on the same clock, as listed below. It is thus
-a sink of an existing leaf, next to its neighbours.
-
-=======================================  ===========================================
-New registers                            Clock of their peers
-=======================================  ===========================================
-Halfband, aligner and compare flags      Path clock gate (core clock)
-Window flag                              Core clock, ungated
-Snapshot flags                           Inferred gate of the status snapshot (core)
-Copies                                   APB clock, ungated
-``rdata_bit4_q``                         Inferred gate of the read data (APB)
-=======================================  ===========================================
-
-The register joins a chain of its clock domain in front of the successor
-of the nearest register on one of that domain's shortest chains, and never
-behind the last flip-flop of a chain. The 16 new core registers thus go one
-to each of the 15 core chains and a second to one of them, and the core
-chains stay within one flip-flop of each other (section 9.1). The three APB
-registers join the APB chain. Registers placed late in this order find only
-distant chains free, so some of their scan links cross a path's half of
-the block. The chain list of the layout is written again with the new
-registers.
-
-13.4  Timing
-------------
-
-Repair after the change is limited to the new cells and nets. Every start
-cell and every net that the change does not touch is held. Hold is repaired
-with the flow's margin of 8 ps and setup with a margin of 5 ps, and the
-touched nets alone are routed again. The new paths end at a flag register
-and do not feed the datapath, so they start at registers that already meet
-setup and hold, and only the added gates and wire lengthen them. The run
-record gives their worst slack before and after repair. The change also
-loads 265 tapped register outputs and adds 19 sinks to existing clock
-leaves, so the sign-off timing of all paths and the port-register skew are
-judged again on the ECO layout. The snapshot flag crosses to the APB domain
-under the bound that the constraints set on every path between the two
-clocks (section 7).
