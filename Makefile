@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization test-scan test-reset-x ci picture function signoff views handoff FORCE
+        check-utilization check-spares test-scan test-reset-x ci picture function signoff views handoff FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -51,8 +51,8 @@ SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl constraints/*.sdc constraints/*.
 FLOORPLAN_INPUTS = flow/config.mk tools/tools.mk flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
                    flow/scripts/macros.tcl flow/scripts/taps.tcl flow/scripts/pdn.tcl \
                    flow/scripts/scan_swap.tcl
-PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/slices.tcl flow/scripts/place_around_slices.tcl \
-                   flow/scripts/scan_stitch.tcl
+PLACE_INPUTS     = flow/scripts/global_place.tcl flow/scripts/slices.tcl flow/scripts/spares.tcl \
+                   flow/scripts/place_around_slices.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_reorder.tcl
 GRT_INPUTS       = flow/scripts/global_route.tcl
 ROUTE_INPUTS     = flow/scripts/detail_route.tcl flow/scripts/report_timing.tcl
@@ -177,7 +177,7 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 check-route: $(FLOW_RESULTS)/5_route.def
 	python3 tools/check_route.py --reports $(FLOW_REPORTS) --logs $(FLOW_LOGS)
 
-checks: check-floorplan check-slices check-port-skew check-clock-slew check-vt-share check-utilization
+checks: check-floorplan check-slices check-port-skew check-clock-slew check-vt-share check-utilization check-spares
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
@@ -201,6 +201,10 @@ check-clock-slew: $(LAYOUT_GDS)
 
 check-vt-share: $(LAYOUT_GDS)
 	python3 scripts/check_vt_share.py --def $(FLOW_RESULTS)/$(LAYOUT).def
+
+# Every spare module complete, tied and unconnected, and near every register
+check-spares: $(LAYOUT_GDS)
+	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
@@ -252,9 +256,9 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
 
-# The flow through the ECO stage and its checks, the scan shift simulation
-# and the proof of the ECO netlist
-ci: model-test function check-floorplan early check-route test-scan equiv-final
+# The flow through the ECO stage and its checks, the spare check, the scan
+# shift simulation and the proof of the ECO netlist
+ci: model-test function check-floorplan early check-route check-spares test-scan equiv-final
 
 # The whole block to GDS and its hand-off views, the whole sign-off run and
 # the project's own checks. The views come first, since sign-off compares

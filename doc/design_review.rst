@@ -283,7 +283,10 @@ the requirements, the specification and the interface document. The
 reviewer recomputed every range of section 3.9 and found each "No"
 unreachable and each "Yes" reachable at both ends, and found the ID values
 and the cell estimate correct. The findings are listed below, and the
-documents were fixed before the sign-off run of the ECO.
+documents were fixed before the sign-off run of the ECO. Section 13 of the
+specification, which described the ECO, stood as cited below up to release
+1.2 (commit f25d64c). It was removed when revision 1 was built from the
+sources for release 1.3.
 
 .. list-table::
    :header-rows: 1

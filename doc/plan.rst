@@ -1180,3 +1180,166 @@ the 5 ns of the APB output budget. The SRAMs have a typical-only model
 240 ps and setup and hold of 55 ps at both corners. All SRAM figures in this
 document are therefore estimates. The port budgets are derived in the
 pomelo-psa interface document, section 2.
+
+=================
+13  Spare cells
+=================
+
+The layout carries spare cells, so that a fix found after tape-out can be
+made in the metal layers alone. They are grouped in modules, each a small
+set of gates, a buffer and two scan flip-flops on one tie cell, placed in a
+regular pattern over the standard-cell rows. A metal-only change cuts a
+spare input from its tie net, joins it to the logic and takes its output to
+the loads. Spares serve no function of this revision, and they are counted
+apart from the synthesized cells.
+
+13.1  Module
+------------
+
+A fix of this design is most likely a changed condition or compare in the
+control logic: an enable that gains or loses a term, a compare against a
+different bound, a status bit that is set or cleared in one more case, or a
+new state bit. The module holds the cells listed below, all LVT, so that
+they add nothing to the SLVT share.
+
+=================  =====  ===========================================================
+Cell               Count  Use in a fix
+=================  =====  ===========================================================
+``INVx2``          2      A condition of the other polarity, and the true output of a
+                          flip-flop, which has only QN
+``NAND2x1``        2      A term added to or removed from an enable
+``NOR2x1``         2      The same for an active-low condition or an OR of two terms
+``AOI21x1``        1      A term added to an existing AND-OR condition
+``OAI21x1``        1      The dual of the above, as for a clear beside a set
+``AOI22x1``        1      A 2:1 select with the inverters, or two gated terms
+``OAI22x1``        1      The dual of the above
+``XOR2x1``         1      A changed compare bit, or a toggle
+``XNOR2x1``        1      An equality bit of a compare against a new value
+``BUFx4``          1      The return leg of a long connection (section 13.2)
+``SDFHx1``         2      A new state bit, of the design's own scan flip-flop kind
+``TIELOx1``        1      Ties every gate input and each flip-flop's D low
+=================  =====  ===========================================================
+
+The two flip-flops allow a flag with a registered set, or a two-bit state,
+without reaching a second module. A module is 16 cells and 2.21 um^2, laid
+in two rows 4.32 um long.
+
+13.2  Distance
+--------------
+
+A metal-only connection runs from the fix point in the logic to a module at
+distance D and back. The outgoing leg is driven by the logic's own cell,
+taken as an x1 gate (5.1 ps per fF at SS), and the return leg by the
+module's ``BUFx4`` (about 30 ps and 1.3 ps per fF). Signal wire has
+0.173 fF and 32 ohm per um. The two legs add
+30 + 1.10 D + 0.0056 D^2 ps, D in um.
+
+The registers of the control units keep at least 135 ps of setup slack at
+SS in 95 out of 100 cases (run 16: window counters 135 ps, compare 153 ps,
+APB file 351 ps at the fifth percentile). With two spare gates (about 20 ps
+each) and the 5% derate on all that the fix adds, 1.05 x (40 + 30 +
+1.10 D + 0.0056 D^2) <= 135 ps gives D = 43 um. No register may therefore
+lie further than 43 um, in Manhattan distance, from the centre of the
+nearest complete module. The datapath units keep less slack (the aligner
+32 ps, the Welford unit 63 ps at the fifth percentile), so a fix there
+closes by metal alone only where its own path has the room, and every path
+through a net that a fix taps is timed again.
+
+13.3  Pattern
+-------------
+
+The script finds the banks, the pin channels between facing banks and the
+row edges by query, after the first global placement and before the logic
+is placed again around the slices. Each target below is moved to the
+nearest place within 12 um where both rows are free of taps, slices,
+blockages and the mouths described below. A target with no such place is
+reported and left out, and the distance check still judges every register.
+The sites are listed below.
+
+=====================  ===========================================================  =======
+Area                   Sites                                                        Modules
+=====================  ===========================================================  =======
+South and north band   At half the band's height, at each channel's axis, halfway       24
+                       between neighbouring axes and halfway from the last axis
+                       to the row's east end
+Pin channels           At a quarter and three quarters of the bank height, and at       10
+                       half of it in the two channels of the tightest mouths
+West region            A staggered lattice east of the port column, 22 by 25 um         21
+Control logic          One more for each 200 registers of the APB file, each            13
+                       path's window counters and compare, and the results unit,
+                       at the centres of their registers in the first placement
+=====================  ===========================================================  =======
+
+Global routing without spares (run 16) found the most overflow at the
+mouths of two pin channels: reference pair B (26% of the overflow lay in and
+before that channel) and state pair 4 (17%). State pair 3 followed with
+13%, and the other channels with 5% or less. The mouths of those two
+channels, the band within 8 um of the bank row before each and the first
+16 um inside, hold no module. One module stands at the middle of each of
+the two channels,
+where run 16 found no overflow, because their 330 registers would otherwise
+lie 51 to 56 um from a module, beyond the distance of section 13.2.
+
+The 68 modules hold 1,088 cells on 150.7 um^2, about 1.1% of the
+placed cells. The distance alone would need far fewer. The site budget of
+about 1% of the placed cells gives the pitch of the bands (17 um on
+average) and of the west lattice, so that 99% of the registers lie within
+30 um of a module, where an x1 spare gate can drive both legs itself. The
+modules are placed before the logic, so that the region density of section
+10.3 counts them.
+
+13.4  Connection
+----------------
+
+Every input of a gate and of the buffer, and the D input of each
+flip-flop, is on the module's own tie net, ``spare_M_tie_lo``. The outputs
+of the gates and the buffer are left open. The cells are named
+``spare_M_KIND_K`` and the tie cell ``spare_M_tie``, for module M. All
+cells of a module are placed FIRM, so the placer, the legalizer and the
+tree builder leave them where they are. Gates, the buffer, the tie cell and
+the tie net are marked dont_touch, so that repair, resizing and
+restructuring leave them as they are. The flip-flops are not marked, because
+the tree builder stops on a dont_touch sink.
+
+The flip-flops are scan flip-flops like all others (section 9.1): SE is on
+the scan enable, and they are stitched into the chains and ordered by clock
+leaf with the rest. Unused spares are then tested by scan, the shift paths
+get their hold repair from the flow, and a fix that uses one touches only
+its D and the loads of its QN, and leaves the chains as they are.
+
+Their clock pins are on the core clock root before the tree is built, so
+that the tree builder drives and balances them as registers of the ungated
+tree. The first flip-flop of each module placed for the APB file is on the
+APB clock root instead, because a new bit of the APB domain needs a
+flip-flop of that clock and that domain's chain. A new state bit behind a
+path's clock gate or an inferred gate has its clock moved in metal to a
+leaf net of that gate nearby, or keeps its value through the module's
+``AOI22x1`` with the gate's enable, so that it holds when its neighbours
+hold.
+
+13.5  Checks
+------------
+
+The project's spare check reads the routed layout and fails unless every
+module is complete with the cells of section 13.1 (none resized, missing or
+moved out of its 10 um box), every gate and buffer input and every
+flip-flop's D lies on its own module's tie net, the flip-flops' SE, SI,
+clock and QN are on the scan enable, the chains and a clock tree, no gate
+or buffer output is connected, and every register lies within 43 um of the
+centre of a complete module. A list of spares used by a change exempts
+those from the tie and open-output rules and their modules from the
+distance rule. The check runs in CI and in ``make signoff``, and ``make
+views`` writes the list of spares beside the hand-off views.
+
+13.6  Metal-only change
+-----------------------
+
+A fix takes the nearest complete module to its logic. Each input it uses is
+cut from the tie net in M1 or M2 beside the pin and joined to its new
+source, and the output is taken to its loads. A tie net whose remaining pins
+are split by the cut is joined again in metal. No cell or diode can be
+added, so a long new wire changes layer near its gate input to stay within
+the antenna rules. The change has its own sign-off configuration with the
+same limits and a frozen-layout table that holds the base layers, and is
+signed off in every check, the crossings and the scan shift simulation
+included. The spare check then runs with the list of the spares it used.

@@ -94,8 +94,44 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/global_place.tcl
 # the rest is placed again around them, and the chains are stitched last so
 # that they follow the final places.
 export PLACE_STEPS = $(FLOW_SCRIPTS)/slices.tcl \
+                     $(FLOW_SCRIPTS)/spares.tcl \
                      $(FLOW_SCRIPTS)/place_around_slices.tcl \
                      $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One module, as the plan derives it (section 13): gates for a changed
+# condition or compare, a buffer for a long connection and two scan
+# flip-flops of the design's own kind, all on one tie-low cell
+export SPARE_CELLS    = INVx2_ASAP7_75t_L:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
+                        AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 AOI22x1_ASAP7_75t_L:1 \
+                        OAI22x1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1 XNOR2x1_ASAP7_75t_L:1 \
+                        BUFx4_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:2
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+
+# Largest Manhattan distance from a register to the nearest module (um)
+export SPARE_MAX_DISTANCE = 43
+
+# Pattern: the band stops follow the pin channels, the west region has a
+# staggered lattice (x and y pitch in um) east of the port column, and the
+# control units get one more module per share of their registers. Modules
+# placed for the APB file clock their first flip-flop from the APB clock.
+export SPARE_WEST_PITCH        = 22 25
+export SPARE_WEST_MARGIN       = 6.0
+export SPARE_CONTROL_UNITS     = u_apb_regs u_window u_compare u_results
+export SPARE_CONTROL_REGISTERS = 200
+export SPARE_APB_UNIT          = ^u_apb_regs$$
+
+# Pin channels whose mouths stay free of modules, by the bank west of each:
+# the two that held the most global-route overflow without spares (run 16).
+# A mouth is the band within the clearance of the bank row and the first
+# stretch inside the channel (um).
+export SPARE_CLEAR_CHANNELS  = g_path[0].u_path.u_compare.g_bank[2].u_bank.u_macro \
+                               g_path[1].u_path.u_welford.g_bank[2].u_bank.u_macro
+export SPARE_MOUTH_CLEARANCE = 8.0
+export SPARE_MOUTH_DEPTH     = 16.0
 
 # ------------------------------------------------------------------------------
 # Clock tree

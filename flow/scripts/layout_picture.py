@@ -21,14 +21,14 @@ COLOURS = {
     "pin":    0xd42020,
     "die":    0x000000,
     "overflow": 0xe000e0,
-    "added":  0xe000e0,
+    "spare":  0xe000e0,
 }
 
 OVERFLOW = re.compile(r"comment: capacity:\d+ usage:\d+ congestion:(\d+)\s*\n\s*bbox = "
                       r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 
-# Pins and single added cells are a fraction of a micron, so they are drawn
-# larger to be seen
+# Pins and spare cells are a fraction of a micron, so they are drawn larger
+# to be seen
 PIN_GROWTH_UM = 1.2
 
 
@@ -57,7 +57,7 @@ def main():
                 top.shapes(layers[kind]).insert(db.Path(corners, round(0.3 / layout.dbu)))
                 continue
             box = db.Box(x0, y0, x1, y1)
-            if kind in ("pin", "added"):
+            if kind in ("pin", "spare"):
                 growth = round(PIN_GROWTH_UM / layout.dbu)
                 box = box.enlarged(growth, growth)
             top.shapes(layers[kind]).insert(box)

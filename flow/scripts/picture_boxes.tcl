@@ -10,19 +10,7 @@ puts $out "dbu [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# Cells that an ECO added, when a list of them is given
-set added [dict create]
-if {[info exists ::env(PICTURE_NEW_CELLS)]} {
-    set handle [open $::env(PICTURE_NEW_CELLS)]
-    foreach line [split [read $handle] \n] {
-        if {$line ne "" && ![string match #* $line]} {
-            dict set added $line 1
-        }
-    }
-    close $handle
-}
-
-# Cells by path; taps, end caps and fill are left out
+# Cells by path, and the spare modules; taps, end caps and fill are left out
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$inst getName]
@@ -30,8 +18,8 @@ foreach inst [$block getInsts] {
         set kind bank
     } elseif {[$master isFiller] || [$master isEndCap] || [regexp {TAP|DECAP|FILL} [$master getName]]} {
         continue
-    } elseif {[dict exists $added $name]} {
-        set kind added
+    } elseif {[string match spare_* $name]} {
+        set kind spare
     } elseif {[regexp {^g_path\\?\[0} $name]} {
         set kind path0
     } elseif {[regexp {^g_path\\?\[1} $name]} {

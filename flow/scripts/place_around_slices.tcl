@@ -7,16 +7,16 @@
 #
 # The placer fills only the free part of a bin to its target, so a stretch
 # whose rows are a share s of fixed slices ends near target + s x (1 - target).
-# The Welford slices take 20 to 30% of their stretches, so the target here is
-# 5 points under the flow's and the placer runs on to 6% overflow, which keeps
-# every stretch under the floorplan's 65%. Cells swell for routability from
-# 75% of the estimated capacity and further than by default, because the
-# global router holds back 5 to 30% of the tracks by layer and the channel
-# mouths stayed at 1.3 times the aim.
+# The Welford slices take 20 to 30% of their stretches and the spare modules
+# about 1%, so the target here is 6 points under the flow's and the placer
+# runs on to 5% overflow, which keeps every stretch under the floorplan's
+# 65%. Cells swell for routability from 75% of the estimated capacity and
+# further than by default, because the global router holds back 5 to 30% of
+# the tracks by layer and the channel mouths stayed at 1.3 times the aim.
 global_placement \
     -incremental \
-    -density [expr { $::env(PLACE_DENSITY) - 0.05 }] \
-    -overflow 0.06 \
+    -density [expr { $::env(PLACE_DENSITY) - 0.06 }] \
+    -overflow 0.05 \
     -routability_driven \
     -routability_target_rc_metric 0.75 \
     -routability_inflation_ratio_coef 3 \
