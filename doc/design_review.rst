@@ -393,3 +393,107 @@ sources for release 1.3.
      - Minor
      - Section 13.4 states that the bound on every path between the two clocks covers it.
      - Sign-off constrained and slack checks of the ECO
+
+=============================
+6  Review of the spare cells
+=============================
+
+Release 1.3 builds revision 1 from the sources and adds spare cells for
+metal-only changes. Section 13 of the specification, and the floorplan
+rows that it uses (sections 10.1 to 10.5), were worked through by a
+reviewer who had no part in them and had only the requirements and the
+specification. The reviewer recomputed the module's area and widths, the
+count and its share of the placed cells, the distances in the bands, the
+channels and the west region from the floorplan's geometry, the density
+that the modules add to each region and stretch, and the wire-delay
+derivation of the distance. Fixes that needed a new pattern or connection
+were built in run 20. The findings are listed below, with the cases that
+worked: the APB file, the window counters and the band logic within the
+distance, the tie cuts, filler and repair, power, IR drop and LVS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix on a Welford bank port in the state pair 4 channel, which held no module. The
+       distance of 60 um assumed the module's buffer drives the wire out and back, but the
+       outgoing leg is driven by the logic's own cell: at 56 um the fix adds 158 ps with two
+       gates and the 5% derate, against 135 ps of slack.
+     - Serious
+     - Section 13.2 models both legs and the derate, which gives 43 um. The two channels of
+       the tightest mouths keep their mouths clear and hold one module at mid-height.
+     - Spare check at 43 um on the run of record (S14), and in CI
+   * - S2
+     - A new status bit in the APB file needs an APB-clock flip-flop, but every spare
+       flip-flop was on the core clock, which would make an unsynchronized crossing and put
+       it on a core chain.
+     - Serious
+     - The first flip-flop of each module placed for the APB file is on the APB clock root and
+       joins the APB chain.
+     - Spare check (flip-flops by clock), floorplan check of the chains' clocks, sign-off
+       crossings (S14)
+   * - S3
+     - A new state bit in a gated unit on the ungated root loads every cycle while its
+       neighbours hold, and "gets the skew of its neighbours" was false.
+     - Moderate
+     - Section 13.4 moves its clock in metal to a leaf of that gate, or holds it through the
+       module's AOI22 with the gate's enable.
+     - None until a change uses one; its own sign-off then times and proves it
+   * - S4
+     - The requirements ask that every cell serve the function, and the spares serve none of
+       this revision.
+     - Serious
+     - None in the design. Spares are asked for by the chip team for fixes after tape-out,
+       hold no logic that synthesis made, and are counted and listed apart from the
+       synthesized cells in the README and the hand-off views.
+     - Sign-off structure, equiv and rtl checks with the spares in (S14)
+   * - S5
+     - Nothing planned for 136 registers without an RTL partner in the equivalence proofs.
+     - Moderate
+     - The spare layout is proved against the RTL by the sign-off's equiv and rtl checks and by
+       the project's own proof before release. A change that uses a spare carries its own
+       proof.
+     - S14 equiv and rtl, proof of the final netlist in CI
+   * - S6
+     - Spare flip-flops outside the chains went against full scan, left unused spares
+       untested and made a used one break chain balance and shift hold.
+     - Moderate
+     - The spares are scan flip-flops in the chains, ordered by leaf with the rest, so that
+       the flow repairs their shift hold.
+     - Scan shift simulation through every chain, floorplan check of the chains
+   * - S7
+     - The modules were not said to be fixed, so placement could scatter a module.
+     - Moderate
+     - Section 13.4 places every module cell FIRM, and the spare check holds each module to a
+       10 um box.
+     - Spare check (box rule, tried on a spread module)
+   * - S8
+     - The spare check would fail on the layout of any metal-only change, whose used spares
+       are no longer tied or open.
+     - Moderate
+     - The check takes a list of the used spares, exempts them, and drops their modules from
+       the distance rule.
+     - Spare check with a used list, tried on a damaged copy
+   * - S9
+     - Section 13.4 gave about 12,000 registers, against section 9.1 and 11.1.
+     - Minor
+     - The figure is removed from section 13.4.
+     - None needed
+   * - S10
+     - The distance metric was not stated, and a target with no free place was not covered.
+     - Minor
+     - Section 13.2 states the Manhattan distance, and 13.3 that such a target is reported
+       and the distance check still judges every register.
+     - Spare check
+   * - S11
+     - Section 13.6 listed only timing and the base layers for a metal-only change.
+     - Minor
+     - Section 13.6 gives it its own sign-off configuration in every check, with antenna
+       repair by layer change, crossings and the scan shift simulation.
+     - None until a change is made
