@@ -467,19 +467,22 @@ VSS shapes on M9       55                  55, of which 30 now reach from y 2.12
 All 55 VDD shapes reach from y 2.151 to 151.209 um, as the 54 did at the
 RTL freeze. The added VDD strap lies under one of the VDD bumps of section 9.
 
-=====================================
-14  Revision 1 (saturation flag ECO)
-=====================================
+==========================================
+14  Release 1.2: revision 1 as an ECO
+==========================================
 
-Revision 1 is release 1.1's routed block with the saturation flag added as a
-functional ECO (pomelo-psa specification, section 13). Its ID reads
+Release 1.2 delivered revision 1 as release 1.1's routed block with the
+saturation flag added as a functional ECO (ECO 1 run record). Its ID reads
 0x5053_4112, and STATUS bit 4 of each path holds the flag (pomelo-psa
 interface document, sections 4.6 and 4.7). Software that reads bit 4 of a
-revision 0 block sees 0 there. Nothing else changes at the ports.
+revision 0 block sees 0 there. Nothing else changes at the ports. This
+section describes release 1.2, built from commit f25d64c. Release 1.3
+(section 15) replaces it.
 
-``make views`` writes revision 1's views into ``build/views-eco1``, beside
-revision 0's in ``build/views``, with the same files and names as section 10
-lists. The chip team takes the following from ``build/views-eco1``.
+At release 1.2, ``make views`` wrote revision 1's views into
+``build/views-eco1``, beside revision 0's in ``build/views``, with the same
+files and names as section 10 lists. The chip team took the following from
+``build/views-eco1``.
 
 ========================  =====================================================
 View                      Change for revision 1
