@@ -528,3 +528,92 @@ Power on the workload run      196.1 mW                    S13
 Placed cells                   99,013 (374 added)          S13
 Slow view's minimum period     707.6 ps                    views
 =============================  ==========================  ========
+
+==============================================
+15  Release 1.3: revision 1 with spare cells
+==============================================
+
+Release 1.3 is revision 1 laid out again from the sources, with the flow,
+outline, pins and limits of release 1.1, and with spare cells for
+metal-only changes (pomelo-psa specification, section 13). Its ID reads
+0x5053_4112 and its function is that of release 1.2, so software and
+chip-level tests written for release 1.2 hold. The figures of this section
+come from run 20 (sign-off run S14 and the release build,
+``runs/release-1.3.rst``). The earlier sections give release 1.1's figures
+where this section gives no new one.
+
+15.1  Views
+-----------
+
+Every view is renewed from run 20's layout, as listed below, and ``make
+views`` writes them to ``build/views``.
+
+===========================  ===================================================
+View                         Change against release 1.2
+===========================  ===================================================
+``pomelo_psa.gds``           New placement and routing, with the spare cells
+``pomelo_psa.v``             New netlist of the same function, with the spare
+                             cells and new scan chains
+``pomelo_psa.spef``          New, extracted from run 20
+``pomelo_psa_slow.lib``,     New timing models. The slow view's minimum period is
+``pomelo_psa_fast.lib``      706.5 ps (release 1.2: 707.6 ps), the fast view's
+                             415.1 ps
+``pomelo_psa.sdc``           Same constraints, written from the new layout
+``pomelo_psa_slices.txt``,   New sites from run 20, the same script; every
+``slices.tcl``               scripted register lies on its site (0.000 um)
+``pomelo_psa_spares.txt``    New: the spare list (section 15.2)
+``pomelo_psa.lef``           Unchanged: equal byte for byte to the committed
+                             abstract
+Digitizer pin order          Unchanged: equal to the committed order
+===========================  ===================================================
+
+The outline, the pins, the supply pins and the obstructions of the abstract
+are those of release 1.1, so a chip floorplan built on the committed
+abstract takes release 1.3 without change.
+
+15.2  Spare cells
+-----------------
+
+The block holds 68 spare modules of 16 cells, 1,088 cells on 150.7 um2 with
+1.58 uW of leakage at the typical corner. Each module has two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and ``BUFx4``, two
+``SDFHx1`` scan flip-flops and a ``TIELOx1``, all LVT. Every register of
+the block lies within 34.2 um of a module (the limit is 43 um).
+
+``pomelo_psa_spares.txt`` lists every spare cell with its instance name,
+cell, origin in um, module and, for a flip-flop, its clock. The gates' and
+the buffer's inputs and each flip-flop's D are tied low by the module's own
+tie cell, and their outputs are open. The flip-flops are in the scan chains
+and on the clock tree: 134 on the core clock and, in the two modules at the
+APB register file, 2 on the APB clock. A metal-only change uses them as the
+specification's section 13.6 describes, and releases its own list of the
+spares that it used.
+
+15.3  Scan
+----------
+
+The spare flip-flops are in the chains, so the chains differ from release
+1.2's. Chains 0 to 14 carry 1,448 flip-flops each and chain 15 carries 242,
+in an order written with the layout (``scan_chains.txt`` in the flow
+results). A chip-level pattern set for release 1.2 does not fit release 1.3.
+
+15.4  Figures
+-------------
+
+The figures of release 1.3 are listed below, with release 1.2's beside them.
+
+=============================  ===================  ===================  ========
+Figure                         Release 1.3          Release 1.2          Run
+=============================  ===================  ===================  ========
+Setup slack, func, SS          +20.1 ps             +12.8 ps             S14
+Hold slack, FF                 +7.3 ps              +8.1 ps              S14
+Port-register skew             12.0 ps at most      9.7 ps at most       checks
+Insertion delay, SS (mean)     292.0 ps at the      289.3 ps             checks
+                               port registers
+Static drop, VDD               13.9 mV (1.98%)      13.3 mV (1.91%)      S14
+Static drop, VSS               13.6 mV (1.94%)      13.9 mV (1.99%)      S14
+Power on the workload run      200.6 mW             196.1 mW             S14
+Placed cells                   103,033              99,013               S14
+Slow view's minimum period     706.5 ps             707.6 ps             views
+=============================  ===================  ===================  ========
