@@ -536,10 +536,10 @@ Slow view's minimum period     707.6 ps                    views
 Release 1.3 is revision 1 laid out again from the sources, with the flow,
 outline, pins and limits of release 1.1, and with spare cells for
 metal-only changes (pomelo-psa specification, section 13). Its ID reads
-0x5053_4112 and its function is that of release 1.2, so software and
-chip-level tests written for release 1.2 hold. The figures of this section
-come from run 20 (sign-off run S14 and the release build,
-``runs/release-1.3.rst``). The earlier sections give release 1.1's figures
+0x5053_4112 and its function is that of release 1.2, so software written
+for release 1.2 holds; the scan chains differ (section 15.3). The figures
+of this section come from run 20 (sign-off run S14 and the release build,
+release 1.3 run record). The earlier sections give release 1.1's figures
 where this section gives no new one.
 
 15.1  Views
