@@ -15,7 +15,7 @@ BENCH_QUERY  = python3 -c 'import json, sys; bench = json.load(open("design.json
 BENCH_FILES  = $(shell $(BENCH_QUERY) files)
 BENCH_BINARY = $(SIM_DIR)/verilator/Vpomelo_psa_tb
 
-.PHONY: sim-rtl sim-poppy
+.PHONY: sim-rtl sim-poppy sim-id
 
 # ------------------------------------------------------------------------------
 # Verilator
@@ -76,4 +76,34 @@ sim-poppy: $(SIM_DIR)/poppy/files.f
 	    status=1; \
 	  fi; \
 	done < $(SIM_DIR)/poppy/runs.txt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Poppy, ID register for each path count
+# ------------------------------------------------------------------------------
+
+# The main bench elaborates the design once with its default parameters, so
+# psa_tb_id elaborates it again for each PATHS value. ID_ROOT is the tree that
+# holds tests/rtl.f and the bench, for example the patched copy of an ECO.
+ID_ROOT  ?= .
+ID_PATHS ?= 1 2
+
+sim-id:
+	@mkdir -p $(SIM_DIR)/id
+	@(grep -v '^//' $(ID_ROOT)/tests/rtl.f | sed 's#^\(rtl\|tb\)/#$(ID_ROOT)/\1/#; s#$${FLOW_HOME}#$(FLOW_HOME)#'; \
+	  echo $(ID_ROOT)/tb/psa_tb_id.sv) > $(SIM_DIR)/id/files.f
+	@status=0; \
+	for paths in $(ID_PATHS); do \
+	  poppy sim -f $(SIM_DIR)/id/files.f --top psa_tb_id -GPATHS=$$paths --timescale 1ns/1ps \
+	    --cache $(SIM_DIR)/id/cache > $(SIM_DIR)/id/paths$$paths.log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$(tail -1 $(SIM_DIR)/id/paths$$paths.log); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/id/paths$$paths.log; then \
+	    printf 'pass  PATHS=%s  %s\n' "$$paths" "$$(grep '^PATHS' $(SIM_DIR)/id/paths$$paths.log)"; \
+	  else \
+	    printf 'FAIL  PATHS=%s  (%s)\n' "$$paths" "$(SIM_DIR)/id/paths$$paths.log"; \
+	    grep 'BENCH FAIL' $(SIM_DIR)/id/paths$$paths.log | head -5; \
+	    status=1; \
+	  fi; \
+	done; \
 	exit $$status
