@@ -31,7 +31,8 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares test-scan test-reset-x ci picture function signoff views handoff FORCE
+        check-utilization check-spares test-scan test-reset-x ci picture function function-eco2 model-test-eco2 id-eco2 \
+        signoff views handoff FORCE
 all: final
 
 # ------------------------------------------------------------------------------
@@ -160,6 +161,50 @@ $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	cp $(FLOW_RESULTS)/7_2_merged.gds $@
 
 # ------------------------------------------------------------------------------
+# Revision 2: metal-only ECO on the spare cells
+# ------------------------------------------------------------------------------
+
+# The released sources stay as they are. The revision's changes to the RTL,
+# the model, the testbench and the cases are patches in eco/, applied to a
+# copy under build/, which eco/design.json describes.
+ECO2_DIR      := $(BUILD)/eco2
+ECO2_SRC      := $(ECO2_DIR)/src
+ECO2_SYNTH    := $(ECO2_DIR)/synth
+ECO2_NETLIST  := $(ECO2_SYNTH)/pomelo_psa.v
+ECO2_PATCHES   = $(sort $(wildcard eco/*.patch))
+ECO2_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO2_SOURCES   = $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*.sv) tests/rtl.f \
+                 $(shell find tests/cases -type f | sort)
+
+$(eval $(call stamp,eco2_source,$(ECO2_PATCHES) $(ECO2_SOURCES)))
+$(eval $(call stamp,eco2_synth,tools/synth.tcl constraints/func.sdc eco/design.json))
+
+.PHONY: eco2-source eco2-synth
+
+eco2-source: $(ECO2_SRC)/applied.txt
+eco2-synth:  $(ECO2_NETLIST)
+
+$(ECO2_SRC)/applied.txt: $(STAMPS)/eco2_source.sha256
+	@test -n "$(ECO2_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/tests
+	cp -r rtl model tb $(ECO2_SRC)/
+	cp -r tests/cases tests/rtl.f $(ECO2_SRC)/tests/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO2_SRC)/patch.log \
+	    || { cat $(ECO2_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+$(ECO2_NETLIST): $(ECO2_SRC)/applied.txt $(STAMPS)/eco2_synth.sha256
+	rm -rf $(ECO2_SYNTH)
+	mkdir -p $(ECO2_SYNTH)
+	$(SYNTHESIZE) $(ECO2_SYNTH) constraints/func.sdc $(ECO2_RTL) > $(ECO2_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }
+	cat $(ECO2_SYNTH)/units.txt
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -255,6 +300,18 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
+
+# The same checks and the model's tests on the patched copy of revision 2
+model-test-eco2: eco2-source
+	cd $(ECO2_SRC) && python3 model/test_psa_model.py
+
+function-eco2: eco2-source
+	signoff run signoff/pomelo_psa_eco2.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-eco2-function
+
+# The ID register with one and with two paths, which the bench elaborates
+# once only
+id-eco2: eco2-source
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-id ID_ROOT=$(ECO2_SRC) SIM_DIR=$(ECO2_DIR)/bench
 
 # The flow through the ECO stage and its checks, the spare check, the scan
 # shift simulation and the proof of the ECO netlist

@@ -311,11 +311,16 @@ Revision    PATHS = 1    PATHS = 2    Difference
 ==========  ===========  ===========  ==========================================
 0           0x5053_4101  0x5053_4102  First release
 1           0x5053_4111  0x5053_4112  STATUS bit 4, saturated (section 4.7)
+2           0x5053_4121  0x5053_4122  Header bit 16, saturated (section 5.2)
 ==========  ===========  ===========  ==========================================
 
-In revision 0, STATUS bit 4 reads 0. Revision 1 was first delivered as
-release 1.2, a functional ECO on the layout of release 1.1 (run record
-"ECO 1: the saturation flag on the release 1.1 layout" in runs/).
+In revision 0, STATUS bit 4 reads 0, and in revisions 0 and 1 header bit 16
+is 0. Revision 1 was first delivered as release 1.2, a functional ECO on the
+layout of release 1.1 (run record "ECO 1: the saturation flag on the release
+1.1 layout" in runs/). Revision 2 is delivered as release 1.4, a change of
+the metal layers alone that uses the spare cells of the release 1.3 layout
+(run record "ECO 2: the header's saturation flag on the release 1.3 layout"
+in runs/). The ID is the only register that tells revisions 1 and 2 apart.
 
 4.7  Saturation flag
 --------------------
@@ -346,7 +351,8 @@ t + k + 54 or later, until the flag is cleared. With the age of the copy
 (section 4.5), a STATUS read that starts 54 core cycles and 16 APB periods
 after port cycle t + k returns it. The last point of burst N is processed
 before the packet is offered, so a read that shows done 1 shows the flag of
-the whole measurement.
+the whole measurement. In revision 2 the packet's header carries the same
+flag (section 5.2).
 
 A saturation of a point that is still in the datapath when the core takes
 an abort, or the abort of an APB reset, is dropped, because the path stops
@@ -381,9 +387,19 @@ Bits     Field       Value
 47       Path        i, as on ``res_tid_o``
 46:36    W           Window length of the arm
 35:24    N           Burst count of the arm
-23:16    Reserved    0
+23:17    Reserved    0
+16       Saturated   Saturation flag of the measurement (section 4.7), in
+                     revision 2. 0 in revisions 0 and 1
 15:0     Missed      MISSED at the end of the measurement
 =======  ==========  =======================================================
+
+The header takes the saturation flag in the core cycle in which the path is
+granted the results port, the cycle in which it also takes W, N and MISSED.
+That is after the last point of burst N has been processed, and the flag
+cannot change again before the next arm. The header's bit 16 therefore
+equals bit 4 of every STATUS read of the path that shows done 1 for the same
+measurement, and a packet carries the flag of its own measurement only, even
+when both paths' packets follow each other with different flags.
 
 Point p (0 to W - 1) follows in beats 2p + 1 and 2p + 2. The first holds the
 amplitude half of the point's state word (bits 63:0) and the second its phase

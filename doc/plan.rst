@@ -414,6 +414,35 @@ snapshot taken in core cycle t + k + 54 or later holds it. The arm clears the
 flag in the cycle in which the core accepts it, with the other status
 fields, and a core reset clears it at edge 4 of the reset.
 
+In revision 2 the packet's header carries the flag as bit 16 (pomelo-psa
+interface document, section 5.2). The results unit copies it, with W, N and
+MISSED, at the edge at which it grants the port to a requesting path, that
+is, in a cycle in which the port is free and the path's registered request
+is 1. The window raises its request only in state STREAM, which it enters
+from DRAIN once the last point of burst N has been seen and the datapath is
+idle, and the request reaches the results unit one cycle later. The window
+states in which the flag can change are listed below.
+
+=========  =====================================================
+State      Flag
+=========  =====================================================
+IDLE       Cleared by an accepted arm, which only IDLE takes
+FILL       Kept
+RUN        Set by a saturation of a point
+DRAIN      Set by a saturation of a point
+STREAM     Kept. An abort goes to IDLE and keeps the flag
+SEND       Kept
+=========  =====================================================
+
+A core reset clears the flag and frees the port at edge 4 of the reset. At
+the grant the window has been in STREAM for at least one cycle, and it stays
+in STREAM and SEND until its packet has gone, so no saturation of the
+measurement reaches the flag after the grant, and the header's bit equals
+the flag that a STATUS read showing done 1 returns. An abort in STREAM
+before the window takes the grant withdraws it (section 6), so a header
+copied from an aborted measurement is never offered, and the next grant
+copies the header again.
+
 ======================
 4  Welford recurrence
 ======================
