@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/eco2.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -31,7 +32,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares test-scan test-reset-x ci picture function function-eco2 model-test-eco2 id-eco2 \
+        check-utilization check-spares test-scan test-reset-x test-reset-x-eco2 ci picture function function-eco2 model-test-eco2 id-eco2 eco2 ci-function ci-layout \
         signoff views handoff FORCE
 all: final
 
@@ -197,6 +198,65 @@ $(ECO2_SRC)/applied.txt: $(STAMPS)/eco2_source.sha256
 	done
 	mv $@.new $@
 
+# The change on the routed release: spares chosen by query, connections cut
+# and joined in the DEF, the change's nets routed among the release's wiring
+# held fixed, and the routes spliced back. ECO2_LAYERS are the routing layers
+# of the change; M1 changes too, where pins are reached and ties are cut.
+ECO2_LAYOUT   := $(ECO2_DIR)/layout
+ECO2_LAYERS   := M2-M5
+ECO2_LEFS      = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_spares; \
+                 print(" ".join(check_spares.library_lefs("flow/config.mk")))')
+ECO2_TECH_LEF  = $(call FLOW_VALUE,TECH_LEF)
+ECO2_NETS      = $(ECO2_LAYOUT)/nets.txt
+
+$(eval $(call stamp,eco2,tools/eco2.mk flow/scripts/eco2_netlist.py flow/scripts/eco2_def.py flow/scripts/eco2_route.tcl \
+                        flow/scripts/eco2_final.tcl flow/scripts/eco2_timing.tcl scripts/spare_list.py \
+                        scripts/check_spares.py))
+
+.PHONY: eco2
+eco2: $(FLOW_RESULTS)/8_eco2.gds
+
+$(FLOW_RESULTS)/8_eco2.gds: $(FLOW_RESULTS)/7_eco.gds $(STAMPS)/eco2.sha256
+	rm -rf $(FLOW_RESULTS)/8_* $(FLOW_LOGS)/8_* $(FLOW_REPORTS)/8_* $(ECO2_LAYOUT)
+	mkdir -p $(ECO2_LAYOUT)
+	python3 scripts/spare_list.py $(FLOW_RESULTS)/7_eco.def -o $(FLOW_RESULTS)/8_eco2_spares_start.txt
+	python3 flow/scripts/eco2_netlist.py --def $(FLOW_RESULTS)/7_eco.def \
+	    --spares $(FLOW_RESULTS)/8_eco2_spares_start.txt --lef $(ECO2_LEFS) \
+	    -o $(ECO2_LAYOUT)/change.json --report $(FLOW_RESULTS)/8_eco2_change.txt \
+	    --used $(FLOW_RESULTS)/8_eco2_spares_used.txt
+	python3 flow/scripts/eco2_def.py prepare --def $(FLOW_RESULTS)/7_eco.def --change $(ECO2_LAYOUT)/change.json \
+	    --tech-lef $(ECO2_TECH_LEF) --lef $(ECO2_LEFS) --layers $(ECO2_LAYERS) \
+	    --patched $(ECO2_LAYOUT)/patched.def --scratch $(ECO2_LAYOUT)/scratch.def --routes $(ECO2_LAYOUT)/routes.json
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_route.tcl RUN_LOG_NAME_STEM=8_1_eco2_route \
+	    ECO_SCRATCH_DEF=$(CURDIR)/$(ECO2_LAYOUT)/scratch.def ECO_ROUTED_DEF=$(CURDIR)/$(ECO2_LAYOUT)/routed.def \
+	    ECO_LAYERS=$(ECO2_LAYERS) ECO_DRC_REPORT=$(CURDIR)/$(ECO2_LAYOUT)/scratch_drc.rpt \
+	    ECO2_ROUTE_TOOL_ARGS="$(ECO2_ROUTE_TOOL_ARGS)" \
+	    > /dev/null || { tail -5 $(FLOW_LOGS)/8_1_eco2_route.log; exit 1; }
+	python3 flow/scripts/eco2_def.py splice --patched $(ECO2_LAYOUT)/patched.def --routed $(ECO2_LAYOUT)/routed.def \
+	    --routes $(ECO2_LAYOUT)/routes.json --tech-lef $(ECO2_TECH_LEF) --layers $(ECO2_LAYERS) \
+	    -o $(ECO2_LAYOUT)/spliced.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_final.tcl RUN_LOG_NAME_STEM=8_2_eco2_final \
+	    ECO_DEF=$(CURDIR)/$(ECO2_LAYOUT)/spliced.def ECO2_CHECK_TOOL_ARGS="$(ECO2_CHECK_TOOL_ARGS)" > /dev/null \
+	    || { grep '^eco2_final' $(FLOW_LOGS)/8_2_eco2_final.log; tail -5 $(FLOW_LOGS)/8_2_eco2_final.log; exit 1; }
+	grep '^eco2_final' $(FLOW_LOGS)/8_2_eco2_final.log
+	python3 -c 'import json; plan = json.load(open("$(ECO2_LAYOUT)/routes.json")); \
+	    print("\n".join(sorted({item.get("net", name) for name, item in plan["junction"].items()} \
+	                           | set(plan["new"]) | set(plan["rerouted"]) | set(plan["cut"]))))' > $(ECO2_NETS)
+	for stage in 7_eco 8_eco2; do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_timing.tcl RUN_LOG_NAME_STEM=8_3_timing_$$stage \
+	      TIMING_DB=$$stage TIMING_SPEF=$(FLOW_RESULTS)/$$stage.spef ECO_NETS=$(CURDIR)/$(ECO2_NETS) \
+	      ECO_PATHS="eco2_header_bit16 eco2_bit5_term eco2_bit4_next" > /dev/null \
+	      || { tail -5 $(FLOW_LOGS)/8_3_timing_$$stage.log; exit 1; }; \
+	  cp $(FLOW_LOGS)/8_3_timing_$$stage.log $(FLOW_REPORTS)/8_eco2_timing_$$stage.txt; \
+	done
+	$(FLOW) do-klayout_tech do-klayout
+	KLAYOUT_CMD=$(call FLOW_VALUE,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
+	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pomelo_psa \
+	    -rd in_def=$(FLOW_RESULTS)/8_eco2.def -rd in_files="$(call FLOW_VALUE,GDSOAS_FILES)" \
+	    -rd seal_file="" -rd out_file=$(FLOW_RESULTS)/8_2_merged.gds -rd tech_file=$(call FLOW_VALUE,OBJECTS_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/8_4_merge.log 2>&1
+	cp $(FLOW_RESULTS)/8_2_merged.gds $@
+
 $(ECO2_NETLIST): $(ECO2_SRC)/applied.txt $(STAMPS)/eco2_synth.sha256
 	rm -rf $(ECO2_SYNTH)
 	mkdir -p $(ECO2_SYNTH)
@@ -212,7 +272,8 @@ $(ECO2_NETLIST): $(ECO2_SRC)/applied.txt $(STAMPS)/eco2_synth.sha256
 # each corner and mode of the port skew and clock slew in a session of its own
 CHECK_RUN = CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(LAYOUT) $(PNR_RUN)
 
-# The layout that the checks read: the routed layout after the ECO stage
+# The layout that the checks read: the routed layout after the ECO stage, or
+# with LAYOUT=8_eco2 the metal-only ECO of revision 2
 LAYOUT      ?= 7_eco
 LAYOUT_GDS   = $(FLOW_RESULTS)/$(LAYOUT).gds
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
@@ -247,9 +308,11 @@ check-clock-slew: $(LAYOUT_GDS)
 check-vt-share: $(LAYOUT_GDS)
 	python3 scripts/check_vt_share.py --def $(FLOW_RESULTS)/$(LAYOUT).def
 
-# Every spare module complete, tied and unconnected, and near every register
+# Every spare module complete, tied and unconnected, and near every register;
+# on the ECO layout the spares that it used are exempt
 check-spares: $(LAYOUT_GDS)
-	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk
+	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk \
+	    $(if $(filter 8_eco2,$(LAYOUT)),--used $(FLOW_RESULTS)/8_eco2_spares_used.txt)
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
@@ -257,10 +320,15 @@ check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 # Picture of the routed cells, banks and pins, without the supply grid
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
+# On the ECO layout the used spares and the change's wires are marked.
 picture: $(LAYOUT_GDS)
 	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT).odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
+	    $(if $(filter 8_eco2,$(LAYOUT)),PICTURE_USED_SPARES=$(FLOW_RESULTS)/8_eco2_spares_used.txt) \
 	    $(PNR_RUN) flow/scripts/picture_boxes.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png
+	$(if $(filter 8_eco2,$(LAYOUT)),python3 flow/scripts/eco2_def.py wires --def $(FLOW_RESULTS)/8_eco2.def \
+	    --nets $(ECO2_NETS) --tech-lef $(ECO2_TECH_LEF) -o $(FLOW_REPORTS)/picture_wires.txt)
+	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png \
+	    $(if $(filter 8_eco2,$(LAYOUT)),--wires $(FLOW_REPORTS)/picture_wires.txt)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -290,6 +358,12 @@ test-scan: $(LAYOUT_GDS)
 test-reset-x:
 	$(MAKE) -f tools/dft.mk test-reset-x
 
+# The same four-state run on the ECO netlist of revision 2, where the change
+# is made
+test-reset-x-eco2: $(FLOW_RESULTS)/8_eco2.gds
+	$(MAKE) -f tools/dft.mk test-reset-x-netlist RESET_X_NETLIST=$(FLOW_RESULTS)/8_eco2.v \
+	    RESET_X_BUILD=$(BUILD)/reset_x-eco2
+
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
@@ -313,18 +387,37 @@ function-eco2: eco2-source
 id-eco2: eco2-source
 	$(MAKE) --no-print-directory -f tools/sim.mk sim-id ID_ROOT=$(ECO2_SRC) SIM_DIR=$(ECO2_DIR)/bench
 
-# The flow through the ECO stage and its checks, the spare check, the scan
-# shift simulation and the proof of the ECO netlist
-ci: model-test function check-floorplan early check-route check-spares test-scan equiv-final
+# The function checks of the release and of the patched copy, beside the
+# flow through the ECO stage with its checks, the spare check, the scan
+# shift simulation and the proof of its netlist, and then revision 2's
+# metal-only ECO with its spare check and proof. The patched copy is built
+# first, since both halves read it.
+ci: eco2-synth
+	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$function; function_status=$$?; \
+	cat $(BUILD)/ci-function.log; \
+	echo "ci: layout exit $$layout, function exit $$function_status"; \
+	test $$layout -eq 0 && test $$function_status -eq 0
+
+ci-function: model-test function model-test-eco2 function-eco2 id-eco2
+
+ci-layout: check-floorplan early check-route check-spares test-scan equiv-final eco2
+	$(MAKE) --no-print-directory check-spares LAYOUT=8_eco2
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-eco2
 
 # The whole block to GDS and its hand-off views, the whole sign-off run and
-# the project's own checks. The views come first, since sign-off compares
+# the project's own checks, for release 1.3's layout and then for revision
+# 2's metal-only ECO on it. The views come first, since sign-off compares
 # the committed abstract and pin order with the ones just built.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco views
+signoff: eco eco2 eco2-synth views
 	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory checks test-scan test-reset-x
+	signoff run signoff/pomelo_psa_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)-eco2
+	$(MAKE) --no-print-directory checks test-scan LAYOUT=8_eco2
+	$(MAKE) --no-print-directory test-reset-x-eco2
 
 include flow/handoff.mk

@@ -22,6 +22,8 @@ COLOURS = {
     "die":    0x000000,
     "overflow": 0xe000e0,
     "spare":  0xe000e0,
+    "wire":   0x000000,
+    "spare_used": 0x00b8b8,
 }
 
 OVERFLOW = re.compile(r"comment: capacity:\d+ usage:\d+ congestion:(\d+)\s*\n\s*bbox = "
@@ -39,6 +41,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--height", type=int, default=830)
     parser.add_argument("--congestion", help="congestion report of the global router")
+    parser.add_argument("--wires", help="wire boxes of a metal-only change, drawn on top")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -57,10 +60,23 @@ def main():
                 top.shapes(layers[kind]).insert(db.Path(corners, round(0.3 / layout.dbu)))
                 continue
             box = db.Box(x0, y0, x1, y1)
-            if kind in ("pin", "spare"):
+            if kind in ("pin", "spare", "spare_used"):
                 growth = round(PIN_GROWTH_UM / layout.dbu)
                 box = box.enlarged(growth, growth)
             top.shapes(layers[kind]).insert(box)
+
+    # A change's wires are tens of nanometres wide, so they are drawn 0.6 um wide
+    if arguments.wires:
+        count = 0
+        with open(arguments.wires) as handle:
+            for line in handle:
+                kind, *values = line.split()
+                if kind != "wire":
+                    sys.exit(f"layout_picture.py: line not understood in {arguments.wires}: {line.strip()}")
+                box = db.Box(*(int(value) for value in values))
+                top.shapes(layers["wire"]).insert(box.enlarged(round(0.3 / layout.dbu), round(0.3 / layout.dbu)))
+                count += 1
+        print(f"layout_picture.py: {count} wire segments of the change")
 
     if arguments.congestion:
         with open(arguments.congestion) as handle:

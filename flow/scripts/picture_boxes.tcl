@@ -10,6 +10,14 @@ puts $out "dbu [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
+# Spares that a metal-only change used, when it lists them
+set used {}
+if {[info exists ::env(PICTURE_USED_SPARES)]} {
+    set handle [open $::env(PICTURE_USED_SPARES)]
+    set used [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+
 # Cells by path, and the spare modules; taps, end caps and fill are left out
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -18,6 +26,8 @@ foreach inst [$block getInsts] {
         set kind bank
     } elseif {[$master isFiller] || [$master isEndCap] || [regexp {TAP|DECAP|FILL} [$master getName]]} {
         continue
+    } elseif {[string match spare_* $name] && $name in $used} {
+        set kind spare_used
     } elseif {[string match spare_* $name]} {
         set kind spare
     } elseif {[regexp {^g_path\\?\[0} $name]} {
