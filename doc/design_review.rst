@@ -497,3 +497,86 @@ distance, the tie cuts, filler and repair, power, IR drop and LVS.
      - Section 13.6 gives it its own sign-off configuration in every check, with antenna
        repair by layer change, crossings and the scan shift simulation.
      - None until a change is made
+
+=========================
+7  Review of revision 2
+=========================
+
+Revision 2 carries the saturation flag in the packet header and is made in
+the metal layers alone, on the spare cells of release 1.3. The new parts of
+the specification (the end of section 3.9, section 14) and of the interface
+document (sections 4.6, 4.7, 5.2) were worked through by a reviewer who had
+no part in them and had only the requirements, the specification and the
+interface document, after the change's first trial layout and before the
+layout of record. The reviewer worked the cases below, recomputed the wire
+model, the derate and the budget of section 14.3, and counted the changed
+nets against the lists of section 14.2.
+
+The cases that worked were the last point of the last burst saturating (its
+flag is set at t + k + 54 and the request comes after the Welford unit is
+idle), a saturation in the reference burst only, both paths' packets back
+to back with different flags (the select takes path 0 only when it
+requests, and a sending path's request is low long before the port is free
+again), a core reset between the grant and the header, the header flag
+against the STATUS read of the same measurement, and hold at FF, which the
+paths meet by 56 ps or more with no cell added. The hot spots and the
+antennas worked with the remarks in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The connection table of section 14.3 gave only sums. Without the sites of the modules
+       and registers, the request's leg could be read as over 200 um with one buffer, against
+       the 80 um hop rule, and the 401 and 488 ps estimates could not be rebuilt. The leg from
+       path 0's flag was missing.
+     - Moderate
+     - Section 14.3 lists every leg with its sites, driver, Manhattan and routed length, and
+       the model's and the layout's delay. The request's register sits north of the banks, 89
+       um from module 50, with one buffer 25 um from it.
+     - Stage timing report of the layout of record, ECO sign-off (S17)
+   * - R2
+     - The budget of 660 or 693 ps left out the capture setup, the clock OCV of section 12 and
+       the 38 ps by which the header's gated clock arrives early. The +26.5 ps of the flow's
+       report does not hold the 5% data OCV, which is larger than the margin.
+     - Moderate
+     - Section 14.3 builds the budget from the items of section 12 and takes the worst path's
+       slack from the change's own sign-off at SS with its OCV.
+     - ECO sign-off setup at SS in func and shift (S17, R1.4)
+   * - R3
+     - Section 14.5 said M1 stays as released while allowing a tapped net's own wires to move
+       on M1, the layers of the nets routed again as a whole were not given, and a tie joined
+       pin to pin in M1 could not be freed at V1. Nothing checked the list of held masks.
+     - Moderate
+     - Section 14.5 lists the release layers of every touched net: none holds an M1 wire
+       (only V1 cuts onto the pins), and none but ``_0522_``, which keeps all its wiring,
+       reaches above M4. The frozen table of the change's sign-off holds M1, M6 to M9 and
+       V5 to V8, so a change on any of them fails it.
+     - Frozen layers in the ECO sign-off (S17, R1.4)
+   * - R4
+     - An abort taken at the edge of the grant: section 3.9 cited section 6 for the grant's
+       withdrawal, which section 6 does not describe, so it was open whether an aborted
+       path's header could be offered and a new arm meet its readout.
+     - Moderate
+     - None in the design: the results unit offers the header only after the window has taken
+       the grant in state SEND, and a window aborted in STREAM drops its request, which
+       withdraws the grant. Section 14.1 now states this handshake of release 1.3, which
+       revision 2 does not change, and 3.9 cites it.
+     - Abort run of the patched bench (aborts 100 cycles after the measurement ends); an abort
+       in the grant cycle itself is not simulated, which stays listed
+   * - R5
+     - Section 13.5 did not say whether a module with used spares still counts for other
+       registers' distance, and section 14 gave no result for the spare check, LVS or the
+       scan shift simulation.
+     - Minor
+     - A module with a used cell no longer counts as complete, so the distance rule uses the
+       60 untouched modules. Section 14.4 gives the spare check's result and names the checks
+       that the change's sign-off runs.
+     - Spare check with the used list in CI and ``make signoff``, LVS and scan shift on the
+       ECO layout (S17)

@@ -439,7 +439,7 @@ the grant the window has been in STREAM for at least one cycle, and it stays
 in STREAM and SEND until its packet has gone, so no saturation of the
 measurement reaches the flag after the grant, and the header's bit equals
 the flag that a STATUS read showing done 1 returns. An abort in STREAM
-before the window takes the grant withdraws it (section 6), so a header
+before the window takes the grant withdraws it (section 14.1), so a header
 copied from an aborted measurement is never offered, and the next grant
 copies the header again.
 
@@ -1372,3 +1372,212 @@ the antenna rules. The change has its own sign-off configuration with the
 same limits and a frozen-layout table that holds the base layers, and is
 signed off in every check, the crossings and the scan shift simulation
 included. The spare check then runs with the list of the spares it used.
+
+==========================================
+14  Revision 2 in the metal layers
+==========================================
+
+Revision 2 adds the saturation flag to the packet header and sets the ID's
+revision field to 2 (section 3.9, and the pomelo-psa interface document,
+sections 4.6 and 5.2). It is made on the routed layout of release 1.3 with
+the spare cells of section 13 alone. No cell is added, removed, moved,
+resized or changed in threshold, and the base layers, the pins and the
+outline stay as they are.
+
+14.1  Logic change
+------------------
+
+The RTL change copies ``saturated_i[pick]`` into bit 16 of the results unit's
+header register at the grant, drops the ID term from STATUS bit 4's read
+data and ORs it into bit 5. In the netlist of release 1.3 the three
+registers concerned take the following form.
+
+============================  ================================================  ======================================
+Register                      Release 1.3                                       Revision 2
+============================  ================================================  ======================================
+``u_results.header_q[16]``    D tied low, clock from the header's gate          D = OAI22(~req0, ~sat0, req0, ~sat1)
+``u_apb_regs.rdata_q[5]``     D = NAND2(a, b) in ``_1378_``, b from ``_1377_``  b replaced by AND(b, id_read_n)
+``u_apb_regs.rdata_bit4_q``   D = ``_0524_`` from ``_1152_``                    D = AND(``_0524_``, id_read_n)
+============================  ================================================  ======================================
+
+Here req0 is ``u_results.req_q[0]`` (pick is 0 when it is 1), sat0 and sat1
+are the windows' ``saturated_q``, taken from their QN pins, and id_read_n is
+``u_apb_regs._0522_``, the output of ``_1150_``, which is 0 only for a read
+of the ID address. The header register is loaded through its clock gate, so
+its D needs no hold term. Equivalence of the changed netlist with the
+patched RTL is proved in CI and by the sign-off's equiv and rtl checks.
+
+The grant is a proposal, as in release 1.3, and revision 2 leaves it as it
+is. The results unit grants a free port to a registered request and copies
+the header. The window takes the grant by going from STREAM to SEND, and the
+header is offered only after the results unit has seen SEND. A window that
+is aborted in STREAM, in the grant's cycle or earlier, goes to IDLE and
+drops its request, and the results unit then withdraws the grant without
+offering the header, so an aborted measurement's header never reaches the
+port and a new arm never meets its readout.
+
+14.2  Spares and pins
+---------------------
+
+The change script finds every existing pin by its instance and pin name in
+the release 1.3 netlist, and checks its master before it connects to it.
+Each group of gates takes the nearest complete module to the pins that it
+joins, and each long connection takes spare ``BUFx4`` cells, one a module,
+on the fewest hops of at most 80 um, with the bank row and its pin
+channels kept clear. The spares used are listed below.
+
+=======  ================================  ========================================================
+Module   Cells                             Use
+=======  ================================  ========================================================
+53       ``NAND2x1`` x 2, ``INVx2`` x 2    AND of bit 5's term b and of bit 4's data with id_read_n
+50       ``OAI22x1``, ``INVx2``            Header bit 16 select, and req0 from ``req_q[0]``'s QN
+58       ``BUFx4``                         req0's QN on its way to module 50, off the arbiter's net
+43, 40   ``BUFx4``                         Header bit 16, west region
+2, 10,   ``BUFx4``                         Header bit 16, south band
+18
+=======  ================================  ========================================================
+
+Every input of these 12 cells is cut from its module's tie net. The
+modules keep their other cells on the tie net, and a tie net that the cut
+would split is routed again as a whole. The existing pins that change are
+``_1378_/B`` (from ``_0749_`` to the new AND), ``rdata_bit4_q/D`` (from
+``_0524_``) and ``header_q[16]/D`` (from its tie cell, which is then left
+with no load). The nets ``_0749_``, ``_0524_``, ``_0522_``, ``u_results._0003_``
+and both windows' ``_0019_`` gain spare inputs as loads.
+
+14.3  Connections and timing
+----------------------------
+
+The registers and modules of the header select lie as listed below, in um.
+
+==========================================  ===============
+Cell                                        Place
+==========================================  ===============
+``saturated_q``, path 0 and path 1          (66, 110), (68, 122)
+``req_q[0]``, north of the banks            (144, 123)
+Module 50 (select), module 58               (64, 114), (120, 122)
+Modules 43, 40 (west region)                (64, 64), (73, 40)
+Modules 2, 10, 18 (south band)              (113, 18), (180, 18), (250, 18)
+``header_q[16]``, by the results port       (295, 10)
+==========================================  ===============
+
+Each leg of the change is listed below with its driver, its Manhattan
+length and its length as routed, the slow-corner delay by the wire model of
+section 13.2 (an x1 driver 5.1 ps per fF, the buffer 30 ps and 1.3 ps per
+fF, 0.173 fF and 32 ohm per um, clock to QN 45 ps) and the stage delay of
+the routed layout in the stage's timing report at SS.
+
+====================================  ==========  ======  =====  ======  ======
+Leg                                   Driver      Manh.   Route  Model   Layout
+====================================  ==========  ======  =====  ======  ======
+``saturated_q`` path 0 to module 50   QN, x1      7       n/a    50 ps   n/a
+``saturated_q`` path 1 to module 50   QN, x1      14      n/a    61 ps   n/a
+``req_q[0]`` to module 58             QN, x1      25      n/a    71 ps   101 ps
+Module 58 to module 50                ``BUFx4``   65      72     58 ps   69 ps
+Module 50 inverter to select          ``INVx2``   2       2      20 ps   26 ps
+Select to module 43                   ``OAI22``   51      51     75 ps   54 ps
+Module 43 to 40                       ``BUFx4``   33      34     41 ps   63 ps
+Module 40 to 2                        ``BUFx4``   63      63     56 ps   48 ps
+Module 2 to 10                        ``BUFx4``   66      78     58 ps   72 ps
+Module 10 to 18                       ``BUFx4``   70      89     60 ps   82 ps
+Module 18 to ``header_q[16]``         ``BUFx4``   53      53     50 ps   84 ps
+====================================  ==========  ======  =====  ======  ======
+
+A stage's delay in the layout is that of the driver's input and output
+slews with the next wire, so it shifts the model's figures from leg to
+leg. The taps' own wire is not routed apart from the tapped net. The hops are
+at most 80 um in Manhattan distance, and the first from ``req_q[0]`` at most
+25 um, so that the new load hangs off the arbiter's net on one buffer.
+
+The budget of a path into ``header_q[16]`` follows section 12, with the
+header's clock gate counted in. The path from ``req_q[0]`` is the longest.
+
+=================================================  ==========
+Item                                               ps
+=================================================  ==========
+Period                                             714
+Setup uncertainty                                  21
+Setup of the scan flip-flop at SS                  33
+Capture clock through the header's gate, early     38
+OCV, 5% of the data path and of the clock paths    30 and 20
+Left for clock to Q, logic and wire                572
+Model, path from ``req_q[0]``                      488
+Layout, path from ``req_q[0]``, stage report       606
+=================================================  ==========
+
+The stage's report on extracted parasitics, without OCV, gives +26.5 ps on
+that path. The change's own sign-off, with its extraction and 5% OCV, gives
+the slacks below in func mode. Shift mode has the 10 ns shift clock for
+setup, and the same hold.
+
+===================================  ==============  ==============
+Path into                            Setup at SS     Hold at FF
+===================================  ==============  ==============
+``header_q[16]``, from ``req_q[0]``  +53.9 ps        n/a
+``header_q[16]``, from a flag        n/a             +210.3 ps
+``rdata_q[5]``, ``rdata_bit4_q``     +4,251 ps       (APB clock)
+===================================  ==============  ==============
+
+The paths run between registers of one clock, so hold gains the delay of
+the spare gates and wire, and no cell is needed for it. The taps add load to
+six existing nets, and every path through them is timed before and after
+the change in the stage's report, the arbiter's through ``_0003_`` behind
+the buffer of module 58.
+
+14.4  Clock and scan
+--------------------
+
+No register is added, and no clock or scan connection changes. The header
+register stays on its clock gate and the two read-data registers on the APB
+file's gates, each in its chain at its place. The spare flip-flops stay
+unused, on their tie nets and in their chains, and the scan shift
+simulation runs through every chain of the changed netlist.
+
+The spare check runs on the changed layout with the list of the 12 used
+cells. A module with a used cell no longer counts as complete, so the
+distance rule of section 13.2 rests on the 60 untouched modules. The worst
+register then lies 35.9 um from one, within the 43 um of section 13.2.
+
+14.5  Layers
+------------
+
+The change routes on M2 to M5 and reaches the cells' M1 pins through V1,
+where the tie nets are also cut, so its masks are V1 to V4 and M2 to M5.
+M1, M6 to M9 and V5 to V8 stay as released, and the frozen table of the
+change's sign-off holds them. In release 1.3 the touched nets have no M1
+wire, only V1 cuts onto their pins, and most lie on M2 and M3. The tie nets
+of modules 2, 40, 43 and 58 and path 1's ``_0019_`` reach M4, and ``_0522_``
+reaches M6.
+The wires of the release are held fixed during the change's routing, so
+the router moves no other net. A tapped net whose wiring lies on the
+change's layers may have its own wires moved there, and ``_0522_`` keeps
+all its wiring and gets its branch from its driver pin. A tie net that a cut
+would split is routed again as a whole, on the change's layers. Three layer
+sets were routed in turn, and the lowest that closed was taken.
+
+=========  ========================================================================
+Layers     Result
+=========  ========================================================================
+M2 to M3   No route: the bank row blocks M1 to M4, and the south band and the APB
+           file left 30 to 50 violations
+M2 to M4   15 to 38 violations, at the south band's buffers (modules 10 and 18)
+           and at module 53
+M2 to M5   None on the layout, with the chain through the west region and the
+           south band. A chain north of the banks left one short near module 50
+=========  ========================================================================
+
+The new wires stay within the antenna rule, which the changed layout's
+antenna check confirms, so no layer jump was needed. Since M6 is held, a
+wire that broke it would be split by a spare buffer instead. No module of
+the change stands in a channel or before a clear mouth, and the chain keeps
+to the west region and the south band, away from the pin channels of
+state pairs 2 to 4 and reference pair B.
+
+14.6  Count of changed nets
+---------------------------
+
+The change touches 27 nets: 12 new nets, 10 routed again as a whole (eight
+tie nets, ``_0749_`` and ``_0524_``), 4 tapped nets that keep their wiring,
+and ``net127``, whose tie cell loses its only load. Since every other wire is
+held, no neighbour is expected to move, and the change's goal for rerouted
+nets is 27.
