@@ -556,8 +556,9 @@ antennas worked with the remarks in the table.
      - Moderate
      - Section 14.5 lists the release layers of every touched net: none holds an M1 wire
        (only V1 cuts onto the pins), and none but ``_0522_``, which keeps all its wiring,
-       reaches above M4. The frozen table of the change's sign-off holds M1, M6 to M9 and
-       V5 to V8, so a change on any of them fails it.
+       reaches above M4. M1 changes by the landing pads of the V1 cuts, which the first
+       sign-off of the change showed (26 new pads), so M1 is given to the change. The frozen
+       table holds M6 to M9 and V5 to V8, so a change on any of them fails it.
      - Frozen layers in the ECO sign-off (S17, R1.4)
    * - R4
      - An abort taken at the edge of the grant: section 3.9 cited section 6 for the grant's

@@ -1542,10 +1542,12 @@ register then lies 35.9 um from one, within the 43 um of section 13.2.
 ------------
 
 The change routes on M2 to M5 and reaches the cells' M1 pins through V1,
-where the tie nets are also cut, so its masks are V1 to V4 and M2 to M5.
-M1, M6 to M9 and V5 to V8 stay as released, and the frozen table of the
-change's sign-off holds them. In release 1.3 the touched nets have no M1
-wire, only V1 cuts onto their pins, and most lie on M2 and M3. The tie nets
+where the tie nets are also cut. Each new or removed V1 cut has its landing
+pad on M1, so the M1 mask changes by those pads alone, and the change's
+masks are M1 to M5 and V1 to V4. M6 to M9 and V5 to V8 stay as released,
+and the frozen table of the change's sign-off holds them. In release 1.3
+the touched nets have no M1 wire, only V1 cuts onto their pins, and most
+lie on M2 and M3. The tie nets
 of modules 2, 40, 43 and 58 and path 1's ``_0019_`` reach M4, and ``_0522_``
 reaches M6.
 The wires of the release are held fixed during the change's routing, so

@@ -22,13 +22,14 @@ gds   = "build/flow/results/asap7/pomelo_psa/base/8_eco2.gds"
 #   ports, pins  the block's pins are drawn in the top's layout already
 #   pin_order    the digitizer's transport layer is laid out to this order
 #   outline      die and core are fixed in the floorplan of the top
-#   layers       M1, M6 to M9 and the vias V5 to V8 are not given to the
-#                change (specification, section 14.5); it routes on M2 to M5
-#                and reaches pins through V1
+#   layers       M6 to M9 and the vias V5 to V8 are not given to the
+#                change (specification, section 14.5); it routes on M2 to M5,
+#                and reaches the cells' M1 pins through V1, whose landing
+#                pads are drawn on M1
 [frozen]
 start  = "build/flow/results/asap7/pomelo_psa/base/7_eco.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "revision 2 is a metal-only change on the spare cells of release 1.3, whose base layers the chip team has taken"
 
 # ------------------------------------------------------------------------------
