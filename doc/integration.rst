@@ -617,3 +617,110 @@ Power on the workload run      200.6 mW             196.1 mW             S14
 Placed cells                   103,033              99,013               S14
 Slow view's minimum period     706.5 ps             707.6 ps             views
 =============================  ===================  ===================  ========
+
+====================================================
+16  Release 1.4: revision 2 in the metal layers
+====================================================
+
+Release 1.4 is revision 2 made on the layout of release 1.3 in the metal
+layers alone, with the spare cells of that layout (pomelo-psa
+specification, section 14). The base layers of release 1.3 stay as the chip
+team has them. Revision 2 adds the path's saturation flag to bit 16 of the
+packet header, and its ID reads 0x5053_4122 (0x5053_4121 with one path),
+against 0x5053_4112 for revision 1 (pomelo-psa interface document,
+sections 4.6 and 5.2). No port, pin, register field, clock or memory
+changes, so software for revision 1 holds, apart from the ID and the header
+bit, which read 0 in revision 1. The figures of this section come from the
+change's sign-off run of record (S18) and the release build (release 1.4
+run record).
+
+16.1  Masks
+-----------
+
+The masks that change and those that stay are listed below.
+
+==========================================  =============================================
+Masks                                       Release 1.4 against release 1.3
+==========================================  =============================================
+Base layers (wells, implants, diffusion,    Unchanged: no cell added, removed, moved,
+poly, contacts) and every cell's own        resized or changed in threshold, filler and
+layout                                      taps included
+M1                                          Changed by the landing pads of new and
+                                            removed V1 cuts alone
+V1, M2, V2, M3, V3, M4, V4, M5              Changed: the routes of 27 nets
+V5, M6, V6, M7, V7, M8, V8, M9              Unchanged
+==========================================  =============================================
+
+The sign-off's frozen check compares the release 1.4 layout with release
+1.3's and holds the base layers, the ports, the pins, the digitizer pin
+order, the outline and every wire and via of M6 to M9 and V5 to V8.
+
+16.2  Views
+-----------
+
+Every view is renewed from the changed layout, and ``make views`` writes
+them to ``build/views-eco2`` beside release 1.3's in ``build/views``, as
+listed below.
+
+===========================  ===================================================
+View                         Change against release 1.3
+===========================  ===================================================
+``pomelo_psa.gds``           Same cells, and the routes of the 27 changed nets
+``pomelo_psa.v``             Revision 2's netlist: 12 spare cells connected,
+                             the same scan chains
+``pomelo_psa.spef``          New, extracted from the changed layout
+``pomelo_psa_slow.lib``,     New timing models of the same pins
+``pomelo_psa_fast.lib``
+``pomelo_psa.sdc``           Same constraints
+``pomelo_psa_slices.txt``,   Unchanged: no cell moved
+``slices.tcl``
+``pomelo_psa_spares.txt``    The spare list, with each cell marked used or free
+``pomelo_psa.lef``           Unchanged: equal byte for byte to the committed
+                             abstract
+Digitizer pin order          Unchanged: equal to the committed order
+===========================  ===================================================
+
+16.3  Spares that remain
+------------------------
+
+The change used 12 spare cells in 8 modules, as listed below. The other 60
+modules are untouched, and every register lies within 35.9 um of one of
+them (the limit is 43 um), so a later change keeps the reach of section 15.2.
+
+=======  ==================================  ==========================================
+Module   Used                                Left in the module
+=======  ==================================  ==========================================
+53       ``NAND2x1`` x 2, ``INVx2`` x 2      ``NOR2x1`` x 2, ``AOI21x1``, ``OAI21x1``,
+                                             ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+                                             ``XNOR2x1``, ``BUFx4``, ``SDFHx1`` x 2
+50       ``OAI22x1``, ``INVx2``              ``INVx2``, ``NAND2x1`` x 2, ``NOR2x1`` x 2,
+                                             ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+                                             ``XOR2x1``, ``XNOR2x1``, ``BUFx4``,
+                                             ``SDFHx1`` x 2
+58, 43,  ``BUFx4``                           Every gate and both flip-flops
+40, 2,
+10, 18
+=======  ==================================  ==========================================
+
+The spare flip-flops of all 68 modules are unused, so the scan chains keep
+their release 1.3 order and lengths (section 15.3).
+
+16.4  Figures
+-------------
+
+The figures of release 1.4 are listed below, with release 1.3's beside them.
+
+=============================  ===================  ===================  ========
+Figure                         Release 1.4          Release 1.3          Run
+=============================  ===================  ===================  ========
+Setup slack, func, SS          +20.1 ps             +20.1 ps             S18
+Setup slack, header bit 16     +53.9 ps             n/a                  S18
+Hold slack, FF                 +7.3 ps              +7.3 ps              S18
+Hold slack, header bit 16      +210.3 ps            n/a                  S18
+Static drop, VDD               13.9 mV (1.98%)      13.9 mV (1.98%)      S18
+Static drop, VSS               13.6 mV (1.94%)      13.6 mV (1.94%)      S18
+Power on the workload run      200.6 mW             200.6 mW             S18
+Wire length                    989,094 um           988,477 um           S18
+Placed cells                   103,033              103,033              S18
+Slow view's minimum period     706.5 ps             706.5 ps             views
+=============================  ===================  ===================  ========
