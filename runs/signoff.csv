@@ -33,3 +33,20 @@ pomelo_psa_eco1,setup_slack_ns,0.012772
 pomelo_psa_eco1,synth_cells,88157
 pomelo_psa_eco1,timed_endpoints,91592
 pomelo_psa_eco1,wire_length_um,883701
+pomelo_psa_eco2,bench_cycles,3588
+pomelo_psa_eco2,bench_points_per_cycle,1
+pomelo_psa_eco2,bench_workload_end_ns,2094.9
+pomelo_psa_eco2,bench_workload_start_ns,502.7
+pomelo_psa_eco2,cell_area_um2,16750.3
+pomelo_psa_eco2,core_area_um2,44425.8
+pomelo_psa_eco2,die_area_um2,46376.1
+pomelo_psa_eco2,excepted_endpoints,552
+pomelo_psa_eco2,exceptions,11
+pomelo_psa_eco2,hold_slack_ns,0.007252
+pomelo_psa_eco2,max_delays_ns,0.714
+pomelo_psa_eco2,period_ns,0.714
+pomelo_psa_eco2,power_mw,200.561
+pomelo_psa_eco2,setup_slack_ns,0.020102
+pomelo_psa_eco2,synth_cells,87963
+pomelo_psa_eco2,timed_endpoints,91868
+pomelo_psa_eco2,wire_length_um,989094
