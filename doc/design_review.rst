@@ -519,8 +519,12 @@ to back with different flags (the select takes path 0 only when it
 requests, and a sending path's request is low long before the port is free
 again), a core reset between the grant and the header, the header flag
 against the STATUS read of the same measurement, and hold at FF, which the
-paths meet by 56 ps or more with no cell added. The hot spots and the
-antennas worked with the remarks in the table.
+paths meet by 56 ps or more with no cell added. The hot spots worked too:
+no module of the change stands in a pin channel or a clear mouth, and the
+chain, which crosses the south band's hot spot, routed with no violation
+among the held wiring. So did the antennas, by the changed layout's antenna
+check, with a spare buffer as the fix if a wire broke the rule, since M6 is
+held.
 
 .. list-table::
    :header-rows: 1

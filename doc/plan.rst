@@ -1573,7 +1573,9 @@ antenna check confirms, so no layer jump was needed. Since M6 is held, a
 wire that broke it would be split by a spare buffer instead. No module of
 the change stands in a channel or before a clear mouth, and the chain keeps
 to the west region and the south band, away from the pin channels of
-state pairs 2 to 4 and reference pair B.
+state pairs 2 to 4 and reference pair B. It crosses the south band's hot
+spot under state pairs 2 and 3, where its routing among the held wiring
+closed with no violation.
 
 14.6  Count of changed nets
 ---------------------------

@@ -219,7 +219,8 @@ larger than they are, and the change's wires in black, drawn 0.6 um wide.
   measurement, so the header's path bit with ``PATHS`` = 1 is not simulated.
 * The change's global routing ran in the scratch design, among held wiring,
   so there is no overflow figure of the changed layout. The release's
-  overflow stays as run 20 left it, and no new wire runs in its hot spots.
+  overflow stays as run 20 left it. The chain keeps out of the pin channels
+  but crosses the south band's hot spot under state pairs 2 and 3.
 * DRC judged the default sample of 100 of the die's 496 windows, which
   may not hold every new wire.
 * The wire model of section 13.2 gave 488 ps for the request's path, where
