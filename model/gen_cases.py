@@ -370,6 +370,10 @@ def flag_case_list():
     steady_second = first + steady_window + 16
     steady_step = steady_second - 8
     steady_end = steady_second + steady_window + FLAG_TAIL
+    # Three measured bursts, of which only the last point of the last one
+    # saturates, late in the pipeline and just before the header is due
+    third = second + window + FLAG_GAP
+    fourth = third + window + FLAG_GAP
     return [
         FlagCase("sat_hb_ip", TUNING_I, window, pair, zero,
                  steer(TUNING_I, {first + 4: 1}, plus), {"halfband I"},
@@ -430,6 +434,9 @@ def flag_case_list():
         FlagCase("sat_dev_all", TUNING_I, steady_window, [first, steady_second], zero,
                  {line: [-2048, -2048] for line in range(steady_step, steady_end)}, {"deviation"},
                  "every measured point of a long window saturates its deviation"),
+        FlagCase("sat_dev_last", TUNING_IQ, window, [first, second, third, fourth], [0, 0, 0, 0],
+                 steer(TUNING_IQ, {fourth + 5 + deviation_point: 1}, DEVIATION_DIRECTION), {"deviation"},
+                 "magnitude above 32767 only in the last point of the last burst"),
     ]
 
 

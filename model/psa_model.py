@@ -192,9 +192,9 @@ def welford_update(mean, m2, dev, n):
 # Results packet
 # ------------------------------------------------------------------------------
 
-def header_beat(path, window, bursts, missed):
+def header_beat(path, window, bursts, missed, saturated=0):
     return ((HEADER_MARKER << 48) | ((path & 1) << 47) | ((window & 0x7FF) << 36)
-            | ((bursts & 0xFFF) << 24) | (missed & 0xFFFF))
+            | ((bursts & 0xFFF) << 24) | ((saturated & 1) << 16) | (missed & 0xFFFF))
 
 
 def state_beat(mean, m2):
@@ -305,13 +305,14 @@ def run_path(stim, window, bursts, tuning, path=0, trace=False):
             if trace:
                 points.append((burst, k, zi, zq, magnitude, phase, amp_dev, ph_dev))
 
-    beats = [header_beat(path, window, bursts, missed)]
+    saturated = int(bool(saturations))
+    beats = [header_beat(path, window, bursts, missed, saturated)]
     for k in range(window):
         beats.append(state_beat(mean_amp[k], m2_amp[k]))
         beats.append(state_beat(mean_ph[k], m2_ph[k]))
     result["beats"] = beats
     result["saturations"] = saturations
-    result["saturated"] = int(bool(saturations))
+    result["saturated"] = saturated
     result["state"] = list(zip(mean_amp, m2_amp, mean_ph, m2_ph))
     if trace:
         result["points"] = points

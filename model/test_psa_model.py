@@ -342,6 +342,8 @@ class PathTest(unittest.TestCase):
 
     def test_header_and_state_layout(self):
         self.assertEqual(model.header_beat(1, 1024, 4095, 0x1234), 0xFFFF_C00F_FF00_1234)
+        self.assertEqual(model.header_beat(1, 1024, 4095, 0x1234, 1), 0xFFFF_C00F_FF01_1234)
+        self.assertEqual(model.header_beat(0, 8, 1, 0, 1), 0xFFFF_0080_0101_0000)
         self.assertEqual(model.state_beat(-1, (1 << 44) - 1), (1 << 64) - 1)
         self.assertEqual(model.state_beat(-16, 3), (3 << 20) | 0xFFFF0)
 
@@ -430,6 +432,22 @@ class SaturationFlagTest(unittest.TestCase):
             self.assertEqual(result["saturated"], int(bool(case.rescales)), case.name)
             self.assertEqual({event[4] for event in result["saturations"]}, case.rescales, case.name)
 
+    def test_header_carries_flag(self):
+        for case in gen_cases.flag_case_list():
+            result = model.run_path(gen_cases.flag_stim(case), case.window, case.bursts, case.tuning, path=1)
+            header = result["beats"][0]
+            self.assertEqual((header >> 16) & 1, result["saturated"], case.name)
+            self.assertEqual((header >> 17) & 0x7F, 0, case.name)
+            self.assertEqual(header & ~(1 << 16), model.header_beat(1, case.window, case.bursts, 0), case.name)
+
+    def test_last_point_of_last_burst(self):
+        cases = {case.name: case for case in gen_cases.flag_case_list()}
+        case = cases["sat_dev_last"]
+        result = model.run_path(gen_cases.flag_stim(case), case.window, case.bursts, case.tuning)
+        self.assertEqual(case.bursts, 3)
+        self.assertEqual({event[:2] for event in result["saturations"]}, {(case.bursts, case.window - 1)})
+        self.assertEqual(result["beats"][0] >> 16 & 1, 1)
+
     def test_flag_lines(self):
         result = flag_window_case(4)
         first = gen_cases.FLAG_FIRST
@@ -507,6 +525,7 @@ class CaseFilesTest(unittest.TestCase):
             self.assertEqual(result["missed"], missed, name)
             self.assertEqual(result["beats"], packet, name)
             self.assertEqual(packet[0] >> 47, 0x1FFFE, name)
+            self.assertEqual((packet[0] >> 16) & 0xFF, read_hex(os.path.join(directory, "flag.hex"))[0], name)
             point, earliest = model.flag_lines(result)
             expected = [result["saturated"], gen_cases.NO_LINE if point is None else point,
                         gen_cases.NO_LINE if earliest is None else earliest]
@@ -583,6 +602,21 @@ class MutantTest(unittest.TestCase):
         yi, yq, flag_i, flag_q = model.downconvert_flags(gen_cases.flag_stim(case), case.tuning)
         self.assertTrue(any(flag_i))
         self.assertEqual(model.run_path(gen_cases.flag_stim(case), case.window, 1, case.tuning)["saturated"], 0)
+
+    def test_header_without_flag(self):
+        kept = model.header_beat
+        model.header_beat = lambda path, window, bursts, missed, saturated=0: kept(path, window, bursts, missed)
+        try:
+            differ = []
+            for name in all_case_names():
+                tuning, window, bursts, stim, packet, missed = read_case(os.path.join(gen_cases.CASES_DIR, name))
+                if model.run_path(stim, window, bursts, tuning)["beats"][:1] != packet[:1]:
+                    differ.append(name)
+        finally:
+            model.header_beat = kept
+        self.assertIn("sat_dev_last", differ)
+        self.assertIn("sat_hb_ip", differ)
+        self.assertNotIn("near_far", differ)
 
     def test_welford_with_whole_lsb_m2(self):
         def wrong(mean, m2, dev, n):

@@ -204,6 +204,7 @@ module pomelo_psa #(
     .window_i       (path_window),
     .bursts_i       (path_bursts),
     .missed_i       (status_missed),
+    .saturated_i    (status_saturated),
     .read_o         (read_request),
     .read_point_o   (read_point),
     .read_valid_i   (read_valid),

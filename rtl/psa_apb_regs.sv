@@ -39,8 +39,8 @@ module psa_apb_regs #(
   input  logic [PATHS-1:0]        status_saturated_i
 );
 
-  // Revision 0 value. Revision 1 sets bit 4 through rdata_bit4_q.
-  localparam logic [31:0] ID_VALUE = 32'h5053_4100 | 32'(PATHS);
+  // Revision 2
+  localparam logic [31:0] ID_VALUE = 32'h5053_4120 | 32'(PATHS);
 
   localparam logic [3:0] REG_CONTROL = 4'd0;
   localparam logic [3:0] REG_CHANNEL = 4'd1;
@@ -377,14 +377,13 @@ module psa_apb_regs #(
     end
   end
 
-  // Bit 4 of revision 1 (the ID's revision and STATUS saturated) has a
-  // register of its own beside the read data, so that the other bits keep
-  // their revision 0 logic.
+  // STATUS saturated has a register of its own beside the read data, so
+  // that the other bits keep their revision 0 logic.
   logic rdata_bit4;
   logic rdata_bit4_q;
 
   always_comb begin
-    rdata_bit4 = id_hit;
+    rdata_bit4 = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       if (block_hit & (path_index == 2'(p)) & (reg_index == REG_STATUS) & ~core_rst_seen) begin
         rdata_bit4 = copy_saturated_q[p];

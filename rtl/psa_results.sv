@@ -15,6 +15,7 @@ module psa_results #(
   input  logic [PATHS-1:0][10:0]  window_i,
   input  logic [PATHS-1:0][11:0]  bursts_i,
   input  logic [PATHS-1:0][15:0]  missed_i,
+  input  logic [PATHS-1:0]        saturated_i,
 
   output logic [PATHS-1:0]        read_o,
   output logic [9:0]              read_point_o,
@@ -123,8 +124,9 @@ module psa_results #(
   assign stream_grant_o = grant_q;
 
   // Packet fields are copied at the grant. The window keeps them unchanged
-  // from its request until the packet has gone. The word select is a copy
-  // of the owner, to keep its 128 loads off the control logic.
+  // from its request until the packet has gone, and its saturation flag is
+  // set only before it requests. The word select is a copy of the owner, to
+  // keep its 128 loads off the control logic.
   logic [63:0] header_q;
   logic [10:0] window_q;
   logic        word_owner_q;
@@ -133,7 +135,7 @@ module psa_results #(
     if ((state_q == FREE) & pick_any) begin
       owner_q      <= pick;
       word_owner_q <= pick;
-      header_q     <= {MARKER, pick, window_i[pick], bursts_i[pick], 8'h00, missed_i[pick]};
+      header_q     <= {MARKER, pick, window_i[pick], bursts_i[pick], 7'h00, saturated_i[pick], missed_i[pick]};
       window_q     <= window_i[pick];
     end
   end

@@ -292,6 +292,7 @@ module pomelo_psa_tb;
     static flag_t   flag_mode [PATHS];
     static realtime flag_from [PATHS];
     static int      flag_reads = 0;
+    static int      header_reads = 0;
 
     // Start of the port cycle that carries a line of the running case
     static function automatic realtime line_time(input int path, input int line);
@@ -488,6 +489,7 @@ module pomelo_psa_tb;
         fail($sformatf("path %0d: STATUS after done is %08h, expected busy 0, reference done 1, saturated %0d, %0d bursts",
                        path, status, slot_flag[path], slot_case[path].bursts));
       flag_fix(path, slot_flag[path] ? FLAG_ONE : FLAG_ZERO, $realtime);
+      check_header_flag(path, status);
       check_read(path_reg(path, REG_MISSED), 32'(expected_missed(path)));
       if (digitizer.accepted[path] != slot_case[path].bursts + 1
           || digitizer.missed[path] != slot_case[path].missed + slot_added[path])
@@ -503,6 +505,21 @@ module pomelo_psa_tb;
         fail($sformatf("path %0d: enable rose %0.3f ns after the arm completed", path, enable_start - arm_done_time[path]));
       digitizer.stop(path, 0);
     endtask
+
+    // The header of the measurement that a STATUS read with done 1 shows
+    // must carry the same saturation flag
+    static function automatic void check_header_flag(input int path, input logic [31:0] status);
+      if (status[STATUS_DONE] !== 1'b1)
+        return;
+      if (sink.header_time[path] < arm_done_time[path])
+        fail($sformatf("path %0d: STATUS shows done (%08h) but no header was taken since the arm", path, status));
+      else if (sink.header_data[path][HEADER_SATURATED] !== status[STATUS_SATURATED])
+        fail($sformatf("path %0d: header %016h has saturated %b, STATUS %08h of the same measurement %b",
+                       path, sink.header_data[path], sink.header_data[path][HEADER_SATURATED], status,
+                       status[STATUS_SATURATED]));
+      else
+        header_reads++;
+    endfunction
 
     // Cycle budget of a case
     static function automatic int case_timeout(input int path);
@@ -720,6 +737,58 @@ module pomelo_psa_tb;
       for (int p = 0; p < PATHS; p++)
         digitizer.add_missed[p] = 0;
       run_flag_cases();
+      run_header_pairs();
+
+      // Both flag values must have been checked in headers of both paths
+      for (int p = 0; p < PATHS; p++) begin
+        note($sformatf("path %0d: %0d headers with saturated 0, %0d with 1", p, sink.flagged[p][0], sink.flagged[p][1]));
+        if (sink.flagged[p][0] == 0 || sink.flagged[p][1] == 0)
+          fail($sformatf("path %0d: headers of only one flag value were checked", p));
+      end
+      note($sformatf("%0d headers compared with the STATUS read that showed done", header_reads));
+    endtask
+
+    // Both packets wait for the port, and the second header follows the
+    // first packet's last beat with the other flag. Round r puts the
+    // saturating case on path r % 2 and arms path r / 2 first, so that each
+    // path is served first and second with each flag.
+    static task automatic run_header_pairs();
+      int first;
+      int sent;
+      int gap;
+      bit first_flag [2];
+      first_flag = '{0, 0};
+      for (int round = 0; round < 4; round++) begin
+        scenario = $sformatf("sat_dev_last on path %0d, near_far on path %0d, back to back, path %0d armed first",
+                             round % 2, 1 - round % 2, round / 2);
+        load(round % 2, "sat_dev_last");
+        load(1 - round % 2, "near_far");
+        first = sink.order.size();
+        sink.ready_mode = READY_HOLD;
+        fork
+          run_pair(round / 2 == 1);
+          begin
+            wait (finished[0] && finished[1]);
+            wait_cycles(50);
+            sink.ready_mode = READY_ALWAYS;
+          end
+        join
+        if (sink.order.size() != first + 2 || sink.order[first] == sink.order[first + 1]) begin
+          fail("the held pair did not give one packet of each path");
+          continue;
+        end
+        sent = sink.order[first];
+        gap = int'((sink.header_time[1 - sent] - sink.end_time[sent]) / period_ns);
+        if (gap > FOLLOW_CYCLES)
+          fail($sformatf("second header taken %0d cycles after the first packet's last beat", gap));
+        if (sink.header_data[0][HEADER_SATURATED] === sink.header_data[1][HEADER_SATURATED])
+          fail($sformatf("both headers of the pair have saturated %b", sink.header_data[0][HEADER_SATURATED]));
+        first_flag[sink.header_data[sent][HEADER_SATURATED]] = 1;
+        note($sformatf("path %0d first with saturated %b, second header %0d cycles after its last beat", sent,
+                       sink.header_data[sent][HEADER_SATURATED], gap));
+      end
+      if (!first_flag[0] || !first_flag[1])
+        fail("the pairs did not send both flag values first");
     endtask
 
     // Reads that end before the first saturating sample reaches the port
@@ -759,13 +828,13 @@ module pomelo_psa_tb;
     // path runs every case, and a clean case follows one that saturates in
     // its last point.
     static task automatic run_flag_cases();
-      string first  [7];
-      string second [7];
+      string first  [8];
+      string second [8];
       int    count;
-      first  = '{"sat_hb_ip", "sat_dev_p", "large_steady", "sat_hb_qp", "near_hb", "sat_far_p", "near_dev"};
-      second = '{"sat_hb_in", "near_far", "sat_far_n", "unread_hb", "sat_dev_n", "near_hb_q", "sat_hb_qn"};
+      first  = '{"sat_hb_ip", "sat_dev_p", "large_steady", "sat_hb_qp", "near_hb", "sat_far_p", "near_dev", "sat_dev_last"};
+      second = '{"sat_hb_in", "near_far", "sat_far_n", "unread_hb", "sat_dev_n", "near_hb_q", "sat_hb_qn", "n1"};
       for (int round = 0; round < 2; round++) begin
-        for (int i = 0; i < 7; i++) begin
+        for (int i = 0; i < 8; i++) begin
           load(round, first[i]);
           load(1 - round, second[i]);
           scenario = $sformatf("%s on path %0d, %s on path %0d", first[i], round, second[i], 1 - round);
@@ -924,6 +993,8 @@ module pomelo_psa_tb;
         expect_idle(p, IDLE_STOPPED);
       end
 
+      run_abort_before_header();
+
       // Done after the last beat
       scenario = "arm on done under long back-pressure";
       load(1, "short");
@@ -982,6 +1053,48 @@ module pomelo_psa_tb;
       end
 
       run_abort_sweep();
+    endtask
+
+    // A finished measurement that waits for the port behind the other path's
+    // packet is aborted, and the path is armed again with the other kind of
+    // case before the port is free. The header must carry the new flag.
+    static task automatic run_abort_before_header();
+      int    count [PATHS];
+      int    path;
+      string aborted;
+      string armed;
+      for (int round = 0; round < 4; round++) begin
+        path = round % 2;
+        aborted = round < 2 ? "sat_dev_last" : "near_far";
+        armed = round < 2 ? "near_far" : "sat_dev_last";
+        scenario = $sformatf("%s aborted while path %0d waits for the port, then %s", aborted, path, armed);
+        load(1 - path, "short");
+        load(path, aborted);
+        configure(1 - path);
+        configure(path);
+        count[1 - path] = sink.packets[1 - path] + 1;
+        count[path] = sink.packets[path] + 1;
+        sink.ready_mode = READY_HOLD;
+        arm(1 - path);
+        wait_offer(1 - path, 0, case_timeout(1 - path));
+        arm(path);
+        wait (finished[path]);
+        wait_cycles(100);
+        abort_path(path);
+        expect_idle(path, IDLE_STOPPED);
+        load(path, armed);
+        configure(path);
+        arm(path);
+        wait (finished[path]);
+        wait_cycles(100);
+        if (sink.packets[path] != count[path] - 1 || sink.beat[path] != 0)
+          fail($sformatf("path %0d sent beats while the port was held", path));
+        sink.ready_mode = READY_ALWAYS;
+        wait_packet(1 - path, count[1 - path], case_timeout(1 - path));
+        check_done(1 - path);
+        wait_packet(path, count[path], case_timeout(path));
+        check_done(path);
+      end
     endtask
 
     // The gated datapath holds its outputs, saturation flags included, while
@@ -1337,6 +1450,55 @@ module pomelo_psa_tb;
       scenario = "measurement after the flag was cleared";
       load(1, "short");
       run_one(1);
+
+      run_reset_before_header();
+      run_after_reset(0);
+    endtask
+
+    // A core reset after the grant, while the header is offered and not yet
+    // taken, and then the path's next measurement with the other kind of case
+    static task automatic run_reset_before_header();
+      int    count;
+      int    path;
+      string cut;
+      string next;
+      for (int round = 0; round < 4; round++) begin
+        path = round % 2;
+        cut = round < 2 ? "sat_dev_last" : "near_far";
+        next = round < 2 ? "near_far" : "sat_dev_last";
+        scenario = $sformatf("core reset between the grant and the header of %s on path %0d", cut, path);
+        load(path, cut);
+        configure(path);
+        count = sink.packets[path];
+        sink.ready_mode = READY_HOLD;
+        arm(path);
+        wait_offer(path, 0, case_timeout(path));
+        wait_cycles(20);
+        pulse_reset(1, 0, RESET_NS, 1);
+        if (sink.packets[path] != count)
+          fail($sformatf("path %0d: a packet completed while its header was held", path));
+        sink.ready_mode = READY_ALWAYS;
+        expect_idle(0, IDLE_CLEARED);
+        expect_idle(1, IDLE_CLEARED);
+
+        scenario = $sformatf("%s on path %0d after a header cut by a core reset", next, path);
+        load(path, next);
+        run_one(path);
+      end
+    endtask
+
+    // The first packets after a reset of the given kind, one saturated and
+    // one clean
+    static task automatic run_after_reset(input int kind);
+      int path;
+      path = kind % 2;
+      scenario = $sformatf("first packets after reset kind %0d, saturated on path %0d", kind, path);
+      load(path, "sat_dev_last");
+      load(1 - path, "near_far");
+      pulse_reset(kind != 1, kind != 0, RESET_NS, 1);
+      for (int p = 0; p < PATHS; p++)
+        expect_idle(p, kind == 1 ? IDLE_ANY : IDLE_CLEARED);
+      run_pair(path == 1);
     endtask
 
     // ------------------------------------------------------------------------------
@@ -1453,6 +1615,21 @@ module pomelo_psa_tb;
       scenario = "saturated flag cleared by the next arm";
       load(1, "short");
       run_one(1);
+
+      // The packet offered before the reset completes with its flag
+      scenario = "APB reset while a saturated header waits";
+      load(0, "sat_dev_last");
+      configure(0);
+      count = sink.packets[0] + 1;
+      sink.ready_mode = READY_HOLD;
+      arm(0);
+      wait_offer(0, 0, case_timeout(0));
+      pulse_reset(0, 1, RESET_NS, 1);
+      sink.ready_mode = READY_ALWAYS;
+      wait_packet(0, count, case_timeout(0));
+      check_done(0);
+
+      run_after_reset(1);
     endtask
 
     // ------------------------------------------------------------------------------
@@ -1618,6 +1795,8 @@ module pomelo_psa_tb;
         fail($sformatf("STATUS in the first cycle after both resets is %08h", status_scratch));
       expect_idle(1, IDLE_CLEARED);
       run_one(1);
+
+      run_after_reset(2);
     endtask
 
     // A command raced with a reset that falls the given number of core cycles

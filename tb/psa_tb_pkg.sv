@@ -17,8 +17,8 @@ package psa_tb_pkg;
   // The path enable is 0 from this many cycles after the trigger of burst N
   localparam int ENABLE_FALL = 4;
 
-  // Register map, revision 1
-  localparam int          REVISION     = 1;
+  // Register map, revision 2
+  localparam int          REVISION     = 2;
   localparam logic [31:0] ID_VALUE     = 32'h5053_4100 | (REVISION << 4) | PATHS;
   localparam logic [11:0] ADDR_ID      = 12'h000;
   localparam logic [11:0] PATH_BASE    = 12'h100;
@@ -50,6 +50,11 @@ package psa_tb_pkg;
   localparam real COPY_AGE_NS = 160.0;
 
   localparam logic [15:0] HEADER_MARKER = 16'hFFFF;
+
+  // Header bit 16 carries the saturation flag, and the next packet's header
+  // follows the last beat of the one before within this many core cycles
+  localparam int HEADER_SATURATED = 16;
+  localparam int FOLLOW_CYCLES    = 8;
 
   // Reset rules: minimum length of either pin, the edge of its own clock at
   // which a domain's outputs follow it, and the time within which the other
@@ -216,6 +221,11 @@ package psa_tb_pkg;
     if (flag_buffer[2] == FLAG_UNSET || flag_buffer[0] > 1
         || (flag_buffer[0] == 1) != (flag_buffer[1] != NO_LINE && flag_buffer[2] != NO_LINE)) begin
       fail($sformatf("case %s: flag.hex malformed", name));
+      return 0;
+    end
+    if (packet_buffer[0][23:17] != 7'h0 || packet_buffer[0][HEADER_SATURATED] != flag_buffer[0][0]) begin
+      fail($sformatf("case %s: header %016h disagrees with flag.hex (saturated %0d)", name, packet_buffer[0],
+                     flag_buffer[0]));
       return 0;
     end
 

@@ -29,9 +29,12 @@ module psa_tb_stream
   int     cut       [PATHS];
   int     order     [$];
 
-  // Times at which the last header and the last closing beat were taken
-  realtime header_time [PATHS];
-  realtime end_time    [PATHS];
+  // Times at which the last header and the last closing beat were taken,
+  // the last header itself, and the headers taken with each flag value
+  realtime     header_time [PATHS];
+  realtime     end_time    [PATHS];
+  logic [63:0] header_data [PATHS];
+  int          flagged     [PATHS][2];
 
   // Stream of the last cycle
   bit          last_valid   = 0;
@@ -52,6 +55,9 @@ module psa_tb_stream
       cut[p]         = 0;
       header_time[p] = 0.0;
       end_time[p]    = 0.0;
+      header_data[p] = '0;
+      flagged[p][0]  = 0;
+      flagged[p][1]  = 0;
     end
   end
 
@@ -154,9 +160,18 @@ module psa_tb_stream
         logic [63:0] expected;
         bit          expected_last;
         expected = slot_beat[p][beat[p]];
+        // Saturated and reserved bits are judged on their own, against the
+        // flag of the case
         if (beat[p] == 0) begin
           expected[47] = 1'(p);
           expected[15:0] = expected_missed(p);
+          if (tdata_i[HEADER_SATURATED] !== slot_flag[p])
+            fail($sformatf("case %s path %0d: header %016h has saturated %b, expected %b",
+                           slot_case[p].name, p, tdata_i, tdata_i[HEADER_SATURATED], slot_flag[p]));
+          if (tdata_i[23:17] !== 7'h0)
+            fail($sformatf("case %s path %0d: header %016h has reserved bits 23:17 set",
+                           slot_case[p].name, p, tdata_i));
+          expected[23:16] = tdata_i[23:16];
         end
         expected_last = beat[p] == slot_case[p].beats - 1;
         if (beat[p] > 0 && tdata_i[63:48] == HEADER_MARKER)
@@ -171,6 +186,11 @@ module psa_tb_stream
         if (beat[p] == 0) begin
           open_path = p;
           header_time[p] = $realtime;
+          header_data[p] = tdata_i;
+          if (tdata_i[HEADER_SATURATED] === 1'b1)
+            flagged[p][1]++;
+          else
+            flagged[p][0]++;
         end
         beat[p]++;
         if (expected_last) begin
