@@ -4,7 +4,6 @@
 
 include tools/tools.mk
 include tools/equiv.mk
-include tools/eco2.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -32,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares test-scan test-reset-x test-reset-x-eco2 ci picture function function-eco2 model-test-eco2 id-eco2 eco2 ci-function ci-layout \
+        check-utilization check-spares test-scan test-reset-x test-reset-x-final ci picture function id ci-function ci-layout \
         signoff views handoff FORCE
 all: final
 
@@ -162,109 +161,6 @@ $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	cp $(FLOW_RESULTS)/7_2_merged.gds $@
 
 # ------------------------------------------------------------------------------
-# Revision 2: metal-only ECO on the spare cells
-# ------------------------------------------------------------------------------
-
-# The released sources stay as they are. The revision's changes to the RTL,
-# the model, the testbench and the cases are patches in eco/, applied to a
-# copy under build/, which eco/design.json describes.
-ECO2_DIR      := $(BUILD)/eco2
-ECO2_SRC      := $(ECO2_DIR)/src
-ECO2_SYNTH    := $(ECO2_DIR)/synth
-ECO2_NETLIST  := $(ECO2_SYNTH)/pomelo_psa.v
-ECO2_PATCHES   = $(sort $(wildcard eco/*.patch))
-ECO2_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO2_SOURCES   = $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*.sv) tests/rtl.f \
-                 $(shell find tests/cases -type f | sort)
-
-$(eval $(call stamp,eco2_source,$(ECO2_PATCHES) $(ECO2_SOURCES)))
-$(eval $(call stamp,eco2_synth,tools/synth.tcl constraints/func.sdc eco/design.json))
-
-.PHONY: eco2-source eco2-synth
-
-eco2-source: $(ECO2_SRC)/applied.txt
-eco2-synth:  $(ECO2_NETLIST)
-
-$(ECO2_SRC)/applied.txt: $(STAMPS)/eco2_source.sha256
-	@test -n "$(ECO2_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/tests
-	cp -r rtl model tb $(ECO2_SRC)/
-	cp -r tests/cases tests/rtl.f $(ECO2_SRC)/tests/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -d $(ECO2_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO2_SRC)/patch.log \
-	    || { cat $(ECO2_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
-	  echo $$patch >> $@.new; \
-	done
-	mv $@.new $@
-
-# The change on the routed release: spares chosen by query, connections cut
-# and joined in the DEF, the change's nets routed among the release's wiring
-# held fixed, and the routes spliced back. ECO2_LAYERS are the routing layers
-# of the change; M1 changes too, where pins are reached and ties are cut.
-ECO2_LAYOUT   := $(ECO2_DIR)/layout
-ECO2_LAYERS   := M2-M5
-ECO2_LEFS      = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_spares; \
-                 print(" ".join(check_spares.library_lefs("flow/config.mk")))')
-ECO2_TECH_LEF  = $(call FLOW_VALUE,TECH_LEF)
-ECO2_NETS      = $(ECO2_LAYOUT)/nets.txt
-
-$(eval $(call stamp,eco2,tools/eco2.mk flow/scripts/eco2_netlist.py flow/scripts/eco2_def.py flow/scripts/eco2_route.tcl \
-                        flow/scripts/eco2_final.tcl flow/scripts/eco2_timing.tcl scripts/spare_list.py \
-                        scripts/check_spares.py))
-
-.PHONY: eco2
-eco2: $(FLOW_RESULTS)/8_eco2.gds
-
-$(FLOW_RESULTS)/8_eco2.gds: $(FLOW_RESULTS)/7_eco.gds $(STAMPS)/eco2.sha256
-	rm -rf $(FLOW_RESULTS)/8_* $(FLOW_LOGS)/8_* $(FLOW_REPORTS)/8_* $(ECO2_LAYOUT)
-	mkdir -p $(ECO2_LAYOUT)
-	python3 scripts/spare_list.py $(FLOW_RESULTS)/7_eco.def -o $(FLOW_RESULTS)/8_eco2_spares_start.txt
-	python3 flow/scripts/eco2_netlist.py --def $(FLOW_RESULTS)/7_eco.def \
-	    --spares $(FLOW_RESULTS)/8_eco2_spares_start.txt --lef $(ECO2_LEFS) \
-	    -o $(ECO2_LAYOUT)/change.json --report $(FLOW_RESULTS)/8_eco2_change.txt \
-	    --used $(FLOW_RESULTS)/8_eco2_spares_used.txt
-	python3 flow/scripts/eco2_def.py prepare --def $(FLOW_RESULTS)/7_eco.def --change $(ECO2_LAYOUT)/change.json \
-	    --tech-lef $(ECO2_TECH_LEF) --lef $(ECO2_LEFS) --layers $(ECO2_LAYERS) \
-	    --patched $(ECO2_LAYOUT)/patched.def --scratch $(ECO2_LAYOUT)/scratch.def --routes $(ECO2_LAYOUT)/routes.json
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_route.tcl RUN_LOG_NAME_STEM=8_1_eco2_route \
-	    ECO_SCRATCH_DEF=$(CURDIR)/$(ECO2_LAYOUT)/scratch.def ECO_ROUTED_DEF=$(CURDIR)/$(ECO2_LAYOUT)/routed.def \
-	    ECO_LAYERS=$(ECO2_LAYERS) ECO_DRC_REPORT=$(CURDIR)/$(ECO2_LAYOUT)/scratch_drc.rpt \
-	    ECO2_ROUTE_TOOL_ARGS="$(ECO2_ROUTE_TOOL_ARGS)" \
-	    > /dev/null || { tail -5 $(FLOW_LOGS)/8_1_eco2_route.log; exit 1; }
-	python3 flow/scripts/eco2_def.py splice --patched $(ECO2_LAYOUT)/patched.def --routed $(ECO2_LAYOUT)/routed.def \
-	    --routes $(ECO2_LAYOUT)/routes.json --tech-lef $(ECO2_TECH_LEF) --layers $(ECO2_LAYERS) \
-	    -o $(ECO2_LAYOUT)/spliced.def
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_final.tcl RUN_LOG_NAME_STEM=8_2_eco2_final \
-	    ECO_DEF=$(CURDIR)/$(ECO2_LAYOUT)/spliced.def ECO2_CHECK_TOOL_ARGS="$(ECO2_CHECK_TOOL_ARGS)" > /dev/null \
-	    || { grep '^eco2_final' $(FLOW_LOGS)/8_2_eco2_final.log; tail -5 $(FLOW_LOGS)/8_2_eco2_final.log; exit 1; }
-	grep '^eco2_final' $(FLOW_LOGS)/8_2_eco2_final.log
-	python3 -c 'import json; plan = json.load(open("$(ECO2_LAYOUT)/routes.json")); \
-	    print("\n".join(sorted({item.get("net", name) for name, item in plan["junction"].items()} \
-	                           | set(plan["new"]) | set(plan["rerouted"]) | set(plan["cut"]))))' > $(ECO2_NETS)
-	for stage in 7_eco 8_eco2; do \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2_timing.tcl RUN_LOG_NAME_STEM=8_3_timing_$$stage \
-	      TIMING_DB=$$stage TIMING_SPEF=$(FLOW_RESULTS)/$$stage.spef ECO_NETS=$(CURDIR)/$(ECO2_NETS) \
-	      ECO_PATHS="eco2_header_bit16 eco2_bit5_term eco2_bit4_next" > /dev/null \
-	      || { tail -5 $(FLOW_LOGS)/8_3_timing_$$stage.log; exit 1; }; \
-	  cp $(FLOW_LOGS)/8_3_timing_$$stage.log $(FLOW_REPORTS)/8_eco2_timing_$$stage.txt; \
-	done
-	$(FLOW) do-klayout_tech do-klayout
-	KLAYOUT_CMD=$(call FLOW_VALUE,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
-	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pomelo_psa \
-	    -rd in_def=$(FLOW_RESULTS)/8_eco2.def -rd in_files="$(call FLOW_VALUE,GDSOAS_FILES)" \
-	    -rd seal_file="" -rd out_file=$(FLOW_RESULTS)/8_2_merged.gds -rd tech_file=$(call FLOW_VALUE,OBJECTS_DIR)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/8_4_merge.log 2>&1
-	cp $(FLOW_RESULTS)/8_2_merged.gds $@
-
-$(ECO2_NETLIST): $(ECO2_SRC)/applied.txt $(STAMPS)/eco2_synth.sha256
-	rm -rf $(ECO2_SYNTH)
-	mkdir -p $(ECO2_SYNTH)
-	$(SYNTHESIZE) $(ECO2_SYNTH) constraints/func.sdc $(ECO2_RTL) > $(ECO2_SYNTH)/synth.log 2>&1 \
-	    || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }
-	cat $(ECO2_SYNTH)/units.txt
-
-# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -272,8 +168,7 @@ $(ECO2_NETLIST): $(ECO2_SRC)/applied.txt $(STAMPS)/eco2_synth.sha256
 # each corner and mode of the port skew and clock slew in a session of its own
 CHECK_RUN = CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(LAYOUT) $(PNR_RUN)
 
-# The layout that the checks read: the routed layout after the ECO stage, or
-# with LAYOUT=8_eco2 the metal-only ECO of revision 2
+# The layout that the checks read: the routed layout after the ECO stage
 LAYOUT      ?= 7_eco
 LAYOUT_GDS   = $(FLOW_RESULTS)/$(LAYOUT).gds
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
@@ -308,11 +203,9 @@ check-clock-slew: $(LAYOUT_GDS)
 check-vt-share: $(LAYOUT_GDS)
 	python3 scripts/check_vt_share.py --def $(FLOW_RESULTS)/$(LAYOUT).def
 
-# Every spare module complete, tied and unconnected, and near every register;
-# on the ECO layout the spares that it used are exempt
+# Every spare module complete, tied and unconnected, and near every register
 check-spares: $(LAYOUT_GDS)
-	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk \
-	    $(if $(filter 8_eco2,$(LAYOUT)),--used $(FLOW_RESULTS)/8_eco2_spares_used.txt)
+	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
@@ -320,15 +213,10 @@ check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 # Picture of the routed cells, banks and pins, without the supply grid
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-# On the ECO layout the used spares and the change's wires are marked.
 picture: $(LAYOUT_GDS)
 	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT).odb PICTURE_BOXES=$(FLOW_REPORTS)/picture_boxes.txt \
-	    $(if $(filter 8_eco2,$(LAYOUT)),PICTURE_USED_SPARES=$(FLOW_RESULTS)/8_eco2_spares_used.txt) \
 	    $(PNR_RUN) flow/scripts/picture_boxes.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	$(if $(filter 8_eco2,$(LAYOUT)),python3 flow/scripts/eco2_def.py wires --def $(FLOW_RESULTS)/8_eco2.def \
-	    --nets $(ECO2_NETS) --tech-lef $(ECO2_TECH_LEF) -o $(FLOW_REPORTS)/picture_wires.txt)
-	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png \
-	    $(if $(filter 8_eco2,$(LAYOUT)),--wires $(FLOW_REPORTS)/picture_wires.txt)
+	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(FLOW_REPORTS)/picture_boxes.txt doc/layout.png
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -358,11 +246,9 @@ test-scan: $(LAYOUT_GDS)
 test-reset-x:
 	$(MAKE) -f tools/dft.mk test-reset-x
 
-# The same four-state run on the ECO netlist of revision 2, where the change
-# is made
-test-reset-x-eco2: $(FLOW_RESULTS)/8_eco2.gds
-	$(MAKE) -f tools/dft.mk test-reset-x-netlist RESET_X_NETLIST=$(FLOW_RESULTS)/8_eco2.v \
-	    RESET_X_BUILD=$(BUILD)/reset_x-eco2
+# The same four-state run on the final netlist
+test-reset-x-final: $(LAYOUT_GDS)
+	$(MAKE) -f tools/dft.mk test-reset-x-netlist RESET_X_NETLIST=$(FLOW_RESULTS)/$(LAYOUT).v
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -375,24 +261,14 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
 
-# The same checks and the model's tests on the patched copy of revision 2
-model-test-eco2: eco2-source
-	cd $(ECO2_SRC) && python3 model/test_psa_model.py
-
-function-eco2: eco2-source
-	signoff run signoff/pomelo_psa_eco2.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-eco2-function
-
 # The ID register with one and with two paths, which the bench elaborates
 # once only
-id-eco2: eco2-source
-	$(MAKE) --no-print-directory -f tools/sim.mk sim-id ID_ROOT=$(ECO2_SRC) SIM_DIR=$(ECO2_DIR)/bench
+id:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-id
 
-# The function checks of the release and of the patched copy, beside the
-# flow through the ECO stage with its checks, the spare check, the scan
-# shift simulation and the proof of its netlist, and then revision 2's
-# metal-only ECO with its spare check and proof. The patched copy is built
-# first, since both halves read it.
-ci: eco2-synth
+# The function checks beside the flow through the ECO stage with its checks,
+# the spare check, the scan shift simulation and the proof of its netlist
+ci:
 	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$function; function_status=$$?; \
@@ -400,24 +276,18 @@ ci: eco2-synth
 	echo "ci: layout exit $$layout, function exit $$function_status"; \
 	test $$layout -eq 0 && test $$function_status -eq 0
 
-ci-function: model-test function model-test-eco2 function-eco2 id-eco2
+ci-function: model-test function id
 
-ci-layout: check-floorplan early check-route check-spares test-scan equiv-final eco2
-	$(MAKE) --no-print-directory check-spares LAYOUT=8_eco2
-	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-eco2
+ci-layout: check-floorplan early check-route check-spares test-scan equiv-final
 
 # The whole block to GDS and its hand-off views, the whole sign-off run and
-# the project's own checks, for release 1.3's layout and then for revision
-# 2's metal-only ECO on it. The views come first, since sign-off compares
+# the project's own checks. The views come first, since sign-off compares
 # the committed abstract and pin order with the ones just built.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco eco2 eco2-synth views
+signoff: eco views
 	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory checks test-scan test-reset-x
-	signoff run signoff/pomelo_psa_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)-eco2
-	$(MAKE) --no-print-directory checks test-scan LAYOUT=8_eco2
-	$(MAKE) --no-print-directory test-reset-x-eco2
+	$(MAKE) --no-print-directory checks test-scan test-reset-x test-reset-x-final
 
 include flow/handoff.mk

@@ -4,20 +4,19 @@ ECO patches
 
 A functional change to a released layout is kept here as patches to the
 RTL, the model, the testbench and the cases, which make applies to a copy
-under build/ while the released sources stay as they are.
+under build/ while the released sources stay as they are. A file
+``design.json`` beside the patches describes the patched copy, and the
+change gets a sign-off configuration of its own with a frozen table.
 
-Revision 1 (the saturation flag in STATUS) was released this way as 1.2,
-from commit f25d64c, and has since been folded into the sources.
+The folder holds no change at present. Both earlier changes were made this
+way and have since been folded into the sources.
 
-Revision 2 (the saturation flag in the packet header) is made this way on
-the layout of release 1.3, in the metal layers alone. The patches are
-listed below, and design.json describes the patched copy.
+========  ===========================================  =========  ==========
+Revision  Change                                       Release    Commit
+========  ===========================================  =========  ==========
+1         Saturation flag in STATUS                    1.2        f25d64c
+2         Saturation flag in the packet header         1.4        0c5ed4e
+========  ===========================================  =========  ==========
 
-===============  ==========================================================
-File             Content
-===============  ==========================================================
-``rtl.patch``    Header bit 16 and the ID's revision field
-``model.patch``  The model's header and its tests, and one more flag case
-``tb.patch``     Header flag and ID checks, and the runs of the change
-``cases.patch``  Cases written again by the patched model
-===============  ==========================================================
+Each release is built again from its commit, with its patches, stage
+scripts and sign-off configuration as they stood there.

@@ -5,12 +5,11 @@
 # Included by the root Makefile, after FLOW and FLOW_RESULTS are set.
 
 VIEWS_DIR      := $(CURDIR)/$(BUILD)/views
-VIEWS_ECO2_DIR := $(CURDIR)/$(BUILD)/views-eco2
 HANDOFF_DIR    := $(VIEWS_DIR)/handoff
 CHECK_DIR      ?= $(CURDIR)/$(BUILD)/views-check
 CHECK_VIEWS    ?= $(VIEWS_DIR)
 
-.PHONY: views views-release views-eco2 handoff views-check views-check-one insertion-delay
+.PHONY: views views-release handoff views-check views-check-one insertion-delay
 
 # ------------------------------------------------------------------------------
 # Views
@@ -20,7 +19,7 @@ CHECK_VIEWS    ?= $(VIEWS_DIR)
 # fast view carries no slow delay. The flow leaves the scan enable free for
 # hold repair, but the views are the functional mode, so it is held low here.
 # Logs go to the views folder, and nothing is written into the flow's results.
-views: views-release views-eco2
+views: views-release
 
 # Views of one layout stage into one folder: $(call write_views,STAGE,DIR)
 define write_views
@@ -48,10 +47,6 @@ endef
 views-release: $(FLOW_RESULTS)/7_eco.gds
 	$(call write_views,7_eco,$(VIEWS_DIR))
 
-# Revision 2's views, whose spare list marks the spares that it used
-views-eco2: $(FLOW_RESULTS)/8_eco2.gds
-	$(call write_views,8_eco2,$(VIEWS_ECO2_DIR),--used $(FLOW_RESULTS)/8_eco2_spares_used.txt)
-
 # The committed abstract and digitizer pin order, as the views have them.
 # The writer's own stamp line is left out of the abstract, since it names
 # the tool. Sign-off compares the committed copies with the built ones.
@@ -66,7 +61,6 @@ handoff: views
 # netlist with its constraints, each corner in a session of its own
 views-check:
 	$(MAKE) --no-print-directory views-check-one
-	$(MAKE) --no-print-directory views-check-one CHECK_VIEWS=$(VIEWS_ECO2_DIR) CHECK_DIR=$(CURDIR)/$(BUILD)/views-check-eco2
 
 views-check-one:
 	mkdir -p $(CHECK_DIR)
