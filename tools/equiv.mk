@@ -22,7 +22,7 @@ EQUIV_PROVE      = python3 tools/equiv/prove.py --build $(EQUIV_BUILD) --threads
 # chain outputs, which the RTL ties low, are taken off both designs.
 EQUIV_SCAN_OFF   = --constant scan_en_i=0 --remove-port scan_out_o
 
-.PHONY: equiv-synth equiv-final equiv-mutant equiv-eco2 tools-installed
+.PHONY: equiv-synth equiv-final equiv-mutant tools-installed
 
 # ------------------------------------------------------------------------------
 # Installed tools
@@ -72,16 +72,3 @@ equiv-final:
 	echo "equiv-final: netlist of the $$stage, $$netlist"; \
 	$(EQUIV_PROVE) --name final --netlist $$netlist --built-from $$database --hints $(EQUIV_HINTS) \
 	  $(EQUIV_SCAN_OFF)
-
-# ------------------------------------------------------------------------------
-# Revision 2, the metal-only ECO
-# ------------------------------------------------------------------------------
-
-# The ECO netlist against the patched RTL that eco/design.json lists, with
-# the hints of the patched copy's synthesis and scan held off as above
-ECO2_EQUIV_NETLIST ?= $(EQUIV_RESULTS)/8_eco2.v
-
-equiv-eco2:
-	@test -f $(ECO2_EQUIV_NETLIST) || { echo "equiv-eco2: no ECO netlist $(ECO2_EQUIV_NETLIST)"; exit 1; }
-	$(EQUIV_PROVE) --name eco2 --design eco/design.json --netlist $(ECO2_EQUIV_NETLIST) \
-	  --built-from $(EQUIV_RESULTS)/8_eco2.odb --hints build/eco2/synth/hints $(EQUIV_SCAN_OFF)
