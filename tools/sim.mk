@@ -107,3 +107,95 @@ sim-id:
 	  fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Poppy, benches of their own top
+# ------------------------------------------------------------------------------
+
+# Each bench elaborates the design as it needs (one path, or watching the
+# grant inside it) and binds the path clock gate check. RTL_ROOT is the tree
+# whose rtl/ they elaborate, for example a patched copy.
+RTL_ROOT      ?= .
+OWN_UNITS      = tb/psa_tb_pkg.sv tb/psa_tb_apb.sv tb/psa_tb_digitizer.sv tb/psa_tb_stream.sv tb/psa_gate_check.sv
+GATE_NETLIST  ?= build/flow/results/asap7/pomelo_psa/base/1_2_yosys.v
+GATE_RUNS     ?= +test=workload +test=abort +test=reset_apb
+
+.PHONY: sim-one-path sim-grant-abort sim-gate sim-gate-netlist
+
+# Last line other than the simulator's own notes
+own_last = grep -v '^poppy: ' $(1) | tail -1
+
+# $(1) top, $(2) bench file, $(3) folder
+define own_bench
+	@mkdir -p $(3)
+	@(grep -v '^//' $(RTL_LIST) | sed 's#^rtl/#$(RTL_ROOT)/rtl/#; s#$${FLOW_HOME}#$(FLOW_HOME)#'; \
+	  for file in $(OWN_UNITS) $(2); do echo $$file; done) > $(3)/files.f
+	@start=$$(date +%s.%N); \
+	poppy sim -f $(3)/files.f --top $(1) --seed $(SIM_SEED) --timescale 1ns/1ps --cache $(3)/cache \
+	  +period_ns=$(SIM_PERIOD) > $(3)/run.log 2>&1 < /dev/null; \
+	code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	last=$$($(call own_last,$(3)/run.log)); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(3)/run.log; then \
+	  printf 'pass  %-20s %6.2f s\n' $(1) "$$seconds"; \
+	else \
+	  printf 'FAIL  %-20s %6.2f s  (%s)\n' $(1) "$$seconds" "$(3)/run.log"; \
+	  grep 'BENCH FAIL' $(3)/run.log | head -8; \
+	  exit 1; \
+	fi
+endef
+
+sim-one-path:
+	$(call own_bench,psa_one_path_tb,tb/psa_one_path_tb.sv,$(SIM_DIR)/one_path)
+
+sim-grant-abort:
+	$(call own_bench,psa_grant_abort_tb,tb/psa_grant_abort_tb.sv,$(SIM_DIR)/grant_abort)
+
+# The runs of design.json with the gate check bound, as the sign-off's
+# second bench runs them
+sim-gate:
+	@mkdir -p $(SIM_DIR)/gate
+	@(grep -v '^//' $(RTL_LIST) | sed 's#^rtl/#$(RTL_ROOT)/rtl/#; s#$${FLOW_HOME}#$(FLOW_HOME)#'; \
+	  for file in $(BENCH_FILES) tb/psa_gate_check.sv; do echo $$file; done) > $(SIM_DIR)/gate/files.f
+	@$(BENCH_QUERY) plusargs > $(SIM_DIR)/gate/runs.txt
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  poppy sim -f $(SIM_DIR)/gate/files.f --top pomelo_psa_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
+	    --cache $(SIM_DIR)/gate/cache $$args +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/gate/$$name.log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$($(call own_last,$(SIM_DIR)/gate/$$name.log)); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/gate/$$name.log; then \
+	    printf 'pass  %s\n' "$$name"; \
+	  else \
+	    printf 'FAIL  %s  (%s)\n' "$$name" "$(SIM_DIR)/gate/$$name.log"; \
+	    grep 'BENCH FAIL' $(SIM_DIR)/gate/$$name.log | head -5; \
+	    status=1; \
+	  fi; \
+	done < $(SIM_DIR)/gate/runs.txt; \
+	exit $$status
+
+# The same check on a flat netlist, on the kit's RVT models, where the path
+# gates are found by their instance names
+sim-gate-netlist:
+	python3 tests/reset_x/netlist_files.py --netlist $(GATE_NETLIST) --out $(SIM_DIR)/gate_netlist \
+	  --testbench tb/psa_tb_pkg.sv
+	@for file in tb/psa_tb_apb.sv tb/psa_tb_digitizer.sv tb/psa_tb_stream.sv tb/pomelo_psa_tb.sv tb/psa_gate_check.sv; do \
+	  readlink -f $$file; done >> $(SIM_DIR)/gate_netlist/files.f
+	@status=0; \
+	for args in $(GATE_RUNS); do \
+	  name=$$(echo "$$args" | sed 's/^+//'); \
+	  poppy sim -f $(SIM_DIR)/gate_netlist/files.f --top pomelo_psa_tb -nospecify --seed $(SIM_SEED) \
+	    --timescale 1ns/1ps --cache $(SIM_DIR)/gate_netlist/cache $$args +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/gate_netlist/$$name.log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$($(call own_last,$(SIM_DIR)/gate_netlist/$$name.log)); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/gate_netlist/$$name.log; then \
+	    printf 'pass  %s on %s\n' "$$name" "$(notdir $(GATE_NETLIST))"; \
+	  else \
+	    printf 'FAIL  %s on %s  (%s)\n' "$$name" "$(notdir $(GATE_NETLIST))" "$(SIM_DIR)/gate_netlist/$$name.log"; \
+	    grep 'BENCH FAIL' $(SIM_DIR)/gate_netlist/$$name.log | head -5; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
