@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares test-scan test-reset-x test-reset-x-final ci picture function id ci-function ci-layout \
+        check-utilization check-spares test-scan test-reset-x test-reset-x-final ci picture function id bench-own ci-function ci-layout \
         signoff views handoff FORCE
 all: final
 
@@ -276,7 +276,12 @@ ci:
 	echo "ci: layout exit $$layout, function exit $$function_status"; \
 	test $$layout -eq 0 && test $$function_status -eq 0
 
-ci-function: model-test function id
+# Benches of their own top: aborts round the readout grant, and measurements
+# with one path
+bench-own:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-grant-abort sim-one-path
+
+ci-function: model-test function id bench-own
 
 ci-layout: check-floorplan early check-route check-spares test-scan equiv-final
 

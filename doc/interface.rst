@@ -245,15 +245,26 @@ idle (neither measuring nor sending a packet). The access then completes with
 is set to busy 1, reference done 0, done 0, saturated 0, measured bursts 0
 and MISSED 0.
 
-An abort completes with ``apb_pslverr_o`` = 0. Its effect depends on the
-path's state when the core takes it:
+An abort completes with ``apb_pslverr_o`` = 0. A path commits to its packet
+in the core cycle after the one in which it is granted the results port
+(section 5.2), at most 4 core cycles before the header is first offered. The
+effect of an abort depends on the path's state when the core takes it:
 
 * Idle: none.
-* Armed, filling or measuring, with no header offered: the path stops and
-  sends no packet. Busy and done are 0, reference done, saturated, measured
-  bursts and MISSED keep their values, and the path enable is 0 before the abort
-  completes. The path can be armed again at once.
-* Header offered: none. The packet completes, and done follows its last beat.
+* Armed, filling, measuring or waiting for the results port, up to and
+  including the cycle of the grant: the path stops and sends no packet, and
+  no header of the measurement is offered. Busy and done are 0, reference
+  done, saturated, measured bursts and MISSED keep their values, and the path
+  enable is 0 before the abort completes. The path can be armed again at once.
+* Committed to its packet: none. The packet completes, and done follows its
+  last beat.
+
+The acknowledge of an abort crosses back to the APB clock, so the access
+completes at least two APB periods after the core takes it. At the ports an
+abort and the first offer of the header are therefore in free order, and a
+header can be offered while the abort is in progress. The outcome is settled
+when the abort completes. Either the header has been offered and the packet
+completes, or the path has stopped and no header of the measurement follows.
 
 Refused arms and aborts are listed in section 7.
 
@@ -479,9 +490,9 @@ Reset              During the reset                             First cycle afte
                    are taken, arm and abort are refused, and    is refused. A later arm is accepted and runs
                    STATUS and MISSED read as in 4.5.            with the configuration registers as written.
 ``apb_presetn_i``  No APB access completes. The core aborts     An access in progress completes after edge 4
-                   each path as in 4.4. A packet already        with its usual effect, except that a STATUS
-                   offered completes on the stream port.        or MISSED read waits as in 4.5. Registers
-                                                                read their reset values.
+                   each path as in 4.4. A packet to which the   with its usual effect, except that a STATUS
+                   path has committed completes on the stream   or MISSED read waits as in 4.5. Registers
+                   port.                                        read their reset values.
 Both               As for each reset alone. The block is idle,  As for each reset alone
                    and no packet continues.
 =================  ===========================================  =============================================
@@ -525,13 +536,15 @@ are given, and no mixture of them occurs.
        burst)
      - The path stops and sends no packet (section 4.4). Later triggers are
        ignored, and an arm right after the abort is accepted.
-   * - Abort or APB reset while the path sends its packet
-     - Before the header is offered, no packet is sent and the path is free.
-       Once the header is offered, the packet completes, STATUS shows busy
-       (also after an APB reset), arms are refused until the last beat is
-       accepted, and done is then set. An abort taken in the cycle in which
-       the header is first offered finds it offered. The order between an
-       abort and the header is free.
+   * - Abort or APB reset while the path waits for the results port or
+       sends its packet
+     - Taken up to and including the cycle in which the path is granted the
+       port, the abort stops the path. No header of the measurement is
+       offered and the path is free. Taken later, it finds the packet
+       committed (section 4.4). The packet completes, STATUS shows busy (also
+       after an APB reset), arms are refused until the last beat is accepted,
+       and done is then set. At the ports the order between an abort and the
+       first offer of the header is free.
    * - Saturation while the status snapshot is taken
      - A snapshot taken in core cycle t + k + 54 or later shows the flag
        (section 4.7). A STATUS read that starts less than 54 core cycles and
@@ -568,6 +581,6 @@ are given, and no mixture of them occurs.
        was waiting is not sent.
    * - A reset in any cycle of an arm, abort or snapshot transfer
      - Both ends return to idle with no spurious event. The path is idle
-       after the reset, except that a packet already offered completes after
-       an APB reset. A status read does not return a mixture of two
+       after the reset, except that a committed packet completes after an
+       APB reset. A status read does not return a mixture of two
        snapshots.

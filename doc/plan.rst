@@ -738,6 +738,59 @@ reach the registers behind the gate. Its test enable is ``scan_en_i``, and all
 gates pass the clock in ``shift``. Synthesis infers further gates for
 register banks with enables, with the same test enable.
 
+The gate passes a rising edge of core_clk when, in the cycle that the edge
+ends, the path is active (its window is not in IDLE), the synchronized core
+reset is 1 or ``scan_en_i`` is 1. At every other edge it is closed, and the
+path's gated clock must not rise. The window becomes active at the edge at
+which it takes an accepted arm, and idle at the edge at which it takes an
+abort or the sent flag of its packet's last beat. Behind a closed gate the
+datapath, the reciprocal unit and the eight SRAMs of the path hold their
+state, while the window and the results unit run on core_clk. The gate in
+each state of a path is listed below, with edges counted in core_clk.
+
+===============================================  ===========================================
+State of the path                                Gate
+===============================================  ===========================================
+Idle: before the first arm, after done, after    Closed
+an abort or a reset
+Fill, from the edge after the arm is taken       Open. The first gated edge clears the
+                                                 valid bits
+Reference burst, measured bursts, drain          Open
+Waiting for the results port, sending the        Open. The readout reads the state banks
+packet
+Last beat transferred at edge E                  Open up to E + 1, closed from E + 2,
+                                                 because the window takes the sent flag
+                                                 at E + 1
+Abort taken at edge A (an abort command, or an   Open up to A, closed from A + 1
+APB reset seen through its synchronizer)
+Core reset                                       Open from edge 4 after ``rst_ni`` falls,
+                                                 closed from edge 4 after it rises
+                                                 (section 8.2)
+``shift``                                        Open
+===============================================  ===========================================
+
+At the ports these rules give the times below, in which the gated clock of
+a path must not rise while ``scan_en_i`` is 0. The core cannot take an arm
+before its setup phase on APB, so each time runs until the setup phase of
+the path's next arm. A refused arm leaves the path as it was.
+
+* From edge 4 after ``rst_ni`` rises.
+* From the second edge after the edge at which the last beat of the path's
+  packet is transferred.
+* From the completion of an abort of the path with ``apb_pslverr_o`` = 0,
+  if no beat of the path has been offered since its arm. A path that the
+  abort does not stop offers its header within 4 edges of taking it, and the
+  acknowledge takes at least three APB edges to return.
+* From 12 edges after ``apb_presetn_i`` falls, if no beat of the path has
+  been offered since its arm. The window takes the reset's abort at edge 4
+  after the pin falls, and a path that goes on to send offers its header by
+  edge 8.
+
+A checker bound to the design holds both path gates to these times in
+every run of a second build of the testbench. It reads only the ports of
+``pomelo_psa`` and the pins of the gate cells, so it also runs on a flat
+netlist.
+
 ==============
 10  Floorplan
 ==============
@@ -1379,10 +1432,13 @@ included. The spare check then runs with the list of the spares it used.
 
 Revision 2 adds the saturation flag to the packet header and sets the ID's
 revision field to 2 (section 3.9, and the pomelo-psa interface document,
-sections 4.6 and 5.2). It is made on the routed layout of release 1.3 with
-the spare cells of section 13 alone. No cell is added, removed, moved,
-resized or changed in threshold, and the base layers, the pins and the
-outline stay as they are.
+sections 4.6 and 5.2). It was first made on the routed layout of release
+1.3 with the spare cells of section 13 alone, and delivered so as release
+1.4. No cell was added, removed, moved, resized or changed in threshold,
+and the base layers, the pins and the outline stayed as they were. This
+section records that change. From release 1.5 on, revision 2 is in the
+sources and the block is laid out from them (section 15), so the netlist
+names below are those of release 1.3.
 
 14.1  Logic change
 ------------------
