@@ -545,8 +545,8 @@ where this section gives no new one.
 15.1  Views
 -----------
 
-Every view is renewed from run 20's layout, as listed below, and ``make
-views`` writes them to ``build/views``.
+Every view was renewed from run 20's layout, as listed below, and at
+release 1.3 ``make views`` wrote them to ``build/views``.
 
 ===========================  ===================================================
 View                         Change against release 1.2
@@ -629,8 +629,8 @@ team has them. Revision 2 adds the path's saturation flag to bit 16 of the
 packet header, and its ID reads 0x5053_4122 (0x5053_4121 with one path),
 against 0x5053_4112 for revision 1 (pomelo-psa interface document,
 sections 4.6 and 5.2). No port, pin, register field, clock or memory
-changes, so software for revision 1 holds, apart from the ID and the header
-bit, which read 0 in revision 1. The figures of this section come from the
+changes, so software for revision 1 holds, apart from the ID and header
+bit 16, which is 0 in revision 1. The figures of this section come from the
 change's sign-off run of record (S18) and the release build (release 1.4
 run record).
 
@@ -658,9 +658,9 @@ order, the outline and every wire and via of M6 to M9 and V5 to V8.
 16.2  Views
 -----------
 
-Every view is renewed from the changed layout, and ``make views`` writes
-them to ``build/views-eco2`` beside release 1.3's in ``build/views``, as
-listed below.
+Every view was renewed from the changed layout. At release 1.4, built from
+commit 0c5ed4e, ``make views`` wrote them to ``build/views-eco2`` beside
+release 1.3's in ``build/views``, as listed below.
 
 ===========================  ===================================================
 View                         Change against release 1.3

@@ -315,7 +315,8 @@ which is within 16 APB periods of the APB side leaving reset.
 4.6  Revision
 -------------
 
-ID bits 7:4 hold the revision of the block. The ID reads as listed below.
+ID bits 7:4 hold the revision of the block, which is 2 for the block
+specified here. The ID of each revision reads as listed below.
 
 ==========  ===========  ===========  ==========================================
 Revision    PATHS = 1    PATHS = 2    Difference
@@ -326,12 +327,9 @@ Revision    PATHS = 1    PATHS = 2    Difference
 ==========  ===========  ===========  ==========================================
 
 In revision 0, STATUS bit 4 reads 0, and in revisions 0 and 1 header bit 16
-is 0. Revision 1 was first delivered as release 1.2, a functional ECO on the
-layout of release 1.1 (run record "ECO 1: the saturation flag on the release
-1.1 layout" in runs/). Revision 2 is delivered as release 1.4, a change of
-the metal layers alone that uses the spare cells of the release 1.3 layout
-(run record "ECO 2: the header's saturation flag on the release 1.3 layout"
-in runs/). The ID is the only register that tells revisions 1 and 2 apart.
+is 0. The ID is the only register that tells revisions 1 and 2 apart.
+Revision 2 was first delivered as release 1.4, made in the metal layers of
+the release 1.3 layout (pomelo-psa specification, section 14).
 
 4.7  Saturation flag
 --------------------
@@ -362,8 +360,8 @@ t + k + 54 or later, until the flag is cleared. With the age of the copy
 (section 4.5), a STATUS read that starts 54 core cycles and 16 APB periods
 after port cycle t + k returns it. The last point of burst N is processed
 before the packet is offered, so a read that shows done 1 shows the flag of
-the whole measurement. In revision 2 the packet's header carries the same
-flag (section 5.2).
+the whole measurement. The packet's header carries the same flag
+(section 5.2).
 
 A saturation of a point that is still in the datapath when the core takes
 an abort, or the abort of an APB reset, is dropped, because the path stops
@@ -399,8 +397,7 @@ Bits     Field       Value
 46:36    W           Window length of the arm
 35:24    N           Burst count of the arm
 23:17    Reserved    0
-16       Saturated   Saturation flag of the measurement (section 4.7), in
-                     revision 2. 0 in revisions 0 and 1
+16       Saturated   Saturation flag of the measurement (section 4.7)
 15:0     Missed      MISSED at the end of the measurement
 =======  ==========  =======================================================
 
