@@ -488,4 +488,7 @@ set core_lengths [lrange $lengths 0 [expr { $core_chains - 1 }]]
 puts [format "scan_stitch: %d flops in %d chains, core chains %d to %d, scan_en_i drives %d pins" \
   $stitched [llength $lengths] [tcl::mathfunc::min {*}$core_lengths] \
   [tcl::mathfunc::max {*}$core_lengths] [llength [$scan_en getITerms]]]
+# The reorder after the tree deals the flops out again and rewrites the
+# record, so the stitch's own record is kept beside it for a later tree.
+file copy -force $chain_file [file join $results_dir scan_chains_stitch.txt]
 puts "scan_stitch: chain order written to $chain_file"
