@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares test-scan test-reset-x test-reset-x-final ci picture function id bench-own ci-function ci-layout \
+        check-utilization check-spares check-recovery test-scan test-reset-x test-reset-x-final ci picture function id bench-own ci-function ci-layout \
         signoff views handoff FORCE
 all: final
 
@@ -58,7 +58,7 @@ CTS_INPUTS       = flow/scripts/cts.tcl flow/scripts/post_cts.tcl flow/scripts/s
 GRT_INPUTS       = flow/scripts/global_route.tcl
 ROUTE_INPUTS     = flow/scripts/detail_route.tcl flow/scripts/report_timing.tcl
 FINAL_INPUTS     = flow/scripts/final_report.tcl flow/scripts/report_timing.tcl
-ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/eco_slow.tcl
+ECO_INPUTS       = flow/scripts/eco.tcl flow/scripts/eco_slow.tcl flow/scripts/final_timing.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -152,6 +152,9 @@ $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slow.tcl CORNERS=slow SCAN_ENABLE_FREE=0 \
 	    VIEWS_SDC=$(CURDIR)/constraints/views.sdc RUN_LOG_NAME_STEM=7_1_eco_slow > /dev/null \
 	    || { tail -5 $(FLOW_LOGS)/7_1_eco_slow.log; exit 1; }
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing.tcl RUN_LOG_NAME_STEM=7_1_final_timing > /dev/null \
+	    || { grep '^final_timing' $(FLOW_LOGS)/7_1_final_timing.log; tail -5 $(FLOW_LOGS)/7_1_final_timing.log; exit 1; }
+	grep '^final_timing' $(FLOW_LOGS)/7_1_final_timing.log
 	$(FLOW) do-klayout_tech do-klayout
 	KLAYOUT_CMD=$(call FLOW_VALUE,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
 	    $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pomelo_psa \
@@ -178,7 +181,8 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 check-route: $(FLOW_RESULTS)/5_route.def
 	python3 tools/check_route.py --reports $(FLOW_REPORTS) --logs $(FLOW_LOGS)
 
-checks: check-floorplan check-slices check-port-skew check-clock-slew check-vt-share check-utilization check-spares
+checks: check-floorplan check-slices check-port-skew check-clock-slew check-vt-share check-utilization check-spares \
+        check-recovery
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
@@ -206,6 +210,10 @@ check-vt-share: $(LAYOUT_GDS)
 # Every spare module complete, tied and unconnected, and near every register
 check-spares: $(LAYOUT_GDS)
 	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk
+
+# The respin's own figures: hold buffers, SLVT share and global-route overflow
+check-recovery: $(LAYOUT_GDS)
+	python3 scripts/check_recovery.py --def $(FLOW_RESULTS)/$(LAYOUT).def --grt-log $(FLOW_LOGS)/5_1_grt.log
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)

@@ -218,6 +218,90 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# Timing repair picks SLVT wherever it helps, and leaves many such cells on
+# paths that have since gained slack. Each SLVT cell whose worst path keeps
+# the recovery margin at the slow corner is taken to its LVT twin, from the
+# cells with the most slack down. A swap that leaves the cell's worst path
+# under the margin, or its output over the slew limit, is taken back. LVT is
+# slower at both corners, so hold only gains. The twins share a footprint,
+# so the routed wires stay as they are. Clock tree cells keep SLVT.
+set recovery_margin 15.0
+proc lvt_twin {master_name} {
+    if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $twin]
+}
+proc output_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins [sta::db_to_sta_pin $iterm]
+        }
+    }
+    return $pins
+}
+proc cell_slack {inst} {
+    set worst ""
+    foreach pin [output_pins $inst] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc cell_slew_over {inst limit} {
+    foreach pin [output_pins $inst] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $limit} {
+            return 1
+        }
+    }
+    return 0
+}
+set candidates {}
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master_name]} {
+        continue
+    }
+    incr slvt_count
+    set name [$inst getName]
+    if {[regexp {^(clkbuf|bank_clock)} $name] || [string match ICG* $master_name]
+        || [lvt_twin $master_name] eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+    }
+    set slack [cell_slack $inst]
+    if {$slack eq "" || $slack < $recovery_margin} {
+        continue
+    }
+    lappend candidates [list $slack $inst]
+}
+set swapped 0
+set taken_back 0
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    $inst swapMaster [lvt_twin [$master getName]]
+    set slack [cell_slack $inst]
+    if {$slack eq "" || $slack < $recovery_margin || [cell_slew_over $inst $slew_limit]} {
+        $inst swapMaster $master
+        incr taken_back
+    } else {
+        incr swapped
+    }
+}
+puts [format "eco.tcl: threshold recovery, %d of %d SLVT cells to LVT (%d candidates, %d taken back), margin %s" \
+    $swapped $slvt_count [llength $candidates] $taken_back $recovery_margin]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

@@ -114,16 +114,20 @@ foreach entry $::bank_clocks {
 }
 
 # ------------------------------------------------------------------------------
-# Port registers
+# Gated roots
 # ------------------------------------------------------------------------------
 
-# The digitizer and results registers lie 300 um apart at opposite edges, and
-# their budgets count from their mean arrival, so they are held within 15 ps
-# of it (half the 30 ps limit). Early registers are delayed by a buffer ahead
-# of them on their own leaf net, round by round, until the spread fits.
-set port_target 12.0
-set port_buffer BUFx2_ASAP7_75t_SL
-
+# The tree builder starts every gated net with its root buffer, the BUFx24
+# of the build, and most inferred gates serve eight flip-flops or fewer, which
+# that buffer then drives alone. Such a root is taken down to the smallest
+# buffer that gives its flip-flops the same clock arrival within 2 ps, so that
+# the balance of the tree stays as built. The candidates run from small to
+# large; a root that none matches keeps the one that comes nearest, and
+# the timing repair below sees its flip-flops where they then arrive.
+#
+# The port registers and the registers that drive bank inputs keep their
+# roots, since their balance against the mean and the banks' clock lead are
+# set by the tree as built.
 proc port_clock_pins {} {
     set owner [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -146,6 +150,122 @@ proc port_clock_pins {} {
     }
     return [dict values $pins]
 }
+
+set kept_registers [dict create]
+foreach pin [port_clock_pins] {
+    dict set kept_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set bank_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+            lappend bank_inputs [sta::db_to_sta_pin $iterm]
+        }
+    }
+}
+foreach pin [get_fanin -to $bank_inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+        dict set kept_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+}
+puts "post_cts.tcl: [dict size $kept_registers] port and bank interface registers keep their gated roots"
+
+set root_candidates {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                     BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set root_tolerance 2.0
+set small_root_loads 8
+set swapped [dict create]
+set deltas {}
+proc mean_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival [sta::db_to_sta_pin $pin]]
+        if {$arrival eq ""} {
+            error "post_cts.tcl: no clock arrival at [[$pin getInst] getName]"
+        }
+        lappend arrivals $arrival
+    }
+    return [mean $arrivals]
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set original [$root getMaster]
+    if {![string match BUFx24* [$original getName]]} {
+        continue
+    }
+    set sinks {}
+    set only_flops 1
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend sinks $iterm
+        if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set only_flops 0
+        }
+    }
+    if {!$only_flops || [llength $sinks] > $small_root_loads} {
+        continue
+    }
+    set kept 0
+    foreach sink $sinks {
+        if {[dict exists $kept_registers [[$sink getInst] getName]]} {
+            set kept 1
+        }
+    }
+    if {$kept} {
+        continue
+    }
+    set before [mean_arrival $sinks]
+    set best $original
+    set best_error -1
+    foreach name $root_candidates {
+        $root swapMaster [$db findMaster $name]
+        set error [expr {abs([mean_arrival $sinks] - $before)}]
+        if {$best_error < 0 || $error < $best_error} {
+            set best [$db findMaster $name]
+            set best_error $error
+        }
+        if {$error <= $root_tolerance} {
+            break
+        }
+    }
+    $root swapMaster $best
+    dict incr swapped [$best getName]
+    lappend deltas [expr {[mean_arrival $sinks] - $before}]
+}
+if {[dict size $swapped] > 0} {
+    puts [format "post_cts.tcl: %d gated roots taken down (%s), mean clock arrival at their flip-flops moved %+.1f to %+.1f ps" \
+        [llength $deltas] [join [lmap {name count} $swapped {format "%s %d" $name $count}] {, }] \
+        [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas]]
+}
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# The digitizer and results registers lie 300 um apart at opposite edges, and
+# their budgets count from their mean arrival, so they are held within 15 ps
+# of it (half the 30 ps limit). Early registers are delayed by a buffer ahead
+# of them on their own leaf net, round by round, until the spread fits.
+set port_target 12.0
+set port_buffer BUFx2_ASAP7_75t_SL
 
 set port_pins [port_clock_pins]
 for {set round 1} {$round <= 4} {incr round} {

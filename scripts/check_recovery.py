@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_recovery.py : hold buffers, SLVT share and overflow against the respin
+# ------------------------------------------------------------------------------
+
+import argparse
+import collections
+import re
+import sys
+
+RESULTS = "build/flow/results/asap7/pomelo_psa/base"
+LOGS = "build/flow/logs/asap7/pomelo_psa/base"
+
+# Targets of the respin (specification, section 15.5)
+HOLD_BUFFERS = 2400
+SLVT_PCT = 20.0
+OVERFLOW_TRACKS = 500
+
+# Taps, fill and decap carry no logic and stay out of the cell count
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HOLD_NAME = re.compile(r"^hold\d+$")
+
+
+def components(def_file):
+    with open(def_file) as handle:
+        text = handle.read()
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{def_file}: no COMPONENTS section")
+    found = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(found) != int(section.group(1)):
+        raise ValueError(f"{def_file}: COMPONENTS declares {section.group(1)} cells, {len(found)} read")
+    return found
+
+
+def overflow(log_file):
+    """Total overflow of the final congestion table of the global route."""
+    with open(log_file) as handle:
+        text = handle.read()
+    tables = text.split("Final congestion report:")
+    if len(tables) < 2:
+        raise ValueError(f"{log_file}: no final congestion report")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", tables[-1], re.M)
+    if not total:
+        raise ValueError(f"{log_file}: the final congestion report has no Total row")
+    return int(total.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the respin's own figures to their targets.")
+    parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/7_eco.def")
+    parser.add_argument("--grt-log", default=f"{LOGS}/5_1_grt.log")
+    args = parser.parse_args()
+
+    try:
+        cells = components(args.def_file)
+        tracks = overflow(args.grt_log)
+    except (OSError, ValueError) as error:
+        print(f"check_recovery: FAIL: {error}")
+        return 1
+
+    by_vt = collections.Counter()
+    hold = 0
+    for name, master in cells:
+        if PHYSICAL.match(master):
+            continue
+        match = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+        if match:
+            by_vt[match.group(1)] += 1
+        if HOLD_NAME.match(name):
+            hold += 1
+    total = sum(by_vt.values())
+    if total == 0:
+        print(f"check_recovery: FAIL: no standard cells in {args.def_file}")
+        return 1
+    slvt = 100.0 * by_vt["SL"] / total
+
+    figures = [
+        ("hold buffers", hold, HOLD_BUFFERS, f"{hold}"),
+        ("SLVT share", slvt, SLVT_PCT, f"{slvt:.1f}% of {total} cells"),
+        ("global-route overflow", tracks, OVERFLOW_TRACKS, f"{tracks} tracks"),
+    ]
+    status = 0
+    for label, value, target, text in figures:
+        verdict = "pass" if value <= target else "FAIL"
+        print(f"check_recovery: {verdict:4s} {label:22s} {text:28s} target at most {target:g}")
+        if value > target:
+            status = 1
+    print("check_recovery: PASS" if status == 0 else "check_recovery: FAIL")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
