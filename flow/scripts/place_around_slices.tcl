@@ -10,17 +10,15 @@
 # The Welford slices take 20 to 30% of their stretches and the spare modules
 # about 1%, so the target here is 6 points under the flow's and the placer
 # runs on to 5% overflow, which keeps every stretch under the floorplan's
-# 65%. Cells swell for routability from 75% of the estimated capacity and
-# further than by default, because the global router holds back 5 to 30% of
-# the tracks by layer and the channel mouths stayed at 1.3 times the aim.
+# 65%. The routability rounds keep the placer's own strength. Stronger
+# inflation (from 75% of the estimated capacity, up to five times a cell)
+# added 6% of wire in release 1.3 and left the overflow where it was, in the
+# wires that cross the south band, not in its cells.
 global_placement \
     -incremental \
     -density [expr { $::env(PLACE_DENSITY) - 0.06 }] \
     -overflow 0.05 \
     -routability_driven \
-    -routability_target_rc_metric 0.75 \
-    -routability_inflation_ratio_coef 3 \
-    -routability_max_inflation_ratio 5 \
     -timing_driven
 
 estimate_parasitics -placement
