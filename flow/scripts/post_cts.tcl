@@ -125,9 +125,9 @@ foreach entry $::bank_clocks {
 # large; a root that none matches keeps the one that comes nearest, and
 # the timing repair below sees its flip-flops where they then arrive.
 #
-# The port registers and the registers that drive bank inputs keep their
-# roots, since their balance against the mean and the banks' clock lead are
-# set by the tree as built.
+# A root over port registers or registers that drive bank inputs is taken
+# down only where a buffer matches within 2 ps, since their balance against
+# the mean and the banks' clock lead are set by the tree as built.
 proc port_clock_pins {} {
     set owner [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -172,7 +172,7 @@ foreach pin [get_fanin -to $bank_inputs -startpoints_only -flat] {
         dict set kept_registers [[sta::sta_to_db_inst $cell] getName] 1
     }
 }
-puts "post_cts.tcl: [dict size $kept_registers] port and bank interface registers keep their gated roots"
+puts "post_cts.tcl: [dict size $kept_registers] port and bank interface registers, whose roots need a match"
 
 set root_candidates {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
                      BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
@@ -229,9 +229,6 @@ foreach inst [$block getInsts] {
             set kept 1
         }
     }
-    if {$kept} {
-        continue
-    }
     set before [mean_arrival $sinks]
     set best $original
     set best_error -1
@@ -246,14 +243,74 @@ foreach inst [$block getInsts] {
             break
         }
     }
+    if {$kept && $best_error > $root_tolerance} {
+        set best $original
+    }
     $root swapMaster $best
-    dict incr swapped [$best getName]
-    lappend deltas [expr {[mean_arrival $sinks] - $before}]
+    if {$best ne $original} {
+        dict incr swapped [$best getName]
+        lappend deltas [expr {[mean_arrival $sinks] - $before}]
+    }
 }
 if {[dict size $swapped] > 0} {
     puts [format "post_cts.tcl: %d gated roots taken down (%s), mean clock arrival at their flip-flops moved %+.1f to %+.1f ps" \
         [llength $deltas] [join [lmap {name count} $swapped {format "%s %d" $name $count}] {, }] \
         [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas]]
+}
+
+# ------------------------------------------------------------------------------
+# Small leaves
+# ------------------------------------------------------------------------------
+
+# The builder drives every leaf with a BUFx12 at least, also where a leaf
+# holds a few flip-flops. Such a leaf buffer takes the smallest candidate
+# that gives its flip-flops the same arrival within 2 ps, and stays as built
+# where none does, so the tree keeps its balance.
+set small_leaf_loads 12
+set leaf_swapped [dict create]
+set leaf_deltas {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set original [$inst getMaster]
+    set sinks {}
+    set only_flops 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend sinks $iterm
+        if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set only_flops 0
+        }
+    }
+    if {!$only_flops || [llength $sinks] == 0 || [llength $sinks] > $small_leaf_loads} {
+        continue
+    }
+    set before [mean_arrival $sinks]
+    set chosen $original
+    foreach name $root_candidates {
+        set master [$db findMaster $name]
+        if {[$master getWidth] >= [$original getWidth]} {
+            continue
+        }
+        $inst swapMaster $master
+        if {abs([mean_arrival $sinks] - $before) <= $root_tolerance} {
+            set chosen $master
+            break
+        }
+    }
+    $inst swapMaster $chosen
+    if {$chosen ne $original} {
+        dict incr leaf_swapped [$chosen getName]
+        lappend leaf_deltas [expr {[mean_arrival $sinks] - $before}]
+    }
+}
+if {[dict size $leaf_swapped] > 0} {
+    puts [format "post_cts.tcl: %d small leaf buffers taken down (%s), mean clock arrival at their flip-flops moved %+.1f to %+.1f ps" \
+        [llength $leaf_deltas] [join [lmap {name count} $leaf_swapped {format "%s %d" $name $count}] {, }] \
+        [tcl::mathfunc::min {*}$leaf_deltas] [tcl::mathfunc::max {*}$leaf_deltas]]
 }
 
 # ------------------------------------------------------------------------------
