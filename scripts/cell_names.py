@@ -16,6 +16,7 @@ FLOW_PREFIXES = [
     (r"^rebuffer\d+$", "repair", "timing repair, rebuffering"),
     (r"^split\d+$", "repair", "timing repair, load split"),
     (r"^load_slew\d+$", "repair", "design repair, slew and load"),
+    (r"^max_cap\d+$", "repair", "design repair, capacitance"),
     (r"^wire\d+$", "repair", "design repair, long wire"),
     (r"^max_length\d+$", "repair", "design repair, long wire"),
     (r"^remap\d+$", "remap", "timing repair, gates remapped"),

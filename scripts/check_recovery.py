@@ -16,6 +16,12 @@ HOLD_BUFFERS = 2400
 SLVT_PCT = 20.0
 OVERFLOW_TRACKS = 500
 
+# A figure that misses may stand in signoff/pending under its own key, without
+# a colon, with its figure and cause; a listed figure that meets its target
+# fails, since its row must then go.
+KEYS = {"hold buffers": "recovery_hold_buffers", "SLVT share": "recovery_slvt_share",
+        "global-route overflow": "recovery_overflow"}
+
 # Taps, fill and decap carry no logic and stay out of the cell count
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -46,15 +52,27 @@ def overflow(log_file):
     return int(total.group(1))
 
 
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the respin's own figures to their targets.")
     parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/7_eco.def")
     parser.add_argument("--grt-log", default=f"{LOGS}/5_1_grt.log")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     try:
         cells = components(args.def_file)
         tracks = overflow(args.grt_log)
+        listed = pending_keys(args.pending)
     except (OSError, ValueError) as error:
         print(f"check_recovery: FAIL: {error}")
         return 1
@@ -81,12 +99,29 @@ def main():
         ("global-route overflow", tracks, OVERFLOW_TRACKS, f"{tracks} tracks"),
     ]
     status = 0
+    open_count = 0
     for label, value, target, text in figures:
-        verdict = "pass" if value <= target else "FAIL"
-        print(f"check_recovery: {verdict:4s} {label:22s} {text:28s} target at most {target:g}")
-        if value > target:
+        met = value <= target
+        key = KEYS[label]
+        if met and key in listed:
+            verdict = "FAIL"
+            text += f", but {key} is listed in {args.pending}"
             status = 1
-    print("check_recovery: PASS" if status == 0 else "check_recovery: FAIL")
+        elif met:
+            verdict = "pass"
+        elif key in listed:
+            verdict = "open"
+            open_count += 1
+        else:
+            verdict = "FAIL"
+            status = 1
+        print(f"check_recovery: {verdict:4s} {label:22s} {text:28s} target at most {target:g}")
+    if status:
+        print("check_recovery: FAIL")
+    elif open_count:
+        print(f"check_recovery: PASS, {open_count} open and listed in {args.pending}")
+    else:
+        print("check_recovery: PASS")
     return status
 
 
