@@ -48,6 +48,18 @@ ports  = ["scan_in_i*", "scan_out_o*"]
 stage  = "layout"
 reason = "scan swap, chain stitching and the clock gates' test enables are made in layout, after synthesis"
 
+# The Welford unit's two products run over registers whose sum alone is used:
+# carry-save rows, the quotient taken from their sum, Booth digits and the
+# halves of the second product. Synthesis may move a bit from one row of a
+# sum to the other, which the register-by-register check cannot pair, while
+# the proof of the final netlist against the RTL (make equiv-final, registers
+# free) finds the outputs and bank pins equal.
+[[retimed]]
+registers = ["g_path[*].u_path.u_welford.w4_rows_q*", "g_path[*].u_path.u_welford.w5_quotient_q*",
+             "g_path[*].u_path.u_welford.w6_booth_q*", "g_path[*].u_path.u_welford.w7_rows_q*",
+             "g_path[*].u_path.u_welford.w8_high_q*", "g_path[*].u_path.u_welford.w8_low_q*"]
+reason    = "registers of the Welford products, whose bits synthesis may move between the terms of a sum; proved by make equiv-final"
+
 # ------------------------------------------------------------------------------
 # Benches
 # ------------------------------------------------------------------------------
