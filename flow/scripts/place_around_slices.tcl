@@ -10,15 +10,19 @@
 # The Welford slices take 20 to 30% of their stretches and the spare modules
 # about 1%, so the target here is 6 points under the flow's and the placer
 # runs on to 5% overflow, which keeps every stretch under the floorplan's
-# 65%. The routability rounds keep the placer's own strength. Stronger
-# inflation (from 75% of the estimated capacity, up to five times a cell)
-# added 6% of wire in release 1.3 and left the overflow where it was, in the
-# wires that cross the south band, not in its cells.
+# 65%. Cells swell for routability from 75% of the estimated capacity, and
+# less steeply than the placer would (coefficient 1.5 against 2). With the
+# placer's own strength, from 100%, the stretches beside state pair 4 and
+# reference pair A ended at 65.0 to 65.4%; with the stronger swelling of
+# release 1.3 (coefficient 3, up to five times a cell) the wire was 5% longer
+# and the overflow stayed where it was, in the wires that cross the south band.
 global_placement \
     -incremental \
     -density [expr { $::env(PLACE_DENSITY) - 0.06 }] \
     -overflow 0.05 \
     -routability_driven \
+    -routability_target_rc_metric 0.75 \
+    -routability_inflation_ratio_coef 1.5 \
     -timing_driven
 
 estimate_parasitics -placement
