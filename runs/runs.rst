@@ -193,6 +193,70 @@ rest on a typical-only model and are estimates.
      - n/a (26 nets routed among held wiring)
      - 0
      - 16,750
+   * - `21 <run-21.rst>`_
+     - GDS, revision 2 from the sources with release 1.3's flow
+     - +5.9 (flow)
+     - 0
+     - +8.7 (flow)
+     - 868
+     - 0
+     - 16,585
+   * - `22 <run-22.rst>`_
+     - GDS, spare flip-flops on leaves, gated roots at ``BUFx4f``
+     - +5.3 (flow)
+     - 0
+     - +9.3 (flow)
+     - 902
+     - 0
+     - 16,362
+   * - `23 <run-22.rst>`_
+     - GDS, gated roots matched in arrival
+     - +9.1 (flow)
+     - 0
+     - n/a
+     - 690
+     - 0
+     - 16,336
+   * - `24 <run-24.rst>`_
+     - GDS, threshold recovery in the ECO stage
+     - +8.8 (flow)
+     - 0
+     - +8.3 (flow)
+     - 690
+     - 0
+     - 16,336
+   * - `25 <run-25.rst>`_
+     - GDS, scan chains in clock-tree order
+     - +9.4 (flow)
+     - 0
+     - +8.3 (flow)
+     - 858
+     - 0
+     - 16,272
+   * - `26 <run-26.rst>`_
+     - GDS, placement at the placer's routability strength
+     - +7.9 (flow)
+     - 0
+     - +8.3 (flow)
+     - 637
+     - 0
+     - 16,223
+   * - `27 <run-27.rst>`_
+     - GDS, placement on the global router's congestion (overflow missed)
+     - n/a
+     - n/a
+     - n/a
+     - 1,057
+     - n/a
+     - n/a
+   * - `28 <run-27.rst>`_
+     - floorplan, minimum-width pads in the rail stacks (grid check failed)
+     - n/a
+     - n/a
+     - n/a
+     - 637 (M4 and M6 alone)
+     - n/a
+     - n/a
 
 The whole sign-off runs, each with a record of its own, are listed below,
 with the Welford pipeline sweep that set the write distance and queue depth
