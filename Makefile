@@ -277,6 +277,7 @@ id:
 # The function checks beside the flow through the ECO stage with its checks,
 # the spare check, the scan shift simulation and the proof of its netlist
 ci:
+	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
 	wait $$function; function_status=$$?; \
