@@ -101,9 +101,11 @@ are settled as the pomelo-psa interface now specifies.
      - Covered by
    * - 1
      - Abort or APB reset during readout
-     - No packet before the header is offered. After it, the packet completes, STATUS stays busy
-       (even after an APB reset) and arms fail until the last beat. An aborted path re-arms at once.
-     - Bench runs abort and reset_apb
+     - No packet when the abort is taken up to the cycle of the grant. Once the path has committed
+       to its packet, the packet completes, STATUS stays busy (even after an APB reset) and arms
+       fail until the last beat. An aborted path re-arms at once.
+     - Bench runs abort and reset_apb, and the grant-abort bench (aborts from one cycle before to
+       five after the grant)
    * - 2
      - Stale done after a second arm
      - The APB copy takes busy 1, done 0 and counts 0 at the arm and ignores older snapshots.
@@ -573,8 +575,9 @@ held.
        the grant in state SEND, and a window aborted in STREAM drops its request, which
        withdraws the grant. Section 14.1 now states this handshake of release 1.3, which
        revision 2 does not change, and 3.9 cites it.
-     - Abort run of the patched bench (aborts 100 cycles after the measurement ends); an abort
-       in the grant cycle itself is not simulated, which stays listed
+     - Abort run of the patched bench (aborts 100 cycles after the measurement ends). From
+       release 1.5 the grant-abort bench places aborts in each cycle from one before to five
+       after the grant (section 8)
    * - R5
      - Section 13.5 did not say whether a module with used spares still counts for other
        registers' distance, and section 14 gave no result for the spare check, LVS or the
@@ -585,3 +588,115 @@ held.
        that the change's sign-off runs.
      - Spare check with the used list in CI and ``make signoff``, LVS and scan shift on the
        ECO layout (S17)
+
+==================================
+8  Review of the recovery plan
+==================================
+
+The recovery of release 1.5 (specification, section 15, with the changes it
+makes to sections 9.1, 10.5, 11.1 and 12) was worked through by a reviewer
+who had no part in it and had only the requirements and the specification,
+after the trial runs and before the run of record. The reviewer recomputed
+the tables of section 15 and worked the cases that the recovery could
+break: a threshold or size change that takes hold or slew past its limit at
+the other corner or mode, a tree change that moves port registers or bank
+interface registers, a scan order that breaks the chain list or the spare
+flip-flops' use, a placement that moves a slice or a spare module, a stage
+that leaves the layout unequal to the RTL, and a power figure that rests on
+an activity the workload does not give.
+
+The cases that held were hold and slew of the threshold recovery (LVT only
+slows a cell, and a swap over the slew limit is taken back), setup in shift
+mode (10 ns against 714 ps), the slow view's period, the SLVT limit of the
+specification, the IR drop at a lower power, the slices and spare modules,
+which stay fixed, the region densities at the recovered area, the chains'
+clock domains and gated scan outputs, equivalence (no measure changes
+logic), and the SRAM power, which no measure claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gated root taken down to ``BUFx2`` arrives up to 11 ps early, so the 2 ps rule did
+       not hold as written. A gate over port registers would then take them off their mean,
+       and one over an address register would cut the banks' clock lead of about 47 ps at FF
+       under the 40 ps of section 11.1.
+     - Serious
+     - A gate keeps its root when one of its flip-flops is a port register or drives a bank
+       input (1,417 registers in the run of record), and section 15.4 states that the other
+       roots take the buffer nearest in arrival, most arriving up to 10 ps early at SS. The
+       port registers' balance is made after the roots, and the timing repair after the tree
+       sees them where they arrive.
+     - Sign-off clocks (port skew) and slack at SS and FF in both modes, the project's port
+       skew and clock slew checks at every corner and mode (run of record)
+   * - R2
+     - A spare flip-flop hung on a leaf of its path's gate loses an arm's clear while the
+       gate is closed, so a new control bit made from it fails. Moving its clock to an ungated
+       leaf in metal parts its shift links at the root, and a metal-only change cannot add
+       the hold buffers that this needs.
+     - Serious
+     - The measure is withdrawn. The spare flip-flops stay on the ungated root as in release
+       1.3 (section 13.4), at the cost measured in 15.4.
+     - Spare check of the run of record, scan shift simulation
+   * - R3
+     - A spare flip-flop hung on the nearest leaf could land on a port register's leaf or on
+       a bank pair's clock net, which is clocked 47 to 85 ps ahead of the registers.
+     - Moderate
+     - Withdrawn with R2.
+     - As R2
+   * - R4
+     - The new chain order could split a synchronizer at a cut, since the cuts are fixed to
+       within one flip-flop, or put another flip-flop between its stages.
+     - Moderate
+     - None in the design: the reorder walks each synchronizer as one item in stage order, moves
+       it whole across a cut and fills the gap with plain flip-flops, and stops the flow on a
+       split, out-of-order or last-stage synchronizer or an unbalanced cut. Each of these
+       checks was seen to fail on a planted fault in a copy of the script.
+     - The reorder's own checks in every run, the floorplan check's chain lengths and the scan
+       shift simulation through every chain (run of record)
+   * - R5
+     - The trials' start, run 21, does not reproduce S16 (918,000 against 988,477 um of wire,
+       19.5 against 20.9 mW of clock), so the targets cannot rest on the trials' relative
+       gains, and no trial gave an overflow under 500 tracks.
+     - Moderate
+     - Section 15.4 gives run 21's own figures as the trials' start and names the power check
+       as the sign-off's on the workload. The targets are judged on the run of record alone,
+       and a target missed after three attempts stays listed with its figure and cause.
+     - Sign-off goals and ``make check-recovery`` on the run of record
+   * - R6
+     - The slow-corner step after the threshold recovery swaps cells back to SLVT, which makes
+       them faster, and hold at FF and in shift mode was not timed again in the flow.
+     - Moderate
+     - A last step times the final database at both corners with the extracted wires, shift
+       paths included, and stops the flow on a negative setup or hold slack.
+     - The final timing step of every run, sign-off hold at SS and FF in both modes
+   * - R7
+     - Output port hold buffers rose from 4 in S13 to 70 in S16, and section 15.2 gave no
+       cause.
+     - Moderate
+     - None in the design: the trial runs of release 1.5 have 1 to 11 such buffers, so the 70
+       belong to release 1.3's placement. Section 15.2 says so.
+     - Hold buffer classes of the run of record
+   * - R8
+     - Figures: the groups of 15.1 and the classes of 15.2 did not add up to their totals, 11.1
+       and 15.1 counted 649 and 680 gates, the skew of 15.2 was more than 5% OCV can give at
+       FF, the port registers' late clock used the SS insertion, the spares were counted for
+       S13 too, and section 10.1 gave 4 points of growth after the freeze.
+     - Minor
+     - The missing rows are added (remapped gates, port buffers and spare gates, and chains
+       that end at both kinds of pin), 678 inferred gates are named, the skew is the spread of
+       arrivals with the OCV below the common cell, the late clock is about 10 ps at FF, the
+       spares are S16's alone, and 10.1 gives the growth of the run of record.
+     - Section 15 and 10.1 as now written
+   * - R9
+     - Spare flip-flops hung after the tree could be resized by repair, which fails the spare
+       check.
+     - Minor
+     - Withdrawn with R2: on the root the tree builder needs them free, as before.
+     - Spare check of the run of record

@@ -244,11 +244,13 @@ inverted output only, so each position inverts the shifted bit. The scan
 outputs are 0 in ``func``, and the SRAMs are not in the chains.
 
 The chains are stitched at placement. Once the clock tree is built, the
-flip-flops of each chain are put in order by clock leaf, because a shift
-path between two leaves needs hold buffers for their skew at FF. Each chain
-keeps its flip-flops, its ports and its first and last flip-flop, and the
-lengths above are those of the reordered chains. The layout writes the order
-of every chain with its positions (``scan_chains.txt`` in the flow results).
+core_clk flip-flops are dealt out again among chains 0 to 14 in the order of
+the tree, so that a shift path seldom joins two leaves, which would need
+hold buffers at FF (from release 1.5, pomelo-psa specification, section
+9.1). The lengths above are those of the final chains, and the first and
+last flip-flop of a core chain can lie anywhere in the core. The layout
+writes the order of every chain with its positions (``scan_chains.txt`` in
+the flow results).
 
 =================
 9  Power feed

@@ -414,8 +414,8 @@ snapshot taken in core cycle t + k + 54 or later holds it. The arm clears the
 flag in the cycle in which the core accepts it, with the other status
 fields, and a core reset clears it at edge 4 of the reset.
 
-In revision 2 the packet's header carries the flag as bit 16 (pomelo-psa
-interface document, section 5.2). The results unit copies it, with W, N and
+The packet's header carries the flag as bit 16 (pomelo-psa interface
+document, section 5.2). The results unit copies it, with W, N and
 MISSED, at the edge at which it grants the port to a requesting path, that
 is, in a cycle in which the port is free and the path's registered request
 is 1. The window raises its request only in state STREAM, which it enters
@@ -438,10 +438,14 @@ A core reset clears the flag and frees the port at edge 4 of the reset. At
 the grant the window has been in STREAM for at least one cycle, and it stays
 in STREAM and SEND until its packet has gone, so no saturation of the
 measurement reaches the flag after the grant, and the header's bit equals
-the flag that a STATUS read showing done 1 returns. An abort in STREAM
-before the window takes the grant withdraws it (section 14.1), so a header
-copied from an aborted measurement is never offered, and the next grant
-copies the header again.
+the flag that a STATUS read showing done 1 returns.
+
+The grant is a proposal. The window takes it by going from STREAM to SEND,
+and the results unit offers the header only after it has seen SEND. An
+abort in STREAM before the window takes the grant sends the window to IDLE
+and drops its request, and the results unit then withdraws the grant. A
+header copied from an aborted measurement is therefore never offered, and
+the next grant copies the header again.
 
 ======================
 4  Welford recurrence
@@ -588,9 +592,9 @@ The map, the fields and the outcome of each access are given in the
 pomelo-psa interface document, section 4.
 
 Each completed measurement gives one packet on the results port. It opens
-with a header beat that holds a fixed marker, the path, W, N and the missed
-triggers, and continues with two beats per point, the amplitude half and the
-phase half of the point's state word. The paths are served in turn, one whole
+with a header beat that holds a fixed marker, the path, W, N, the saturation
+flag and the missed triggers, and continues with two beats per point, the
+amplitude half and the phase half of the point's state word. The paths are served in turn, one whole
 packet at a time, and a path reports done when the last beat of its packet
 has been accepted. The layout is given in the pomelo-psa interface document,
 section 5.
@@ -724,10 +728,19 @@ gated by ``scan_en_i`` and are 0 in ``func`` mode. The SRAMs are
 not in the chains.
 
 The chains are stitched by placement, before the clock tree exists. Once the
-tree is built, the flip-flops of each chain are put in order by clock leaf,
-because a shift path between two leaves needs hold buffers for their skew at
-the fast corner. Each chain keeps its flip-flops, its ports and its first and
-last flip-flop.
+tree is built, the core_clk flip-flops are dealt out again among chains 0
+to 14 in the order of the tree, because a shift path between two leaves
+needs hold buffers at the fast corner for the on-chip variation of the
+clock paths below their last common cell. The tree is walked depth first
+from ``clk_i`` through its buffers and clock gates, and at each net the
+nearest leaf or subtree is taken next, so that the flip-flops of one leaf,
+and the leaves of one parent, are consecutive. Within a leaf the flip-flops
+are taken nearest first. The sequence is cut into 15 chains that differ in
+length by at most one flip-flop, and each part goes to the chain whose ports
+give the shortest wire to its first and last flip-flop. The stages of a
+synchronizer stay together and in order in one chain, and no chain ends on
+a first stage. Chain 15 keeps its flip-flops and its first and last
+flip-flop, and is put in order by leaf.
 
 9.2  Clock gating
 -----------------
@@ -815,9 +828,10 @@ freeze it was fixed from the first synthesis (87,703 cells, 13,313 um^2 of
 standard cells, with plain flip-flops) and 270 um^2 of taps and end caps:
 (14,045 + 13,313 + 270) / 0.62 = 44,561 um^2, which on sides that are
 multiples of 2.16 um gives a core of 298.08 x 149.04 um (552 rows) at 62.2%
-and a die of 302.40 x 153.36 um. The scan flip-flops, the clock tree and
-repair add about 4 points after the freeze, which the density rule of
-section 10.3 holds region by region.
+and a die of 302.40 x 153.36 um. The scan flip-flops, the clock tree,
+repair and the spare cells add about 6 points after the freeze (68.7% in
+release 1.5's run of record, S22), which the density rule of section 10.3
+holds region by region.
 
 10.2  Macros
 ------------
@@ -960,7 +974,8 @@ section 3.9 are left to the placer as well, and those of the halfband and
 the aligner are named outside the ``_q`` pattern so that the slice script
 does not take them. A register wider than the 116 rows of a band (the
 Welford unit's 128-bit words) takes two bits to a row. The placer puts the
-remaining logic around the slices. After routing, each scripted register
+remaining logic around the slices, with its routability rounds at their
+default strength (section 15.3). After routing, each scripted register
 must lie within 1 um of its scripted site, as measured by the project's
 slice check.
 
@@ -978,7 +993,14 @@ path's registers (about 8,440), so that its subtree is balanced by
 construction across the path's datapath. Its output also drives the path's eight banks,
 through a branch buffer beside the gate and one buffer for each pair, which
 are added after the tree so that the builder does not balance the banks
-against the registers. The targets below apply at all corners.
+against the registers. The builder starts each gated net with a root
+buffer of its largest size and drives every leaf with a ``BUFx12`` at
+least. A root buffer that drives only flip-flops, eight or fewer, and a
+leaf buffer that drives twelve or fewer, is then taken down to the smallest
+buffer that keeps their arrival within 2 ps of the built tree's. Where none
+does, a leaf stays as built, and so does a root over a port register or a
+register that drives a bank input, while any other root takes the buffer
+that comes nearest (section 15.4). The targets below apply at all corners.
 
 =====================================  ==============================================
 Target                                 Value
@@ -1255,8 +1277,9 @@ about 26 ps. The LVT scan flip-flop gives about
 
 No combinational path runs from one SRAM output to an SRAM input in one
 cycle, and all outputs but ``apb_prdata_o[4]`` are registered. That bit is
-the OR of the read data register and a one-bit register that holds bit 4
-of the ID or the saturation flag of a STATUS read. The OR fits well within
+the OR of the read data register and a one-bit register that holds the
+saturation flag of a STATUS read and 0 for every other access. The ID's
+revision comes from the read data register. The OR fits well within
 the 5 ns of the APB output budget. The SRAMs have a typical-only model
 (read 218 ps, setup and hold 50 ps), which is derated by 10% to a read of
 240 ps and setup and hold of 55 ps at both corners. All SRAM figures in this
@@ -1641,3 +1664,230 @@ tie nets, ``_0749_`` and ``_0524_``), 4 tapped nets that keep their wiring,
 and ``net127``, whose tie cell loses its only load. Since every other wire is
 held, no neighbour is expected to move, and the change's goal for rerouted
 nets is 27.
+
+==========================================
+15  Recovery of power and area
+==========================================
+
+Release 1.5 lays revision 2 out again from the sources, on the outline,
+pins, digitizer pin order, limits and spare modules of release 1.3, at the
+same 1.4 GHz. Release 1.3 lost power, area and wire against release 1.2
+when revision 1 was laid out again. This section finds where from the
+layouts and sign-off reports of both releases, and derives the measures and
+the targets of the respin. The RTL stays as it is.
+
+15.1  Power
+-----------
+
+The sign-off reads power at the typical corner on the workload run, whose
+activity sets every figure here, so a gain on a gate that the workload
+seldom opens counts only as often as it opens. The clock power is that of
+every cell with a clock at its output, the tree buffers and the clock
+gates, with the switching of the nets that they drive. The register clock
+pins' internal power counts as sequential. The split below comes from the
+per-cell power of S16 (release 1.3) and S13 (release 1.2). The register
+clock pins are split off with the energy per clock edge of the registers
+whose data never toggles in the workload, so that row is an estimate.
+Figures are in mW.
+
+==============================================  =======  =======  =======
+Group                                           S16      S13      Change
+==============================================  =======  =======  =======
+SRAMs (Liberty and the specification's)         119.41   119.42   -0.01
+Clock tree buffers                              20.27    17.54    +2.74
+Clock gates                                     0.64     0.67     -0.03
+Register clock pins (estimate)                  22.97    22.69    +0.27
+Registers, other                                11.68    11.71    -0.03
+Synthesized logic                               19.98    19.42    +0.55
+Repair buffers                                  4.44     3.57     +0.86
+Hold buffers                                    0.69     0.67     +0.02
+Remapped gates, port buffers, spare gates       0.50     0.45     +0.05
+Total                                           200.56   196.14   +4.42
+Leakage (within the rows above)                 2.51     2.43     +0.07
+==============================================  =======  =======  =======
+
+Most of the loss is in the tree, which has 1,186 leaf buffers in S16
+against 925, and 839 branch buffers against 783. The 136 spare flip-flops,
+which S13 lacks, hang on the ungated root, and it grew from 34 to 77 leaves
+to reach the modules. Every one of the 678 inferred clock gates drives its
+registers through a root buffer of the tree's largest size (``BUFx24``),
+although 622 of them serve eight flip-flops or fewer. The logic and the
+repair buffers follow the longer wires of 15.3. By unit, the paths' own
+logic changed by at most 0.2 mW each (the Welford units +0.11 and +0.20
+mW), the results unit by +0.08 mW, and the spare modules draw 0.24 mW, all
+in the clock pins of their flip-flops.
+
+15.2  Hold buffers
+------------------
+
+The hold buffers of the flow's repair are counted by name in the final
+layout and classed by the pins that each chain of them drives. The skew is
+the capture clock less the launch clock on the worst hold path at FF, with
+OCV and the common-path credit.
+
+================================  =======  =======  ===============
+Chain ends at                     S16      S13      Median skew S16
+================================  =======  =======  ===============
+Register D pin                    1,587    1,313    44.8 ps
+Scan input                        1,451    940      36.8 ps
+Output port                       70       4        n/a
+Gate input                        58       76       not timed
+Scan input or D, and a gate       40       10       n/a
+Total                             3,206    2,343
+================================  =======  =======  ===============
+
+Every shift path that needed a buffer joins two leaves. The chains were
+stitched as strips before the tree existed, so a leaf of up to 30 um spans
+two strips, and the chains crossed 1,973 times between leaves. The skew
+that the hold check sees on such a link is the spread of arrivals across
+the tree (up to about 20 ps at FF between leaves) and the 5% OCV of the
+clock paths below the last common cell, which grows the higher the two
+leaves part. 422 of the held links part at the root of the tree, between
+the two paths' gates or between a gate and the ungated tree. The spare
+flip-flops' own shift paths took 76 buffers. Of the D pins, the 148
+digitizer port registers take about 4 buffers each at FF, because the input
+arrives at the port registers' mean clock while their own clock is taken
+late by 5% of its insertion, about 10 ps at FF, on top of the 8 ps of hold
+uncertainty and the flow's 8 ps margin. The other D-pin buffers lie on short
+paths inside a unit, mostly the Welford and aligner pipelines. The 70 output
+port buffers of S16 are not a trend: the trial runs of 15.4 have 1 to 11.
+
+15.3  Wire
+----------
+
+Release 1.3 routed 988,477 um against 883,701 um. Release 1.2 kept release
+1.1's placement, so the difference is a new placement of almost the same
+netlist. The routed length of each net was summed from both layouts and
+grouped by the unit that drives it, through repair buffers.
+
+=======================================  =======  =======  ========
+Driver                                   S16 um   S13 um   Change
+=======================================  =======  =======  ========
+Path 1 Welford unit                      293,722  253,945  +39,777
+Path 0 Welford unit                      247,111  243,454  +3,657
+Digitizer inputs, through repair         70,992   51,351   +19,641
+Clock tree                               40,781   31,937   +8,844
+Aligners                                 75,927   67,136   +8,791
+Results unit                             30,100   21,464   +8,636
+Other units                              229,844  214,414  +15,430
+Total                                    988,477  883,701  +104,776
+=======================================  =======  =======  ========
+
+The placement around the slices (section 10.5) runs routability-driven, with
+cells inflated from 75% of the estimated routing capacity and up to five
+times their size. In the placement log of release 1.3 these rounds took
+the estimated wire from 849,000 to 906,000 um, while the global-route
+overflow stayed where path 0's Welford words run along the south band
+under reference pair B and state pairs 2 and 3: 841 tracks against 436,
+and there the band's cells are less dense than in release 1.2. The
+overflow lies on horizontal gcell edges in columns at the power grid's
+rail stacks, where the stacks' pads on M4 and M6 take tracks, and the
+global router reports that every such edge still has free tracks beyond
+the capacity that its layer adjustments hold back. The inflation therefore
+lengthens every net but does not reach the cause of the overflow.
+
+15.4  Measures
+--------------
+
+The measures below follow from 15.1 to 15.3. Each keeps the slices, the
+spare modules and their sites, the outline, the pins and the pin order. The
+gains were measured in trial runs of the flow on revision 2, each against
+the run before it, with the sign-off's power check on the workload for the
+power figures. Run 21, the flow of release 1.3 on revision 2, is their
+start: 198.1 mW, 19.47 mW of clock, 923,710 um of wire, 868 tracks of
+overflow, 2,911 hold buffers and 17.0% SLVT. It does not reproduce S16's
+figures, since a new placement of a slightly different netlist moves them
+(15.3), and the targets of 15.5 are therefore judged on the run of record
+alone.
+
+======================================  ==========================================  ====================================
+Measure                                 Cause (15.1 to 15.3)                        Gain in the trial runs
+======================================  ==========================================  ====================================
+Gated roots sized to their load         A ``BUFx24`` that drives eight flip-flops   Root buffers' power 2.06 to 0.50 mW
+(11.1)                                                                              (run 25, 623 roots)
+Small leaves sized to their load        A ``BUFx12`` that drives a few flip-flops   Power 196.10 to 195.15 mW (runs 29
+(11.1)                                                                              and 30, 211 leaves)
+Scan chains dealt out in tree order     Shift paths across leaves that part high    Scan-input hold buffers 1,338 to
+after the tree is built (9.1)           in the tree                                 144, all 2,594 to 1,625 (run 25)
+Routability swelling from 75% of        Inflation that lengthens nets without       Routed wire 925,192 to 890,738 um
+capacity, coefficient 1.5 (10.5)        reaching the overflow                       (runs 25 and 31)
+Threshold recovery on the routed        SLVT left on paths that have slack          SLVT 21.4% to 7.4% (run 24)
+database (12)
+======================================  ==========================================  ====================================
+
+A root that drives only flip-flops, eight or fewer, gets the smallest
+buffer whose arrival at those flip-flops stays within 2 ps of the built
+tree's. No buffer of the kit is as slow as the ``BUFx24`` into so small a
+load, so most roots would arrive early. A root over a port register or a
+register that drives a bank input is therefore taken down only on such a
+match, because the port registers' balance and the banks' clock lead (11.1)
+are set by the tree as built. Every other root takes the buffer that comes
+nearest, most of them ``BUFx2``, up to 11 ps early at SS. The timing repair
+after the tree sees them where they then arrive, the port registers'
+balance is made after them, and the clock slew and port skew checks of the
+final layout hold them to their limits. A leaf buffer of twelve flip-flops
+or fewer is taken down only on a match within 2 ps.
+
+The threshold recovery runs in the ECO stage on extracted parasitics, after
+its setup and hold repair. Every SLVT cell outside the tree whose worst path
+has 15 ps of setup slack or more by the flow's timing at SS is taken to its
+LVT twin, from the most slack down, and a swap that leaves its worst path
+under 15 ps or its output over the slew limit is taken back. LVT is slower
+at both corners, so hold only gains. The twins share footprints and pins,
+so no wire changes. The step that follows times the slow corner alone,
+as the slow timing view is written, and may swap a few cells back to SLVT
+where a path misses there. Since that makes cells faster, a last step
+times the final database at both corners with the extracted wires, shift
+paths included, and stops the flow on a negative setup or hold slack.
+
+The placer's own routability strength, which swells cells from 100% of the
+estimated capacity, routed 881,918 um (run 26), but left two band stretches
+at 65.2 and 65.4% against the floorplan's 65%. Swelling from 75% with a
+coefficient of 1.5 keeps every stretch within 65% (run 31).
+
+Two further measures were tried and left out. Hanging the spare flip-flops
+on the nearest leaf after the tree saved tree cells, but a spare bit on a
+path's gate would lose an arm's clear while the gate is closed, and moving
+its clock in metal later would part its shift links at the root (pomelo-psa
+design review, section 8). The spare flip-flops therefore stay on the ungated
+root. Placement routability on the global router's own congestion, and
+narrower rail stacks on M4 and M6, were tried against the overflow and did
+not lower it (runs 27 and 28).
+
+15.5  Targets
+-------------
+
+The respin's targets are listed below with the figures of both releases.
+Where the sign-off reports the figure, the target is a goal of the block's
+sign-off configuration. The others are checked by the project's own script
+(``make check-recovery``) on the final layout. Every target of the
+specification holds as well.
+
+===========================  ===========  ===========  ==========  ================================
+Figure                       S16 (1.3)    S13 (1.2)    Target      Measured by
+===========================  ===========  ===========  ==========  ================================
+Power, workload run          200.6 mW     196.1 mW     196.0 mW    Sign-off goal ``power_mw``
+Clock power                  20.9 mW      18.2 mW      19.0 mW     Sign-off goal ``clock_power_mw``
+Standard-cell area           16,750 um2   16,322 um2   16,450 um2  Sign-off goal ``cell_area_um2``
+Routed wire                  988,477 um   883,701 um   900,000 um  Sign-off goal ``wire_length_um``
+Hold buffers                 3,206        2,343        2,400       Own check
+SLVT share of cells          24.1%        18.0%        20%         Own check (specification: 35%)
+Global-route overflow        841          436          500         Own check, before routing
+Slow view's minimum period   706.5 ps     707.6 ps     714 ps      ``make views-check``
+===========================  ===========  ===========  ==========  ================================
+
+15.6  Slack
+-----------
+
+Release 1.3 signed off with +20.1 ps of setup at SS. The threshold
+recovery spends slack only where a path keeps 15 ps by the flow's timing,
+which reads the datapath 10 to 15 ps worse than the sign-off does (release
+1.3: +5.1 ps in the flow's last step against +20.1 ps at sign-off), so it
+slows no path below the worst one. The run of record (S22) signs off with
++4.4 ps at SS. Its worst path does not come from the recovery: it runs from
+a digitizer input into its port register, behind the four hold buffers that
+pad the input at FF (15.2), with the port register clocked early against
+the ports' reference. Those paths read alike in the flow and the sign-off,
+and release 1.3 padded them with 454 hold buffers against 512 here. The slow view's minimum
+period stays under 714 ps, since the slow-corner step holds the view's
+worst slack at 5 ps or more.

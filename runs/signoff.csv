@@ -3,19 +3,19 @@ pomelo_psa,bench_cycles,3588
 pomelo_psa,bench_points_per_cycle,1
 pomelo_psa,bench_workload_end_ns,2094.9
 pomelo_psa,bench_workload_start_ns,502.7
-pomelo_psa,cell_area_um2,16750.3
+pomelo_psa,cell_area_um2,16248.4
 pomelo_psa,core_area_um2,44425.8
 pomelo_psa,die_area_um2,46376.1
 pomelo_psa,excepted_endpoints,552
 pomelo_psa,exceptions,11
-pomelo_psa,hold_slack_ns,0.007252
+pomelo_psa,hold_slack_ns,0.007725
 pomelo_psa,max_delays_ns,0.714
 pomelo_psa,period_ns,0.714
-pomelo_psa,power_mw,200.558
-pomelo_psa,setup_slack_ns,0.020102
-pomelo_psa,synth_cells,88157
-pomelo_psa,timed_endpoints,91516
-pomelo_psa,wire_length_um,988477
+pomelo_psa,power_mw,195.079
+pomelo_psa,setup_slack_ns,0.004356
+pomelo_psa,synth_cells,87963
+pomelo_psa,timed_endpoints,91868
+pomelo_psa,wire_length_um,890833
 pomelo_psa_eco1,bench_cycles,3588
 pomelo_psa_eco1,bench_points_per_cycle,1
 pomelo_psa_eco1,bench_workload_end_ns,2094.9
