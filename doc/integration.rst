@@ -234,12 +234,12 @@ The block has 16 scan chains, listed below. Chain c runs from
 ==========  ================================  ==============  ========
 Chains      Clock                             Flip-flops      Run
 ==========  ================================  ==============  ========
-0 to 14     ``core_clk`` (``clk_i``)          1,438 each      run 15
-15          ``apb_clk`` (``apb_pclk_i``)      237             run 15
+0 to 14     ``core_clk`` (``clk_i``)          1,448 each      run 31
+15          ``apb_clk`` (``apb_pclk_i``)      242             run 31
 ==========  ================================  ==============  ========
 
 Shift runs at 100 MHz on both clock ports with ``scan_en_i`` = 1, so the
-longest chain loads in 1,438 cycles (14.4 us). Every scan flip-flop has an
+longest chain loads in 1,448 cycles (14.5 us). Every scan flip-flop has an
 inverted output only, so each position inverts the shifted bit. The scan
 outputs are 0 in ``func``, and the SRAMs are not in the chains.
 
@@ -725,4 +725,110 @@ Power on the workload run      200.6 mW             200.6 mW             S18
 Wire length                    989,094 um           988,477 um           S18
 Placed cells                   103,033              103,033              S18
 Slow view's minimum period     706.5 ps             706.5 ps             views
+=============================  ===================  ===================  ========
+
+=====================================================
+17  Release 1.5: revision 2 laid out from the sources
+=====================================================
+
+Release 1.5 is revision 2 laid out again from the sources for the next
+base-layer tape-out, on the outline, pins, digitizer pin order, limits and
+spare modules of release 1.3, with the power and area that release 1.3 lost
+against release 1.2 won back (pomelo-psa specification, section 15). Its
+function and ID are release 1.4's: the saturation flag in bit 16 of the
+packet header, and the ID 0x5053_4122 (0x5053_4121 with one path). Software
+for release 1.4 holds unchanged. The figures of this section come from the
+sign-off run of record (S22) and the release build (release 1.5 run
+record).
+
+17.1  Masks and views
+---------------------
+
+Every mask is new: the cells are placed, clocked and routed again, so no
+layer of release 1.3 or 1.4 carries over. Every view is renewed from the new
+layout by ``make views``, as listed below.
+
+===========================  ===================================================
+View                         Change against release 1.4
+===========================  ===================================================
+``pomelo_psa.gds``           New layout
+``pomelo_psa.v``             New netlist of the same function; revision 2's
+                             logic is synthesized rather than made of spares
+``pomelo_psa.spef``          New, extracted from the new layout
+``pomelo_psa_slow.lib``,     New timing models of the same pins
+``pomelo_psa_fast.lib``
+``pomelo_psa.sdc``           Same constraints
+``pomelo_psa_slices.txt``,   New slice sites, by the same script and rule
+``slices.tcl``
+``pomelo_psa_spares.txt``    68 modules at new sites, all free, with each
+                             spare flip-flop's clock gate named
+``pomelo_psa.lef``           Unchanged: equal byte for byte to the committed
+                             abstract
+Digitizer pin order          Unchanged: equal to the committed order
+===========================  ===================================================
+
+The scan chains are dealt out again in the order of the clock tree (section
+8), so a chain's first and last flip-flop and its members differ from
+release 1.4's, while the ports, the chain count and the lengths (1,448 on
+each core chain, 242 on the APB chain) stay. A test program must take its
+chain order from the new layout's ``scan_chains.txt``.
+
+17.2  Power for the chip's budget
+---------------------------------
+
+The block draws 195.1 mW on the workload run, against 200.6 mW in
+releases 1.3 and 1.4. The figure rests on the testbench's sustained
+workload, both paths measuring back to back windows at one point per
+cycle, at the typical corner with the activity of a run without cell
+delays, so glitch power is left out. 119.4 mW of it is the SRAMs, taken as
+their Liberty power plus the specification's 3 mW for each 256x32 and 6 mW
+for each 256x128 bank, and is an estimate. Leakage is 2.29 mW at the
+typical corner. The static drop from the bump points is listed below; the
+chip's grid down to the bumps comes on top of it, as in section 9.
+
+===============================  ============================  ========
+Figure                           Value                         Run
+===============================  ============================  ========
+Power on the workload run        195.1 mW                      S22
+Clock power (tree and gates)     17.4 mW                       S22
+Leakage, typical corner          2.29 mW                       S22
+Static drop, VDD                 13.1 mV (1.87%)               S22
+Static drop, VSS                 12.9 mV (1.85%)               S22
+===============================  ============================  ========
+
+17.3  Spares
+------------
+
+The 68 spare modules stand at the sites that the same script finds on the
+new placement, each with its 16 cells, and every register lies within
+34.7 um of a complete module (the limit is 43 um). The spare
+flip-flops stay on the ungated tree of their clock, 134 on ``core_clk`` and
+2 on ``apb_clk``, and every spare cell is free.
+
+17.4  Abstract and pin order
+----------------------------
+
+The abstract and the digitizer pin order that ``make views`` writes from
+the new layout equal the committed ones byte for byte, which the sign-off's
+rebuilt check confirms (S22). The block's outline, pins and supply pins
+on M9 are those of release 1.3.
+
+17.5  Figures
+-------------
+
+The figures of release 1.5 are listed below, with release 1.4's beside
+them. Timing is at the sign-off's corners with 5% OCV.
+
+=============================  ===================  ===================  ========
+Figure                         Release 1.5          Release 1.4          Run
+=============================  ===================  ===================  ========
+Setup slack, func, SS          +4.4 ps              +20.1 ps             S22
+Setup slack, func, FF          +111.0 ps            +121.5 ps            S22
+Hold slack, FF                 +7.7 ps              +7.3 ps              S22
+Hold slack, SS                 +22.7 ps             +23.1 ps             S22
+Slow view's minimum period     706.9 ps             706.5 ps             views
+Port-register skew             12.0 ps              12.0 ps              checks
+Power on the workload run      195.1 mW             200.6 mW             S22
+Standard-cell area             16,248 um2           16,750 um2           S22
+Placed cells                   99,805               103,033              S22
 =============================  ===================  ===================  ========

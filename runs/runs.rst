@@ -257,6 +257,30 @@ rest on a typical-only model and are estimates.
      - 637 (M4 and M6 alone)
      - n/a
      - n/a
+   * - `29 <run-29.rst>`_
+     - GDS, the review's fixes (spares on the root, roots kept, last timing)
+     - +3.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 767
+     - 0
+     - 16,323
+   * - `30 <run-29.rst>`_
+     - GDS, small clock leaves taken down
+     - +6.7 (flow)
+     - 0
+     - +8.1 (flow)
+     - 539
+     - 0
+     - 16,287
+   * - `31 <run-31.rst>`_
+     - GDS, swelling from 75% (coefficient 1.5), run of record of release 1.5
+     - +4.4 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 847
+     - 0
+     - 16,248
 
 The whole sign-off runs, each with a record of its own, are listed below,
 with the Welford pipeline sweep that set the write distance and queue depth
@@ -390,4 +414,15 @@ with the Welford pipeline sweep that set the write distance and queue depth
      - both layouts at the release commit, with ``--release``
      - PASS
      - 31 and 31
+     - none; overflow open
+   * - `S21 <run-29.rst>`_
+     - run 29, ``pomelo_psa``
+     - FAIL
+     - 27
+     - rtl (Welford product registers unpaired), goals (196.1 mW), faults (floorplan
+       density), record (release 1.3's figures)
+   * - `S22 <run-31.rst>`_
+     - run 31, run of record of release 1.5, figures recorded
+     - PASS
+     - 30
      - none; overflow open
