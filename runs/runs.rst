@@ -426,3 +426,13 @@ with the Welford pipeline sweep that set the write distance and queue depth
      - PASS
      - 30
      - none; overflow open
+   * - `S23 <release-1.5.rst>`_
+     - run 31 at release commit 7df21d9
+     - PASS
+     - 31
+     - none; overflow open
+   * - `R1.5 <release-1.5.rst>`_
+     - run 31 at the release commit, with ``--release``
+     - PASS
+     - 31
+     - none; overflow open
