@@ -78,7 +78,7 @@ synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTHESIZE) $(SYNTH_DIR) constraints/func_1500.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/units.txt
 
@@ -101,7 +101,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(NETLIST) $(STAMPS)/floorplan.sha256
 	rm -f $(FLOW_RESULTS)/[1-6]_* $(FLOW_LOGS)/[1-6]_*
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/func_1500.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) floorplan
 	$(call WRITE_DEF,2_floorplan)
 
@@ -150,7 +150,7 @@ $(FLOW_RESULTS)/7_eco.gds: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	rm -f $(FLOW_RESULTS)/7_* $(FLOW_LOGS)/7_*
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco > /dev/null
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slow.tcl CORNERS=slow SCAN_ENABLE_FREE=0 \
-	    VIEWS_SDC=$(CURDIR)/constraints/views.sdc RUN_LOG_NAME_STEM=7_1_eco_slow > /dev/null \
+	    VIEWS_SDC=$(CURDIR)/constraints/views_1500.sdc RUN_LOG_NAME_STEM=7_1_eco_slow > /dev/null \
 	    || { tail -5 $(FLOW_LOGS)/7_1_eco_slow.log; exit 1; }
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing.tcl RUN_LOG_NAME_STEM=7_1_final_timing > /dev/null \
 	    || { grep '^final_timing' $(FLOW_LOGS)/7_1_final_timing.log; tail -5 $(FLOW_LOGS)/7_1_final_timing.log; exit 1; }

@@ -2,7 +2,8 @@
 # clocks.tcl : clocks, margins and clock crossings of both modes
 # ------------------------------------------------------------------------------
 
-# The mode file sets core_period and apb_period (ps) before sourcing this file.
+# The mode file sets core_period and apb_period (ps) before sourcing this file,
+# and grade_period, the functional core period of its speed grade.
 
 # ------------------------------------------------------------------------------
 # core_clk
@@ -52,8 +53,10 @@ foreach macro {fakeram7_256x32 fakeram_256x128} {
 
 # Configuration and status cross as held words qualified by a request that
 # passes a three-flop synchronizer. One core period bounds each word's wires,
-# well inside the two destination cycles before the request is seen.
-set crossing_bound 714
+# well inside the two destination cycles before the request is seen. The
+# functional period of the grade serves in the shift mode too, because the
+# wires are the same.
+set crossing_bound $grade_period
 
 # Held configuration from the APB file into the core; the request synchronizer
 # makes the capture safe, so only the wire delay is bounded.

@@ -78,12 +78,12 @@ set_output_delay {*}$apb_outside  -min 0             [get_ports {scan_out_o[15]}
 
 # rst_ni is asynchronous and reaches only the first stages of three-flop
 # synchronizers. The bound keeps the pin-to-stage wire within one core period,
-# so every synchronizer sees an edge in the same cycle.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_ni]
+# so every synchronizer sees an edge in the same cycle of the grade's clock.
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_ni]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_ni]
 
 # apb_presetn_i is asynchronous in the same way and is bounded alike.
-set_max_delay 714 -ignore_clock_latency -from [get_ports apb_presetn_i]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports apb_presetn_i]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports apb_presetn_i]

@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
-# shift.sdc : scan shift mode, both clock ports at 100 MHz
+# shift.sdc : scan shift at 100 MHz, 1.4 GHz grade
 # ------------------------------------------------------------------------------
 
-set core_period 10000
-set apb_period  10000
+set grade_period 714
+set core_period  10000
+set apb_period   10000
 source constraints/clocks.tcl
 
 # ------------------------------------------------------------------------------

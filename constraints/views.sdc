@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# views.sdc : functional constraints for the hand-off timing views
+# views.sdc : hand-off view constraints at 1.4 GHz
 # ------------------------------------------------------------------------------
 
 # The port drivers are left out, because a timing model counts a driver's

@@ -46,7 +46,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # ------------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES = $(PROJECT)/build/synth/pomelo_psa.v
-export SDC_FILE            = $(PROJECT)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT)/constraints/func_1500.sdc
 
 # The flow times shift paths too, for hold repair; sign-off holds the scan
 # enable in each mode by case analysis.
