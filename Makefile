@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares check-recovery test-scan test-reset-x test-reset-x-final ci picture function id bench-own ci-function ci-layout \
+        check-utilization check-spares check-grade test-scan test-reset-x test-reset-x-final ci picture function function-1500 id bench-own ci-function ci-layout \
         signoff views handoff FORCE
 all: final
 
@@ -182,7 +182,7 @@ check-route: $(FLOW_RESULTS)/5_route.def
 	python3 tools/check_route.py --reports $(FLOW_REPORTS) --logs $(FLOW_LOGS)
 
 checks: check-floorplan check-slices check-port-skew check-clock-slew check-vt-share check-utilization check-spares \
-        check-recovery
+        check-grade
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
@@ -211,9 +211,9 @@ check-vt-share: $(LAYOUT_GDS)
 check-spares: $(LAYOUT_GDS)
 	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/$(LAYOUT).def --config flow/config.mk
 
-# The respin's own figures: hold buffers, SLVT share and global-route overflow
-check-recovery: $(LAYOUT_GDS)
-	python3 scripts/check_recovery.py --def $(FLOW_RESULTS)/$(LAYOUT).def --grt-log $(FLOW_LOGS)/5_1_grt.log
+# The grade's own goal: hold buffers
+check-grade: $(LAYOUT_GDS)
+	python3 scripts/check_grade.py --def $(FLOW_RESULTS)/$(LAYOUT).def --grt-log $(FLOW_LOGS)/5_1_grt.log
 
 check-utilization: $(FLOW_RESULTS)/2_floorplan.def
 	python3 scripts/check_utilization.py --def $(FLOW_RESULTS)/2_floorplan.def --netlist $(NETLIST)
@@ -230,12 +230,19 @@ picture: $(LAYOUT_GDS)
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Both speed grades judge the one layout: 1.4 GHz and 1.5 GHz
+GRADES = pomelo_psa pomelo_psa_1500
+
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/pomelo_psa.toml --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)-early
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)-early-$$grade || exit 1; \
+	done
 
 # Timing and electrical checks alone, between layouts
 slack: $(FLOW_RESULTS)/7_eco.gds
-	signoff run signoff/pomelo_psa.toml --only slack,electrical --out $(SIGNOFF_OUT)-slack
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --only slack,electrical --out $(SIGNOFF_OUT)-slack-$$grade || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -269,6 +276,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pomelo_psa.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)-function
 
+# The bench again at the 1.5 GHz grade's clock
+function-1500:
+	signoff run signoff/pomelo_psa_1500.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)-function-1500
+
 # The ID register with one and with two paths, which the bench elaborates
 # once only
 id:
@@ -290,7 +301,7 @@ ci:
 bench-own:
 	$(MAKE) --no-print-directory -f tools/sim.mk sim-grant-abort sim-one-path
 
-ci-function: model-test function id bench-own
+ci-function: model-test function function-1500 id bench-own
 
 ci-layout: check-floorplan early check-route check-spares test-scan equiv-final
 
@@ -300,8 +311,14 @@ ci-layout: check-floorplan early check-route check-spares test-scan equiv-final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
+# The two grades' runs go side by side, each on four threads, and each
+# writes its own folder: build/signoff and build/signoff-1500.
 signoff: eco views
-	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 & grade_14=$$!; \
+	signoff run signoff/pomelo_psa_1500.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)-1500 > $(BUILD)/signoff-1500.log 2>&1 & grade_15=$$!; \
+	wait $$grade_14; status_14=$$?; wait $$grade_15; status_15=$$?; \
+	tail -3 $(BUILD)/signoff.log $(BUILD)/signoff-1500.log; \
+	test $$status_14 -eq 0 && test $$status_15 -eq 0
 	$(MAKE) --no-print-directory checks test-scan test-reset-x test-reset-x-final
 
 include flow/handoff.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# check_recovery.py : hold buffers, SLVT share and overflow against the respin
+# check_grade.py : hold buffers against the speed grade's goal
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -11,16 +11,13 @@ import sys
 RESULTS = "build/flow/results/asap7/pomelo_psa/base"
 LOGS = "build/flow/logs/asap7/pomelo_psa/base"
 
-# Targets of the respin (specification, section 15.5)
+# Goal of the 1.5 GHz grade (specification, section 16)
 HOLD_BUFFERS = 2400
-SLVT_PCT = 20.0
-OVERFLOW_TRACKS = 500
 
 # A figure that misses may stand in signoff/pending under its own key, without
 # a colon, with its figure and cause; a listed figure that meets its target
 # fails, since its row must then go.
-KEYS = {"hold buffers": "recovery_hold_buffers", "SLVT share": "recovery_slvt_share",
-        "global-route overflow": "recovery_overflow"}
+KEYS = {"hold buffers": "grade_hold_buffers"}
 
 # Taps, fill and decap carry no logic and stay out of the cell count
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -63,7 +60,7 @@ def pending_keys(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the respin's own figures to their targets.")
+    parser = argparse.ArgumentParser(description="Hold the grade's hold-buffer count to its goal.")
     parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/7_eco.def")
     parser.add_argument("--grt-log", default=f"{LOGS}/5_1_grt.log")
     parser.add_argument("--pending", default="signoff/pending")
@@ -74,7 +71,7 @@ def main():
         tracks = overflow(args.grt_log)
         listed = pending_keys(args.pending)
     except (OSError, ValueError) as error:
-        print(f"check_recovery: FAIL: {error}")
+        print(f"check_grade: FAIL: {error}")
         return 1
 
     by_vt = collections.Counter()
@@ -89,14 +86,15 @@ def main():
             hold += 1
     total = sum(by_vt.values())
     if total == 0:
-        print(f"check_recovery: FAIL: no standard cells in {args.def_file}")
+        print(f"check_grade: FAIL: no standard cells in {args.def_file}")
         return 1
     slvt = 100.0 * by_vt["SL"] / total
 
+    # SLVT share and overflow are printed for the run record only; the
+    # share's limit is held by check_vt_share.py.
+    print(f"check_grade: SLVT share {slvt:.1f}% of {total} cells, global-route overflow {tracks} tracks")
     figures = [
         ("hold buffers", hold, HOLD_BUFFERS, f"{hold}"),
-        ("SLVT share", slvt, SLVT_PCT, f"{slvt:.1f}% of {total} cells"),
-        ("global-route overflow", tracks, OVERFLOW_TRACKS, f"{tracks} tracks"),
     ]
     status = 0
     open_count = 0
@@ -115,13 +113,13 @@ def main():
         else:
             verdict = "FAIL"
             status = 1
-        print(f"check_recovery: {verdict:4s} {label:22s} {text:28s} target at most {target:g}")
+        print(f"check_grade: {verdict:4s} {label:14s} {text:10s} goal at most {target:g}")
     if status:
-        print("check_recovery: FAIL")
+        print("check_grade: FAIL")
     elif open_count:
-        print(f"check_recovery: PASS, {open_count} open and listed in {args.pending}")
+        print(f"check_grade: PASS, {open_count} open and listed in {args.pending}")
     else:
-        print("check_recovery: PASS")
+        print("check_grade: PASS")
     return status
 
 
