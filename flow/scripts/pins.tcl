@@ -2,6 +2,11 @@
 # pins.tcl : port placement by edge and channel
 # ------------------------------------------------------------------------------
 
+# The stock floorplan step repairs setup right after this script without
+# barring any cell, and at 666 ps it put 5,731 RVT INVxp33 cells into the
+# netlist (run 33). The barred cells are therefore set here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
