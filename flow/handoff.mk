@@ -8,6 +8,7 @@ VIEWS_DIR      := $(CURDIR)/$(BUILD)/views
 HANDOFF_DIR    := $(VIEWS_DIR)/handoff
 CHECK_DIR      ?= $(CURDIR)/$(BUILD)/views-check
 CHECK_VIEWS    ?= $(VIEWS_DIR)
+CHECK_GRADE    ?= pomelo_psa_1500
 
 .PHONY: views views-release handoff views-check views-check-one insertion-delay
 
@@ -21,16 +22,23 @@ CHECK_VIEWS    ?= $(VIEWS_DIR)
 # Logs go to the views folder, and nothing is written into the flow's results.
 views: views-release
 
-# Views of one layout stage into one folder: $(call write_views,STAGE,DIR)
+# Views of one layout stage into one folder: $(call write_views,STAGE,DIR).
+# The layout is closed at 1.5 GHz, so the timing models, abstract and netlist
+# are written with that grade's constraints. The 1.4 GHz constraints get a
+# slow session of their own, since a session holds one set.
 define write_views
 	rm -rf $(2)
 	mkdir -p $(2)/handoff
 	for corner in slow fast; do \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner VIEWS_STAGE=$(1) \
-	        SCAN_ENABLE_FREE=0 VIEWS_SDC=$(CURDIR)/constraints/views.sdc VIEWS_DIR=$(2) \
-	        LOG_DIR=$(2) RUN_LOG_NAME_STEM=write_$$corner > /dev/null \
+	        SCAN_ENABLE_FREE=0 VIEWS_SDC=$(CURDIR)/constraints/views_1500.sdc VIEWS_SDC_NAME=pomelo_psa_1500.sdc \
+	        VIEWS_DIR=$(2) LOG_DIR=$(2) RUN_LOG_NAME_STEM=write_$$corner > /dev/null \
 	        || { tail -20 $(2)/write_$$corner.log; exit 1; }; \
 	done
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=slow VIEWS_STAGE=$(1) \
+	    SCAN_ENABLE_FREE=0 VIEWS_SDC=$(CURDIR)/constraints/views.sdc VIEWS_SDC_NAME=pomelo_psa.sdc \
+	    VIEWS_CONSTRAINTS_ONLY=1 VIEWS_DIR=$(2) LOG_DIR=$(2) RUN_LOG_NAME_STEM=write_sdc_1400 > /dev/null \
+	    || { tail -20 $(2)/write_sdc_1400.log; exit 1; }
 	cp $(FLOW_RESULTS)/$(1).gds $(2)/pomelo_psa.gds
 	cp $(FLOW_RESULTS)/$(1).spef $(2)/pomelo_psa.spef
 	cp $(FLOW_RESULTS)/slices.txt $(2)/pomelo_psa_slices.txt
@@ -40,7 +48,7 @@ define write_views
 	python3 scripts/pin_order.py $(FLOW_RESULTS)/$(1).def -o $(2)/handoff/digitizer_pin_order.txt
 	python3 scripts/spare_list.py $(FLOW_RESULTS)/$(1).def -o $(2)/pomelo_psa_spares.txt $(3)
 	cd $(2) && ls -l pomelo_psa.gds pomelo_psa.lef pomelo_psa_slow.lib pomelo_psa_fast.lib \
-	    pomelo_psa.v pomelo_psa.spef pomelo_psa.sdc pomelo_psa_slices.txt slices.tcl pomelo_psa_spares.txt \
+	    pomelo_psa.v pomelo_psa.spef pomelo_psa.sdc pomelo_psa_1500.sdc pomelo_psa_slices.txt slices.tcl pomelo_psa_spares.txt \
 	    handoff/pomelo_psa.lef handoff/digitizer_pin_order.txt
 endef
 
@@ -58,7 +66,9 @@ handoff: views
 # ------------------------------------------------------------------------------
 
 # The abstract on the kit's technology LEF, then the timing model and the
-# netlist with its constraints, each corner in a session of its own
+# netlist with its constraints, each corner in a session of its own. The
+# clocks come from the SDC of the grade that CHECK_GRADE names, which is
+# 1.5 GHz unless CHECK_GRADE=pomelo_psa gives the 1.4 GHz one.
 views-check:
 	$(MAKE) --no-print-directory views-check-one
 
@@ -69,7 +79,7 @@ views-check-one:
 	    || { grep '^read_views' $(CHECK_DIR)/abstract.log; tail -3 $(CHECK_DIR)/abstract.log; exit 1; }
 	grep '^read_views' $(CHECK_DIR)/abstract.log
 	@status=0; for part in model netlist; do for corner in slow fast; do \
-	  VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_DIR) VIEWS_PART=$$part VIEWS_CORNER=$$corner \
+	  VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_DIR) VIEWS_GRADE=$(CHECK_GRADE) VIEWS_PART=$$part VIEWS_CORNER=$$corner \
 	    sta -no_init -no_splash -exit scripts/read_views.tcl > $(CHECK_DIR)/$${part}_$$corner.log 2>&1 || status=1; \
 	  grep '^read_views' $(CHECK_DIR)/$${part}_$$corner.log || tail -3 $(CHECK_DIR)/$${part}_$$corner.log; \
 	done; done; exit $$status

@@ -6,12 +6,16 @@
 #   VIEWS_PART=abstract openroad -exit scripts/read_views.tcl
 #   VIEWS_PART=model   VIEWS_CORNER=slow|fast sta -exit scripts/read_views.tcl
 #   VIEWS_PART=netlist VIEWS_CORNER=slow|fast sta -exit scripts/read_views.tcl
+# VIEWS_GRADE names the speed grade by the stem of its SDC in the views and of
+# its limits (pomelo_psa_1500 or pomelo_psa).
 
 set part    [expr { [info exists ::env(VIEWS_PART)] ? $::env(VIEWS_PART) : "abstract" }]
 set corner  [expr { [info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "slow" }]
 set views   [expr { [info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views" }]
 set scratch [expr { [info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/views-check" }]
-set limits  signoff/pomelo_psa.limits.toml
+set grade   [expr { [info exists ::env(VIEWS_GRADE)] ? $::env(VIEWS_GRADE) : "pomelo_psa_1500" }]
+set sdc     $views/$grade.sdc
+set limits  signoff/$grade.limits.toml
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS fast FF} $corner]
 set failed 0
@@ -226,8 +230,21 @@ if { $part eq "model" } {
   read_verilog $scratch/pomelo_psa_wrapper.v
   link_design pomelo_psa_wrapper
 
-  create_clock -name core_clk -period 714 [get_ports clk_i]
-  create_clock -name apb_clk -period 10000 [get_ports apb_pclk_i]
+  # Clocks at the periods of the grade's constraints
+  set periods [dict create]
+  foreach line [split [read_text $sdc] "\n"] {
+    if { [regexp {^create_clock -name (\S+) -period ([\d.]+)} $line -> clock period] } {
+      dict set periods $clock $period
+    }
+  }
+  foreach clock {core_clk apb_clk} {
+    if { ![dict exists $periods $clock] } {
+      error "read_views: $sdc creates no clock $clock"
+    }
+  }
+  set core_period [expr { double([dict get $periods core_clk]) }]
+  create_clock -name core_clk -period $core_period [get_ports clk_i]
+  create_clock -name apb_clk -period [dict get $periods apb_clk] [get_ports apb_pclk_i]
 
   # Every data port has its checks or its clock-to-output arc. The two low
   # address bits are unread, since the register map is word aligned.
@@ -271,8 +288,13 @@ if { $part eq "model" } {
 
   # The integrating level checks the model's own minimum period on each clock
   with_output_to_variable text [list report_check_types -min_period -verbose]
-  if { [regexp {([\d.]+)\s+min period} $text -> minimum] } {
-    say "model $corner clk_i minimum period $minimum ps against 714 ps"
+  if { ![regexp {u_block/clk_i\s+[\d.]+\s+period\s+-?([\d.]+)\s+min period} $text -> minimum] } {
+    fail "model $corner gives clk_i no minimum period"
+  } else {
+    say [format "model %s clk_i minimum period %s ps against %.1f ps of %s.sdc" $corner $minimum $core_period $grade]
+    if { $minimum > $core_period } {
+      fail "model $corner minimum period $minimum ps over the clock period $core_period ps"
+    }
   }
   if { [regexp {VIOLATED} $text] } {
     fail "model $corner minimum period over the clock period"
@@ -295,12 +317,13 @@ if { $part eq "netlist" } {
   }
   read_verilog $views/pomelo_psa.v
   link_design pomelo_psa
-  with_output_to_variable sdc_messages [list read_sdc $views/pomelo_psa.sdc]
+  with_output_to_variable sdc_messages [list read_sdc $sdc]
   foreach line [split $sdc_messages "\n"] {
     if { [regexp {Warning|Error} $line] } {
       fail "constraints: $line"
     }
   }
+  say [format "netlist %s %s.sdc, core_clk at %.1f ps" $corner $grade [get_property [get_clocks core_clk] period]]
   read_spef $views/pomelo_psa.spef
 
   # Cells without a timing view must be fill, decap or taps
@@ -353,7 +376,7 @@ if { $part eq "netlist" } {
   }
 
   # Delays in the constraints, with continued lines joined
-  set text [string map [list "\\\n" " "] [read_text $views/pomelo_psa.sdc]]
+  set text [string map [list "\\\n" " "] [read_text $sdc]]
   set delays [dict create]
   set exempt {}
   set references [dict create]

@@ -4,7 +4,9 @@
 
 # Run in the flow's environment with CORNERS holding one corner, so that each
 # timing view carries that corner's delays alone. VIEWS_SDC names the
-# constraints and VIEWS_DIR the output.
+# constraints, VIEWS_SDC_NAME the file they are written to and VIEWS_DIR the
+# output. With VIEWS_CONSTRAINTS_ONLY=1 the session writes the constraints
+# alone.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -18,14 +20,22 @@ read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set corner [lindex $::env(CORNERS) 0]
-read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+set views $::env(VIEWS_DIR)
+set constraints_only [expr {[info exists ::env(VIEWS_CONSTRAINTS_ONLY)] && $::env(VIEWS_CONSTRAINTS_ONLY)}]
 
 # Timing model
-write_timing_model -scene $corner $::env(VIEWS_DIR)/pomelo_psa_$corner.lib
+if {!$constraints_only} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+    write_timing_model -scene $corner $views/pomelo_psa_$corner.lib
+}
 
-# Abstract, netlist and constraints, once
+# Abstract and netlist, once
+if {!$constraints_only && $corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/pomelo_psa.lef
+    write_verilog $views/pomelo_psa.v
+}
+
+# Constraints, with the reference pins chosen at SS
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/pomelo_psa.lef
-    write_verilog $::env(VIEWS_DIR)/pomelo_psa.v
-    write_sdc $::env(VIEWS_DIR)/pomelo_psa.sdc
+    write_sdc $views/$::env(VIEWS_SDC_NAME)
 }
