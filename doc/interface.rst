@@ -18,7 +18,7 @@ Each signal port has one of the prefixes ``dig_``, ``res_``, ``apb_`` or
 =================  ===  =====  ==============  =====  ==========================================
 Port               Dir  Width  Clock           Edge   Function
 =================  ===  =====  ==============  =====  ==========================================
-``clk_i``          in   1      core_clk        North  Core clock, 1.4 GHz
+``clk_i``          in   1      core_clk        North  Core clock, 1.4 or 1.5 GHz
 ``rst_ni``         in   1      asynchronous    North  Core domain reset, active low
 ``dig_data_i``     in   96     core_clk        West   Two samples per channel per cycle
 ``dig_trig_i``     in   4      core_clk        West   Trigger strobe per channel
@@ -74,34 +74,44 @@ port's clock domain, which the constraints take from the built tree at every
 corner. The port registers of ``dig_`` and ``res_`` are balanced as stated in the
 pomelo-psa specification, section 11.1, and their mean arrival lies within
 about 10 ps of the domain's, as the pomelo-psa integration notes, section
-4.1, give for each corner. The budgets are listed below, with the part left
-inside the block.
+4.1, give for each corner. The block is sold in two speed grades on one
+layout, with the core clock at 1.4 GHz (714 ps) or 1.5 GHz (666 ps). The
+budgets of each grade are listed below, with the part left inside the
+block.
 
-=============================  ========  ==========  ========  ============================
-Ports                          Clock     Outside     Inside    Used inside for
-=============================  ========  ==========  ========  ============================
-``dig_`` inputs                core_clk  464 ps      250 ps    Pin to port register
-``dig_trig_en_o``              core_clk  464 ps      250 ps    Port register to pin
-``res_`` inputs and outputs    core_clk  321 ps      393 ps    Register to pin and back
-``apb_`` inputs and outputs    apb_clk   5 ns        5 ns      APB file
-``scan_`` ports in ``func``    chain     5 ns        5 ns      Static in ``func``
-Every port in ``shift``        shift     5 ns        5 ns      Scan shift at 100 MHz
-=============================  ========  ==========  ========  ============================
+=============================  ========  =================  =================  ============================
+Ports                          Clock     1.4 GHz            1.5 GHz            Used inside for
+                                         outside, inside    outside, inside
+=============================  ========  =================  =================  ============================
+``dig_`` inputs                core_clk  464 ps, 250 ps     433 ps, 233 ps     Pin to port register
+``dig_trig_en_o``              core_clk  464 ps, 250 ps     433 ps, 233 ps     Port register to pin
+``res_`` inputs and outputs    core_clk  321 ps, 393 ps     300 ps, 366 ps     Register to pin and back
+``apb_`` inputs and outputs    apb_clk   5 ns, 5 ns         5 ns, 5 ns         APB file
+``scan_`` ports in ``func``    chain     5 ns, 5 ns         5 ns, 5 ns         Static in ``func``
+Every port in ``shift``        shift     5 ns, 5 ns         5 ns, 5 ns         Scan shift at 100 MHz
+=============================  ========  =================  =================  ============================
 
-The inside share is the period less the outside delay (714 - 464 = 250 ps,
-714 - 321 = 393 ps, 10 - 5 = 5 ns). The minimum external delay is 0 on all
-ports, and the hold check runs against a zero delay. The 464 ps of the
-digitizer is used by the chip's transport layer, which drives across the die
-unregistered. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs
-loaded with 4 fF, except the clock ports, which are driven by a
-``BUFx4_ASAP7_75t_R``.
+The inside share is the period less the outside delay (714 - 464 = 250 ps
+and 666 - 433 = 233 ps for the digitizer, 714 - 321 = 393 ps and
+666 - 300 = 366 ps for the results stream, 10 - 5 = 5 ns). The digitizer
+and results budgets are 65% and 45% of the period in both grades. The
+minimum external delay is 0 on all ports, and the hold check runs against
+a zero delay. The digitizer's outside delay is used by the chip's transport
+layer, which drives across the die unregistered. Inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and outputs loaded with 4 fF, except the clock ports,
+which are driven by a ``BUFx4_ASAP7_75t_R``.
 
-Of the 250 ps of a digitizer input, the setup uncertainty (21 ps) and the
-port register's setup (about 24 ps) leave about 205 ps for the wire from the
-pin. The port registers therefore stand in the 6 um port column, within
-10 um of their pins. Of the 393 ps of a results output, the uncertainty, the
-clock to Q (about 53 ps) and the clock OCV (about 20 ps) leave about 300 ps
+Of the 233 ps of a digitizer input at 1.5 GHz, the setup uncertainty
+(21 ps) and the port register's setup (about 24 ps) leave about 188 ps for
+the wire from the pin and the hold padding (205 ps of 250 ps at 1.4 GHz).
+The port registers therefore stand in the 6 um port column, within 10 um
+of their pins. Of the 366 ps of a results output, the uncertainty, the
+clock to Q (about 53 ps) and the clock OCV (about 20 ps) leave about 270 ps
 from the output register to the east pins.
+
+Every latency in core cycles, every rule of sections 3 to 7 and the ID are
+the same in both grades. Only the period changes, so a time given in core
+cycles is 714 ps or 666 ps a cycle.
 
 ========================================
 3  Digitizer stream and trigger enable
