@@ -2,10 +2,15 @@
 # pins.tcl : port placement by edge and channel
 # ------------------------------------------------------------------------------
 
-# The stock floorplan step repairs setup right after this script without
-# barring any cell, and at 666 ps it put 5,731 RVT INVxp33 cells into the
-# netlist (run 33). The barred cells are therefore set here.
+# The stock floorplan step repairs setup right after this script, under
+# wire-load models and without barring any cell. At 666 ps it put 5,731 RVT
+# INVxp33 cells into the netlist (run 33), and with the cells barred it
+# swapped 9,857 of synthesis's SLVT cells to LVT, which cost 12% of placed
+# wire (run 34). The barred cells are therefore set here, and that step
+# makes no threshold swaps; the flow's own repairs after placement do.
 set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SKIP_VT_SWAP)      1
+set ::env(SKIP_CRIT_VT_SWAP) 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
