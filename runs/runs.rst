@@ -281,6 +281,46 @@ rest on a typical-only model and are estimates.
      - 847
      - 0
      - 16,248
+   * - `32 <run-32.rst>`_
+     - run 31's layout timed at 666 ps (1.5 GHz grade)
+     - -39.4 (sign-off)
+     - -36,871
+     - +7.7 (sign-off)
+     - 847
+     - 0
+     - 16,248
+   * - `33 <run-33.rst>`_
+     - GDS at 666 ps, flow of release 1.5 (3,828 RVT cells)
+     - +9.1 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 372
+     - 0
+     - 16,600
+   * - `34 <run-33.rst>`_
+     - GDS at 666 ps, cells barred in the floorplan repair
+     - +1.3 (flow)
+     - 0
+     - +8.3 (flow)
+     - 539
+     - 0
+     - 16,834
+   * - `35 <run-33.rst>`_
+     - GDS at 666 ps, synthesis buffers removed in its place
+     - +5.6 (flow)
+     - 0
+     - +8.4 (flow)
+     - 309
+     - 0
+     - 16,687
+   * - `36 <run-33.rst>`_
+     - GDS at 666 ps, no threshold swaps in the floorplan repair
+     - +11.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 843
+     - 0
+     - 16,663
 
 The whole sign-off runs, each with a record of its own, are listed below,
 with the Welford pipeline sweep that set the write distance and queue depth
