@@ -317,7 +317,7 @@ signoff: eco views
 	signoff run signoff/pomelo_psa.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 & grade_14=$$!; \
 	signoff run signoff/pomelo_psa_1500.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)-1500 > $(BUILD)/signoff-1500.log 2>&1 & grade_15=$$!; \
 	wait $$grade_14; status_14=$$?; wait $$grade_15; status_15=$$?; \
-	tail -3 $(BUILD)/signoff.log $(BUILD)/signoff-1500.log; \
+	tail -n 3 $(BUILD)/signoff.log $(BUILD)/signoff-1500.log; \
 	test $$status_14 -eq 0 && test $$status_15 -eq 0
 	$(MAKE) --no-print-directory checks test-scan test-reset-x test-reset-x-final
 

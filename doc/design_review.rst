@@ -700,3 +700,132 @@ logic), and the SRAM power, which no measure claims.
      - Minor
      - Withdrawn with R2: on the root the tree builder needs them free, as before.
      - Spare check of the run of record
+
+================================
+9  Review of the 1.5 GHz grade
+================================
+
+The 1.5 GHz speed grade (specification, section 16, with the changes it
+makes to sections 7 and 12) was worked through by a reviewer who had no
+part in it and had only the requirements and the specification, after the
+trial runs 32 to 36 and before the figures of the run of record were
+written into it. The reviewer recomputed the stage budget, the SRAM
+budgets, the digitizer budget and the spare distance, and worked the
+cases that a faster clock on one layout could break: a stage that gains a
+register while its partner does not, back-to-back 8-point windows through
+the Welford forwarding, hold at FF after upsizing and threshold swaps, the
+port-register skew and the banks' clock lead on a new tree, SLVT and IR
+drop at 1.5 GHz, the digitizer inputs with their hold padding, registers
+in scan, behind the path gates and as slices, and the outline at the
+grade's cell count.
+
+The cases that held were the latencies in core cycles (no register is
+added, and the fraction travels with its tag), the Welford recurrence at
+5.33 ns with the schedule unchanged (the mean is ready at r + 7 and read at
+r + 8, so the model's sweep need not run again), hold at FF, which does
+not depend on the period and which the flow's last step times at both
+corners, the argument that moving the port registers' clock gains nothing,
+the scan chains, path gates and slices, which no change touches, the band
+densities, and barring the flow's unused cells before the floorplan
+repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The unit, recurrence and digitizer tables came from run 33, a layout that the section
+       itself rejects for its RVT cells, and the run of record's column held no figures. The
+       grade's goals and the slow view were thus unshown for the delivered layout.
+     - Serious
+     - The run of record's figures are written into 16.9 from S24 at both grades: slack per
+       unit, the Welford rows, the digitizer inputs, power at both grades, IR drop, area, hold
+       buffers, SLVT, port skew, bank lead and the slow view. Section 16.4 names the timer of
+       each figure.
+     - S24 (both configurations), ``make checks``, ``make views-check`` on the run of record
+   * - V2
+     - The stage budget did not reconcile with the unit table: logic plus slack left 545 ps
+       less -3 to +35 ps by unit, and the Welford unit, with the shortest logic, had the least
+       slack (+9.1 ps), below the spread between layouts of one RTL.
+     - Moderate
+     - Section 16.3 adds each worst path's clock to Q and setup (83 to 115 ps against the
+       budget's 80) and the clock skew after the common path (6 to 34 ps), which account for
+       the balance. The Welford rows keep +13.0 ps in the run of record, and splitting their
+       reductions over one more stage is named as the first change should a later layout of the
+       grade miss.
+     - S24 slack by unit (16.9)
+   * - V3
+     - Release 1.5's records gave its worst setup as a digitizer input at +4.4 ps, which at
+       666 ps must read 17 ps worse, while run 32 read -2.7 ps on the digitizer inputs.
+     - Moderate
+     - The worst path of S22 is ``res_tready_i`` into ``u_results.tdata_q[37]`` (+4.4 ps);
+       ``dig_data_i[1]`` had +30.6 ps at 714 ps and +13.6 ps at 666 ps on the same layout,
+       17.0 ps apart as the budgets give. Section 15.6 and run 31's record are corrected. In
+       S24, ``dig_data_i[8]`` reads +28.3 ps at 1.4 GHz and +11.3 ps at 1.5 GHz.
+     - Run 32 at both periods, S24 at both grades
+   * - V4
+     - The port-register skew and the banks' clock lead were claimed unchanged, but the tree is
+       new. With the arrivals of section 11.1 the worst bank and register pairing at FF keeps
+       only 7 ps over the 40 ps that the SRAM input hold needs.
+     - Moderate
+     - Measured on the run of record: banks at 119 to 153 ps and path registers at 191 to
+       211 ps at FF, and every SRAM input keeps at least +14.9 ps of hold at FF in the
+       sign-off; the port registers lie within 30 ps of their mean at every corner (16.9).
+     - S24 hold at FF and clocks, ``scripts/clock_tree_report.tcl`` at SS and FF
+   * - V5
+     - The spare distance of 43 um rests on 135 ps of control-register slack at 714 ps. At
+       666 ps the slack falls by about 46 ps and the same rule gives about 12 um, while the
+       spare check still holds 43 um.
+     - Moderate
+     - Section 16.7 derives the distance at both grades from the run of record's control
+       slack: 15 um at 1.5 GHz and 47 um at 1.4 GHz. The modules stay as required, a
+       metal-only change is signed off at both grades, and one that closes only at 1.4 GHz is
+       delivered for that grade.
+     - Spare check and S24's control slack at both grades
+   * - V6
+     - Release 1.5's goals at 1.4 GHz (196.0 mW, 16,450 um2) are dropped, and the estimates of
+       16.8 would miss the area.
+     - Minor
+     - They were that release's own targets for its respin, not limits of the specification,
+       and none is in the locked limits. The new layout's figures at 1.4 GHz stand beside
+       release 1.5's in 16.9.
+     - S24 at 1.4 GHz
+   * - V7
+     - The 62.9% utilization could not be reproduced from the synthesized area (62.4%), and
+       it lies 0.1 point under the check's bound of 63%.
+     - Minor
+     - The check counts the synthesized cells by their footprint (13,687 um2), 2% over their
+       Liberty area (13,402 um2); 16.9 says so and gives the margin. A synthesis that grows
+       by 44 um2 fails the utilization check, which is then the signal to revisit the outline.
+     - ``make check-utilization`` on the run of record
+   * - V8
+     - The Welford stages were labelled W6 to W8 and W6 to W7 for the second multiply, which
+       section 4.1 places at W8 to W10, and run 32's worst row read -39.5 ps against the
+       block's -39.4 ps.
+     - Minor
+     - The rows are named by their registers (``w4_rows_q``, ``w7_rows_q``), which the RTL
+       numbers by the stage that reads them, and the figure is -39.4 ps.
+     - Section 16.5 as now written
+   * - V9
+     - 80 ns at 666 ps is 120.1 cycles, which section 8.3's rounding makes 121, not 120.
+     - Minor
+     - 121 cycles.
+     - Section 16.1
+   * - V10
+     - The grade gave the digitizer 233 ps and 222 ps inside the block, and the crossing
+       bound read as 666 ps into the APB side, where section 7 said 10 ns.
+     - Minor
+     - 222 ps is the requirement's description and 233 ps the constraint that sign-off binds;
+       section 7 now states the bound of one core period in both directions, as the
+       constraints have it.
+     - Sections 7 and 16.1, S24 exceptions check
+   * - V11
+     - Power and IR drop at 1.5 GHz were neither derived nor measured.
+     - Minor
+     - Section 16.8 derives about 205 mW and 2.0% drop, and 16.9 gives the measured figures.
+     - S24 power and ir at 1.5 GHz

@@ -617,8 +617,10 @@ crosses back the same way. Both use four-phase handshakes whose request and
 acknowledge pass through ``psa_sync``. The raw reset pins go only to
 ``psa_reset_sync`` and to the synchronizers that carry each reset into the
 other domain. Held data and reset pins must reach their first flops within
-one period of the receiving clock (714 ps into the core, 10 ns into the APB
-side), because a request takes at least two receiving edges to cross.
+one core period of the speed grade in both directions (714 ps, or 666 ps at
+1.5 GHz), because a request takes at least two receiving edges to cross.
+Into the APB side that bound is far inside the 10 ns that the APB clock
+would allow, and it keeps the wires of both directions alike.
 
 =============
 8  Resets
@@ -1254,7 +1256,8 @@ only where LVT misses timing. The use of LVT is not limited.
 
 Setup is met at SS (0.63 V, 100 C) and hold also at FF. A
 register-to-register stage has the budget below, and each multiply is
-therefore split over two or three stages.
+therefore split over two or three stages. Section 16.3 gives the budget of
+the 1.5 GHz grade.
 
 =================================================  ========
 Item                                               ps
@@ -1859,8 +1862,8 @@ not lower it (runs 27 and 28).
 
 The respin's targets are listed below with the figures of both releases.
 Where the sign-off reports the figure, the target is a goal of the block's
-sign-off configuration. The others are checked by the project's own script
-(``make check-recovery``) on the final layout. Every target of the
+sign-off configuration. The others were checked by the project's own script
+of that release on the final layout. Every target of the
 specification holds as well.
 
 ===========================  ===========  ===========  ==========  ================================
@@ -1884,10 +1887,413 @@ recovery spends slack only where a path keeps 15 ps by the flow's timing,
 which reads the datapath 10 to 15 ps worse than the sign-off does (release
 1.3: +5.1 ps in the flow's last step against +20.1 ps at sign-off), so it
 slows no path below the worst one. The run of record (S22) signs off with
-+4.4 ps at SS. Its worst path does not come from the recovery: it runs from
-a digitizer input into its port register, behind the four hold buffers that
-pad the input at FF (15.2), with the port register clocked early against
-the ports' reference. Those paths read alike in the flow and the sign-off,
-and release 1.3 padded them with 454 hold buffers against 512 here. The slow view's minimum
-period stays under 714 ps, since the slow-corner step holds the view's
-worst slack at 5 ps or more.
++4.4 ps at SS. Its worst path runs from the results port's ``res_tready_i``
+into the output register ``u_results.tdata_q[37]``, within the results
+stream's budget of 321 ps. The Welford rows follow at +8.6 ps, and the
+digitizer inputs, behind the hold buffers that pad them at FF (15.2), keep
++30.6 ps (``dig_data_i[1]``). These figures come from a session loaded as
+the sign-off's on run 31's layout (release 1.6, run 32); release 1.5's
+records had named the digitizer input as the worst path. The slow view's
+minimum period stays under 714 ps, since the slow-corner step holds the
+view's worst slack at 5 ps or more.
+
+=============================
+16  Speed grade at 1.5 GHz
+=============================
+
+The block is also sold as a 1.5 GHz speed grade, for a test set whose
+digitizer delivers 3.0 GS/s per channel, two samples per cycle as before.
+One layout serves both grades. It keeps revision 2's function and ID, the
+outline, pins, digitizer pin order, scan chains and spare modules, and it
+is signed off at 1.4 GHz against the limits of this specification and at
+1.5 GHz against the grade's. Release 1.6 is therefore a new layout closed
+at 666 ps. This section derives the grade from the layouts and sign-off
+reports listed below, which the run records in runs/ describe.
+
+=========  ==================================================================
+Run        Layout and timing
+=========  ==================================================================
+Run 32     Release 1.5's layout (S22), timed at 666 ps by the sign-off
+Run 33     First layout at 666 ps, same RTL, flow of release 1.5
+Run 34     Run 33 with the barred cells set before the floorplan repair
+Run 35     Run 34 with the synthesis buffers removed in place of that repair
+Run 36     Run 34 without threshold swaps in that repair, the flow of record
+S24        Sign-off of run 36's layout at both grades (run of record)
+=========  ==================================================================
+
+16.1  Limits of the grade
+-------------------------
+
+The grade changes the core clock and the two port budgets that are shares
+of its period. Every other limit is the same in both grades, as the table
+below lists.
+
+==============================  ==================  ==================
+Limit                           1.4 GHz             1.5 GHz
+==============================  ==================  ==================
+Core clock period               714 ps              666 ps
+Digitizer budget (65%)          464 ps              433 ps
+Left inside for the digitizer   250 ps              233 ps
+Results stream budget (45%)     321 ps              300 ps
+Setup and hold uncertainty      21 ps, 8 ps         21 ps, 8 ps
+APB clock, scan shift           100 MHz, 100 MHz    100 MHz, 100 MHz
+Welford recurrence              8 cycles, 5.71 ns   8 cycles, 5.33 ns
+Digitizer data, a third left    238 ps              222 ps (see below)
+==============================  ==================  ==================
+
+The last row restates the requirement that the digitizer bus arrives with
+a third of the cycle left. The constraints give the block the period less
+the budget, 233 ps at 1.5 GHz, which is the figure that sign-off binds.
+SLVT share, IR drop, layers, macro power, the cell ceiling, the points per
+cycle and the die area are unchanged. Each grade has its own mode files,
+which set the grade's period and budgets before they read the common
+clock, mode and port files (``func.sdc`` and ``shift.sdc`` at 714 ps,
+``func_1500.sdc`` and ``shift_1500.sdc`` at 666 ps). The crossing bound,
+in both directions, and the raw resets' bound are one core period of the
+grade in both modes (section 7). The
+layout flow and synthesis read the 1.5 GHz mode files.
+
+The chip team sees the timing below at each grade.
+
+==================================  ====================  ====================
+Figure at the block's edge          1.4 GHz               1.5 GHz
+==================================  ====================  ====================
+Digitizer inputs and enables        464 ps outside        433 ps outside
+Results stream                      321 ps outside        300 ps outside
+APB                                 5 ns outside          5 ns outside
+Latency in core cycles              Interface, 3 to 7     Same as 1.4 GHz
+Reset length                        80 ns (113 cycles)    80 ns (121 cycles)
+Slow view's minimum period          Under 714 ps          Under 666 ps
+==================================  ====================  ====================
+
+The reset length of 80 ns rests on the APB clock (section 8.3) and covers
+more core cycles at the higher rate, so it stays.
+
+16.2  Release 1.5 at 666 ps
+---------------------------
+
+Release 1.5's layout was closed at 714 ps, and its threshold recovery
+swapped every SLVT cell back to LVT whose path kept 15 ps, so most long
+paths lie just above the slack that 714 ps leaves. Timed at 666 ps with
+the grade's budgets (run 32), it misses setup at SS in the functional mode
+by 39.4 ps on 2,311 of 45,813 endpoints, 36.9 ns in all. The shift mode,
+FF and every hold check pass. The table below gives the failing endpoints
+by unit, both paths together.
+
+=====================  ==========  ===========  ==============
+Unit                   Endpoints   Worst (ps)   Total (ns)
+=====================  ==========  ===========  ==============
+``psa_welford``        925         -39.4        -13.40
+``psa_farrow``         439         -34.6        -7.96
+``psa_cordic``         346         -32.7        -5.99
+``psa_halfband``       299         -33.3        -4.86
+``psa_mixer``          146         -29.6        -2.57
+``psa_nco``            43          -28.8        -0.58
+``psa_recip``          41          -28.9        -0.88
+``psa_compare``        22          -27.9        -0.29
+``psa_window``         10          -27.1        -0.14
+``psa_results``        32          -25.9        -0.18
+``psa_dig_if``         8           -2.7         -0.01
+=====================  ==========  ===========  ==============
+
+No endpoint fails in the channel selectors, the APB file or at the output
+ports. The worst path of each failing endpoint falls into one of the
+classes below, in that order of precedence. A wire or fanout path is one
+where a single net, or a stage that drives eight loads or more, takes 15%
+of the data path.
+
+====================================  ======  ===========  ==========================
+Class                                 Paths   Worst (ps)   Note
+====================================  ======  ===========  ==========================
+Register to register, logic depth     2,251   -39.4        11 to 19 cells (p10 to p90)
+Through hold buffers                  37      -28.9        78 hold buffers
+Clock-gate enable                     8       -27.1        Window and results gates
+Wire or fanout                        7       -18.9        ``w2_pick_q``, 65 loads
+Digitizer port                        8       -2.7         4 hold buffers, 114 ps
+SRAM clock to output or input setup   0       none         Bank read +309 ps
+Results port                          0       none
+====================================  ======  ===========  ==========================
+
+The register-to-register paths that fail have a median of 15 cells, 534 ps
+in cells against 6 ps in wires, and 71 ps of clock to output. They spread
+evenly from -40 to 0 ps. Their capture clock arrives a median 12 ps before
+the launch clock after the common path is credited. The misses are
+therefore spread over every datapath unit, at about 7% of the logic delay,
+which is the share that the period lost. None comes from an SRAM, a port
+budget or a long wire. The question for each unit is whether its deepest
+stage fits the grade's stage budget with the threshold and sizing that the
+specification allows (16.3).
+
+16.3  Stage budget at 666 ps
+----------------------------
+
+A register-to-register stage at 666 ps has the budget below, by the same
+items as section 12.
+
+=================================================  ========  ========
+Item                                               714 ps    666 ps
+=================================================  ========  ========
+Period                                             714       666
+Setup uncertainty                                  21        21
+OCV, 5% of the data path                           30        28
+OCV on the clock paths after their common point    20        20
+Clock to Q and setup (LVT scan flip-flop)          80        80
+Logic and wire                                     563       517
+=================================================  ========  ========
+
+The grade takes 46 ps, 8%, from the logic of every stage. Synthesis at the
+grade's constraints maps 91,309 cells against 87,963 at 714 ps, with 19.5%
+SLVT against 13.4%, and the layout flow's repairs and threshold recovery
+then keep SLVT only where a path needs it. The SRAM stages keep wide
+margins. A bank read of 240 ps (the derated typical figure) leaves
+666 - 21 - 240 + 90 - 24 - 32 - 24 = 415 ps after the bank's clock lead of
+section 11.1, and a bank input 666 - 21 - 55 - 90 - 53 - 20 - 26 = 401 ps.
+Both are estimates, as every SRAM figure is.
+
+The table below sets each unit's deepest stage against the budget, from
+the first layout closed at 666 ps (run 33) and release 1.5's layout at the
+same period (run 32). Slacks are the sign-off's at SS, the worse of the two
+paths. Levels and delays are those of the unit's worst path in run 33.
+
+===================  =======  ===========  ===========  ==========  ==========  =========  ==========
+Unit                 Levels   Logic, wire  Clock to Q  Run 33      Run 32      SLVT,      Measure
+                              (ps)         and setup   slack (ps)  slack (ps)  run 33
+                                           (ps)
+===================  =======  ===========  ===========  ==========  ==========  =========  ==========
+``psa_chan_sel``     9        434          101          +91.8       +60.2       0.0%       None
+``psa_window``       7        405          142          +14.9       -27.1       1.5%       Sizing, Vt
+``psa_nco``          17       493          108          +20.1       -28.8       2.1%       Sizing, Vt
+``psa_mixer``        19       517          94           +18.4       -29.6       18.8%      Sizing, Vt
+``psa_halfband``     20       528          83           +13.1       -33.3       9.2%       Sizing, Vt
+``psa_farrow``       18       534          91           +13.9       -34.6       11.8%      Sizing, Vt
+``psa_cordic``       16       512          100          +14.0       -32.7       6.5%       Sizing, Vt
+``psa_compare``      16       498          95           +18.6       -27.9       2.0%       Sizing, Vt
+``psa_recip``        16       508          98           +19.1       -28.9       9.6%       Sizing, Vt
+``psa_welford``      13       501          115          +9.1        -39.4       4.5%       Sizing, Vt
+``psa_dig_if``       4        119          18           +21.2       -2.7        1.0%       Padding
+``psa_results``      14       503          99           +18.9       -25.9       0.4%       Sizing, Vt
+``psa_apb_regs``     7        372          96           +197.8      +256.9      0.0%       None
+===================  =======  ===========  ===========  ==========  ==========  =========  ==========
+
+Every unit meets the grade with the cells and thresholds of synthesis and
+repair, and none needs a change of its logic. The deepest stages have 13 to
+20 cells and take 493 to 534 ps in cells and wires, their 5% derate
+included, of the 545 ps that the budget leaves for logic, wire and their
+OCV. The budget's 80 ps of clock to Q and setup holds for a lightly loaded
+flip-flop. On the worst paths it runs from 83 ps (halfband) to 115 ps
+(Welford, whose ``w3_delta_q`` drives the Booth rows of both multiplies and
+whose row registers see a slow data edge). The rest of each unit's balance
+is the skew between launch and capture with the clock paths' 5% derate,
+after the common path is credited, 6 to 34 ps (84 ps for the window's
+worst path, which ends at a clock gate's enable, clocked earlier in the
+tree). The Welford unit therefore has the least slack with short logic. The
+near-critical paths of run 33 have as many levels as the failing paths of
+run 32 (median 16 against 15) but 24 ps less cell delay (510 against
+534 ps), which is the share of sizing and threshold. SLVT is 8.9% of the
+cells, against the specification's 35%, and no unit exceeds 20%.
+
+The measures that the grade could take in the RTL were each weighed
+against these figures, and none is taken.
+
+* An extra pipeline stage or a moved stage boundary would go into the
+  Welford multiplies (the carry-save rows ``w4_rows_q`` of d times r_n and
+  ``w7_rows_q`` of d times d2), the halfband's sums or the Farrow terms,
+  whose worst stages have 9 to 14 ps in run 33. It would change the
+  Welford schedule (16.5) or a latency that is free but fixed by the
+  tags, and it is not needed. Should a later layout of the grade miss on
+  the Welford rows, splitting each reduction over one more stage is the
+  first change, and it needs the forwarding of section 4.2 and the model's
+  pipeline sweep again.
+* A restructured adder or multiplier would serve the same stages and is
+  not needed for the same reason.
+* A duplicated register for the digitizer's fan-out to both channel
+  selectors would shorten the port register's outgoing paths, which have
+  +91.8 ps. The inputs' own margin is set by the hold padding (16.6), not
+  by the fan-out.
+
+Placement, the clock tree and its skew bound are built by the scripts of
+release 1.5, and no useful skew is used. The tree itself is new with the
+new netlist, so its port-register skew and the banks' clock lead were
+measured on the run of record (16.9). Sizing and threshold choice at 666 ps
+are the only measures.
+
+16.4  Flow at the grade
+-----------------------
+
+The flow of release 1.5 closed the first layout at 666 ps (run 33), with
++9.1 ps of setup at SS at sign-off and +6.0 ps by the flow's own last
+timing step. It had one fault. The figures of the other runs below are the
+flow's own, which reads the datapath up to 15 ps worse than the sign-off
+(15.6). The stock floorplan
+step repairs setup under wire-load models before placement, and at 714 ps
+it had found no path to repair. At 666 ps it found four, and the repair,
+which does not bar the flow's unused cells at that step, turned 9,124
+cells into RVT ones, 5,731 of them ``INVxp33`` inverters. Of these, 3,828
+reached the routed layout (3,138 ``INVxp33``), with RVT fill beside them
+and RVT implant obstructions in the abstract. The barred cells are now set before that step (run 34). The
+repair then swapped 9,857 of synthesis's SLVT cells to LVT instead, and
+placement, reading 3.5 times the negative slack, placed 12% more wire
+(1,007,215 um routed, +1.3 ps by the flow's timing). Without threshold
+swaps in that step the flow routes 896,948 um and ends at +11.1 ps (run
+36, +11.3 ps at sign-off). Removing the synthesis buffers in place of the
+repair gave +5.6 ps and 915,051 um (run 35). One run each separates these
+variants, so the choice rests on the wire, which differs by more than any
+run-to-run spread seen, and on the rule that the flow bars its unused
+cells at every step. The flow of record is run 36's.
+
+16.5  Welford recurrence
+------------------------
+
+The schedule of section 4 stays as it is. Two updates of a point start
+their reads at least 8 cycles apart, 5.33 ns at 666 ps, and the new mean is
+forwarded from W10 of the older update into W2 of the newer at the
+shortest distance, as in section 4.2. The stages and the forwarding are
+unchanged, so the model's pipeline sweep, whose record stands in runs/, is
+not run again. The table below gives the worst setup at SS of the paths
+that start or end in each part of the recurrence, the worse of the two
+paths, in run 32 and run 33.
+
+==============================================  ===========  ===========
+Part                                            Run 32 (ps)  Run 33 (ps)
+==============================================  ===========  ===========
+Bank read into ``bank_data_q``                  +309.1       +268.4
+Into ``bank_data_q`` (write compare)            -21.7        +16.5
+From the W2 registers (forwarding select, d)    -33.3        +18.5
+Rows of d times r_n (into ``w4_rows_q``)        -37.0        +9.1
+Into the new mean's round, add, saturate        -32.7        +21.1
+Rows of d times d2 (into ``w7_rows_q``)         -39.4        +9.3
+From ``w10`` to ``w12_word_q`` (forwarding)     -15.8        +21.7
+From the write queue and bank write data        +207.1       +196.6
+==============================================  ===========  ===========
+
+Rows are named by their registers, which the RTL numbers by the stage that
+reads them. The bank read is not on the critical path. The worst paths are
+the partial-product rows of the two multiplies, then the forwarding select
+through the operand mux into ``w3_delta_q``. Every part keeps 9 to 22 ps
+in run 33.
+
+16.6  Digitizer inputs at 433 ps
+--------------------------------
+
+An input runs from its pin through a port buffer and the hold padding into
+its port register in the port column. The minimum input delay of 0 at FF
+needs padding of about 30 ps there, the hold time and the 8 ps hold
+uncertainty on top of the clock's early and late derates. The same
+buffers take about 1.8 times as long at SS, where the path has
+666 - 433 - 21 = 212 ps less the register's setup and the clock derates.
+Moving the port registers' clock early or late shifts setup and hold alike
+against the ports' mean reference. The padding that a late clock needs at
+FF costs at SS about what the late clock gains there, since the clock and
+the padding slow down alike. The registers therefore stay near the mean,
+within the port-register skew target of section 11.1, and the padding is
+kept as short as hold at FF allows. The table below gives the
+worst input of each group.
+
+=================  =========================  =========================
+Figure             Run 32 (release 1.5)       Run 33
+=================  =========================  =========================
+Setup at SS        -2.7 ps, 4 hold buffers    +21.2 ps, 3 hold buffers
+Hold at FF         +16.9 ps                   +13.3 ps
+Hold buffers       535                        383
+=================  =========================  =========================
+
+The new layout pads most inputs with two or three buffers where release
+1.5 used three or four, because repair at 666 ps sees the setup cost of
+each. In run 36 the digitizer inputs are the block's worst setup paths,
+at +11.3 ps (16.9).
+
+16.7  Spare modules at the grade
+--------------------------------
+
+The spare modules, their sites and the distance rule of section 13.2 stay
+as they are. The rule rests on the control units' setup slack, which the
+grade takes down. At 666 ps the fifth percentile of the control registers'
+setup slack at SS is 92 ps in the window units, 124 ps in the compare
+units and 326 ps in the APB file (run of record, S24), against 140, 172
+and 374 ps of the same layout at 714 ps. With the window's 92 ps the rule
+of section 13.2, 1.05 x (70 + 1.10 D + 0.0056 D^2) <= 92, gives
+D = 15 um at 1.5 GHz, and the same layout gives D = 47 um at 1.4 GHz. A
+metal-only change therefore closes at 1.4 GHz for every register, as
+before, while at 1.5 GHz it closes by wire alone only on a register within
+15 um of a module, or on one whose own path has more than the fifth
+percentile's slack. Every metal-only change is signed off at both grades,
+and one that closes only at 1.4 GHz is delivered for that grade.
+
+16.8  Cost at 1.4 GHz
+---------------------
+
+The grade's layout also serves 1.4 GHz, where it carries the cells that
+666 ps needs. From synthesis, the standard-cell area was estimated at 2.2%
+over release 1.5's (13,402 against 13,112 um2 synthesized, with 3.8% more
+cells), about 360 um2 after layout. Power at 1.4 GHz was estimated within
+1 mW of release 1.5's, since the SRAMs' 119 mW and the clock tree do not
+change, and the part of the logic, the repair buffers and the registers'
+data of about 36 mW (section 15.1) grows with its area. Hold
+buffers were expected fewer, since repair at 666 ps pads the digitizer
+inputs less.
+
+At 1.5 GHz the specification's 72 mW of bank power and the leakage of about
+2.3 mW stay, and the rest of release 1.5's 195.1 mW, 120.8 mW, grows with
+the clock to 129.5 mW, which with the larger area gives about 205 mW
+against the grade's goal of 215 mW. The static drop grows with the current
+from 1.87% to about 2.0% on VDD, against the limit of 3%. The measured
+figures are in 16.9.
+
+16.9  Targets and figures
+-------------------------
+
+The grade's goals stand in its sign-off configuration, and the hold
+buffers in the project's own check (``make check-grade``). Release 1.5's
+own goals were that release's, and its figures at 1.4 GHz are listed
+beside the new layout's. Every figure below comes from the run of record
+(run 36, sign-off S24 at both grades, the project's checks and
+``make views-check`` on the same layout).
+
+====================================  ==========  ============  ============
+Figure                                Goal        S22 (1.5)     S24
+====================================  ==========  ============  ============
+Power on the workload at 1.5 GHz      215 mW      n/a           204.6 mW
+Power on the workload at 1.4 GHz      none        195.1 mW      196.1 mW
+Standard-cell area                    17,500 um2  16,248 um2    16,663 um2
+Hold buffers                          2,400       1,664         1,766
+SLVT share of cells                   35%         7.7%          8.9%
+Slow view's minimum period            666 ps      706.9 ps      656.4 ps
+Static drop, VDD and VSS, 1.5 GHz     3%          n/a           2.06%, 2.09%
+====================================  ==========  ============  ============
+
+The timing of the run of record at both grades is listed below, in ps at
+the sign-off's corners.
+
+====================================  ============  ============
+Figure                                1.4 GHz       1.5 GHz
+====================================  ============  ============
+Setup, func, SS                       +28.3         +11.3
+Setup, func, FF                       +117.6        +100.6
+Setup, shift, SS                      +361.5        +313.5
+Hold, func and shift, SS              +22.8         +22.8
+Hold, func and shift, FF              +8.1          +8.1
+====================================  ============  ============
+
+The worst setup path at SS is ``dig_data_i[8]`` into its port register in
+both grades, 17.0 ps apart as the budgets give (16.6). By unit, the worst
+setup at 1.5 GHz is +13.0 ps in the Welford rows (``w7_rows_q``), +15.8 ps
+in the NCO, +16.1 ps in the Farrow aligner, +16.4 ps in the CORDIC and
++17.7 ps in the halfband and the results unit. The shift mode's worst path
+is a crossing into the core, bounded by one period of the grade.
+
+The new tree was measured as below (``scripts/clock_tree_report.tcl`` and
+the port skew check). The port registers lie within 9.5 ps of their mean at
+SS and 4.8 ps at FF, against the target of 15 ps. At FF the banks are
+clocked at 119 to 153 ps and the path registers at 191 to 211 ps, and every
+SRAM input keeps at least +14.9 ps of hold at FF in the sign-off. The
+registers sit 9 to 10 levels from the port, at 300.3 ps at SS on average
+(release 1.5: 8 to 10 levels, 293.0 ps).
+
+The outline is fixed, so utilization grows with the cells. The floorplan
+check counts the synthesized cells by their footprint, 13,687 um2 (their
+Liberty area is 13,402 um2), and finds 62.9% of the core for cells, taps
+and banks against the 62% planned, 0.1 point (44 um2) inside its
+tolerance of 1%; with scan flip-flops it is 66.6%. The fullest band
+stretch holds 62.6% against the floorplan's 65% at placement. Synthesis
+keeps all 21,826 registers of release 1.5, and the slice check finds the
+same 11,966 scripted registers within 0.000 um of their sites.

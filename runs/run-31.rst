@@ -115,10 +115,11 @@ Port-register skew (check)       12.0 ps         12.0 ps         9.7 ps
 Synthesized cells                87,963          88,157          88,157
 ===============================  ==============  ==============  ==============
 
-The worst setup path at SS runs from ``dig_data_i[1]`` into its port
-register behind four hold buffers, with the register clocked early against
-the ports' reference (+4.4 ps; S21 read +3.9 ps on the same path of run
-29). The threshold recovery left no datapath path as the worst. The rtl
+The worst setup path at SS (+4.4 ps) runs from the results port's
+``res_tready_i`` into ``u_results.tdata_q[37]``; the Welford rows follow at
++8.6 ps. This record first named ``dig_data_i[1]`` as the worst path; a
+session loaded as the sign-off's on this layout during release 1.6 (run 32)
+found that input at +30.6 ps, and the statement was corrected then. The rtl
 check rests 1,632 of 68,060 compare points on random runs.
 
 6 Not checked

@@ -313,8 +313,8 @@ rest on a typical-only model and are estimates.
      - 309
      - 0
      - 16,687
-   * - `36 <run-33.rst>`_
-     - GDS at 666 ps, no threshold swaps in the floorplan repair
+   * - `36 <run-36.rst>`_
+     - GDS at 666 ps, no threshold swaps in the floorplan repair, run of record of release 1.6
      - +11.3 (sign-off)
      - 0
      - +8.1 (sign-off)
@@ -476,3 +476,8 @@ with the Welford pipeline sweep that set the write distance and queue depth
      - PASS
      - 31
      - none; overflow open
+   * - `S24 <run-36.rst>`_
+     - run 36, run of record of release 1.6, both grades, figures recorded
+     - PASS and PASS
+     - 30 and 30
+     - none

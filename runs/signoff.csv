@@ -3,19 +3,36 @@ pomelo_psa,bench_cycles,3588
 pomelo_psa,bench_points_per_cycle,1
 pomelo_psa,bench_workload_end_ns,2094.9
 pomelo_psa,bench_workload_start_ns,502.7
-pomelo_psa,cell_area_um2,16248.4
+pomelo_psa,cell_area_um2,16663
 pomelo_psa,core_area_um2,44425.8
 pomelo_psa,die_area_um2,46376.1
 pomelo_psa,excepted_endpoints,552
 pomelo_psa,exceptions,11
-pomelo_psa,hold_slack_ns,0.007725
+pomelo_psa,hold_slack_ns,0.008096
 pomelo_psa,max_delays_ns,0.714
 pomelo_psa,period_ns,0.714
-pomelo_psa,power_mw,195.079
-pomelo_psa,setup_slack_ns,0.004356
-pomelo_psa,synth_cells,87963
+pomelo_psa,power_mw,196.085
+pomelo_psa,setup_slack_ns,0.028265
+pomelo_psa,synth_cells,91309
 pomelo_psa,timed_endpoints,91868
-pomelo_psa,wire_length_um,890833
+pomelo_psa,wire_length_um,897343
+pomelo_psa_1500,bench_cycles,3607
+pomelo_psa_1500,bench_points_per_cycle,1
+pomelo_psa_1500,bench_workload_end_ns,1978.7
+pomelo_psa_1500,bench_workload_start_ns,500.8
+pomelo_psa_1500,cell_area_um2,16663
+pomelo_psa_1500,core_area_um2,44425.8
+pomelo_psa_1500,die_area_um2,46376.1
+pomelo_psa_1500,excepted_endpoints,552
+pomelo_psa_1500,exceptions,11
+pomelo_psa_1500,hold_slack_ns,0.008096
+pomelo_psa_1500,max_delays_ns,0.666
+pomelo_psa_1500,period_ns,0.666
+pomelo_psa_1500,power_mw,204.6
+pomelo_psa_1500,setup_slack_ns,0.011265
+pomelo_psa_1500,synth_cells,91309
+pomelo_psa_1500,timed_endpoints,91868
+pomelo_psa_1500,wire_length_um,897343
 pomelo_psa_eco1,bench_cycles,3588
 pomelo_psa_eco1,bench_points_per_cycle,1
 pomelo_psa_eco1,bench_workload_end_ns,2094.9
