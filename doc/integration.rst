@@ -832,3 +832,160 @@ Power on the workload run      195.1 mW             200.6 mW             S22
 Standard-cell area             16,248 um2           16,750 um2           S22
 Placed cells                   99,805               103,033              S22
 =============================  ===================  ===================  ========
+
+=====================================================
+18  Release 1.6: the 1.5 GHz speed grade
+=====================================================
+
+Release 1.6 is one layout of revision 2 for two speed grades, with the
+core clock at 1.4 GHz (714 ps) or 1.5 GHz (666 ps). It is closed at 666 ps
+and signed off at both grades (pomelo-psa specification, section 16). The
+function, the ID (0x5053_4122, 0x5053_4121 with one path), the outline,
+pins, digitizer pin order, chain count and spare modules are those of
+release 1.5, and software for release 1.5 holds unchanged. Every mask is
+new, since the block was synthesized and laid out again. The figures of
+this section come from the run of record (S24, run 36) and the release
+build (release 1.6 run record).
+
+18.1  Constraints of each grade
+-------------------------------
+
+The grades differ in the core clock and the two port budgets that are
+shares of it, as listed below. Everything else, section 4's uncertainties,
+the APB clock and the shift mode included, is the same.
+
+=============================  ====================  ====================
+Figure                         1.4 GHz               1.5 GHz
+=============================  ====================  ====================
+``core_clk`` period            714 ps                666 ps
+``dig_`` budget outside (65%)  464 ps                433 ps
+``res_`` budget outside (45%)  321 ps                300 ps
+Crossing and reset bounds      714 ps                666 ps
+Delivered constraints          ``pomelo_psa.sdc``    ``pomelo_psa_1500.sdc``
+=============================  ====================  ====================
+
+The chip reads the block with the constraints of the grade that it is
+built for. The transport layer of section 5 must deliver every ``dig_``
+input within 433 ps of the port registers' mean clock at 1.5 GHz, and the
+results stream's sink must capture within 300 ps. The block's own mode
+files (``func.sdc``, ``shift.sdc``, ``func_1500.sdc``, ``shift_1500.sdc``)
+share one clock, mode and port description and differ only in these
+figures.
+
+18.2  Timing views
+------------------
+
+``make views`` writes the timing models, the abstract and the netlist from
+the 1.5 GHz view constraints, each corner in a session of its own, and the
+SDC of each grade (``pomelo_psa.sdc`` and ``pomelo_psa_1500.sdc``). A
+model holds the block's arcs and its own minimum period, not the clock's,
+so one pair serves both grades. ``make
+views-check`` reads them at 666 ps, and at 714 ps with
+``CHECK_GRADE=pomelo_psa``. The slow view gives ``clk_i`` a minimum period
+of 656.4 ps and the fast view 388.6 ps (run 36), within 666 ps.
+
+The slack that the block leaves at its ports on the run of record is listed
+below, from the sign-off's flat timing at each grade.
+
+======================  ==================  ==================  ============
+Ports                   Setup, SS, 1.4 GHz  Setup, SS, 1.5 GHz  Hold, FF
+======================  ==================  ==================  ============
+``dig_`` inputs         +28.3 ps            +11.3 ps            +12.7 ps
+``dig_trig_en_o``       +94.5 ps            +77.5 ps            +45.2 ps
+``res_tready_i``        +45.7 ps            +18.7 ps            +38.6 ps
+``res_`` outputs        +197.6 ps           +170.6 ps           +39.3 ps
+``apb_`` inputs         +666.5 ps           +618.5 ps           +8.3 ps
+``apb_`` outputs        +4,538 ps           +4,538 ps           +44.6 ps
+======================  ==================  ==================  ============
+
+18.3  Insertion delay
+---------------------
+
+The tree is new, so a chip tree balanced to release 1.5 must be balanced
+again. The mean arrival at the block's port registers, measured as in
+section 4.1 (``make insertion-delay``, run 36), is listed below.
+
+=================================  =========  ========  ========  ========
+Registers                          Count      SS (ps)   TT (ps)   FF (ps)
+=================================  =========  ========  ========  ========
+``dig_`` port registers            152        263.6     207.5     178.1
+``res_`` port registers            71         266.8     209.1     179.0
+``dig_`` and ``res_`` together     223        264.6     208.0     178.4
+All ``core_clk`` flip-flops        21,720     268.9     210.9     180.6
+``apb_`` port registers            156        122.5     94.2      79.1
+=================================  =========  ========  ========  ========
+
+The port registers lie within 9.5 ps of their mean at SS and 4.8 ps at FF
+(the limit is 30 ps).
+
+18.4  Power and IR drop for the chip's budget
+---------------------------------------------
+
+Power rests on the testbench's sustained workload at each grade's clock,
+both paths measuring back to back windows at one point per cycle, at the
+typical corner without cell delays, so glitch power is left out. The SRAM
+share is an estimate, taken as their Liberty power plus the
+specification's 3 mW for each 256x32 and 6 mW for each 256x128 bank. The
+static drop is measured from the bump points of section 9; the chip's grid
+down to the bumps comes on top.
+
+===============================  ==================  ==================
+Figure                           1.4 GHz             1.5 GHz
+===============================  ==================  ==================
+Power on the workload run        196.1 mW            204.6 mW
+Clock power (tree and gates)     17.6 mW             18.8 mW
+SRAMs (estimate)                 119.4 mW            122.6 mW
+Leakage, typical corner          2.31 mW             2.31 mW
+Static drop, VDD                 13.7 mV (1.96%)     14.4 mV (2.06%)
+Static drop, VSS                 13.8 mV (1.97%)     14.7 mV (2.09%)
+===============================  ==================  ==================
+
+18.5  Scan
+----------
+
+The ports, the chain count and the lengths are those of section 8 (1,448
+flip-flops on each core chain, 242 on the APB chain), and the shift mode
+is the same at both grades. The chains hold new members in a new order,
+so a test program must take its chain order from the new layout's
+``scan_chains.txt``. The scan shift simulation passes through all 16
+chains of the run of record.
+
+18.6  Spares
+------------
+
+The 68 spare modules stand at the sites that the same script finds on the
+new placement, with all 1,088 cells free, and every register lies within
+33.1 um of a complete module (the limit is 43 um). A metal-only change is
+signed off at both grades. At 1.4 GHz it closes on any register, as
+before, and at 1.5 GHz by wire alone only on a register within about
+15 um of a module or on a path with more slack than the control units'
+fifth percentile (specification, section 16.7). A change that closes only
+at 1.4 GHz is delivered for that grade.
+
+18.7  Abstract and pin order
+----------------------------
+
+The abstract and the digitizer pin order that ``make views`` writes from
+the new layout equal the committed ones byte for byte, which both sign-off
+runs confirm (S24). The outline, pins and supply pins are those of release
+1.5.
+
+18.8  Figures
+-------------
+
+The figures of release 1.6 are listed below with release 1.5's. Timing is
+at the sign-off's corners with 5% OCV.
+
+=============================  ==========================  ===========  ========
+Figure                         Release 1.6                 Release 1.5  Run
+=============================  ==========================  ===========  ========
+Setup slack, func, SS          +11.3 ps (1.5 GHz),         +4.4 ps      S24
+                               +28.3 ps (1.4 GHz)
+Hold slack, FF                 +8.1 ps                     +7.7 ps      S24
+Hold slack, SS                 +22.8 ps                    +22.7 ps     S24
+Slow view's minimum period     656.4 ps                    706.9 ps     run 36
+Power at 1.4 GHz               196.1 mW                    195.1 mW     S24
+Power at 1.5 GHz               204.6 mW                    n/a          S24
+Standard-cell area             16,663 um2                  16,248 um2   S24
+Placed cells                   104,276                     99,805       S24
+=============================  ==========================  ===========  ========
