@@ -2011,13 +2011,17 @@ Clock-gate enable                     8       -27.1        Window and results ga
 Wire or fanout                        7       -18.9        ``w2_pick_q``, 65 loads
 Digitizer port                        8       -2.7         4 hold buffers, 114 ps
 SRAM clock to output or input setup   0       none         Bank read +309 ps
-Results port                          0       none
+Results port                          0       none         Behind internal paths
 ====================================  ======  ===========  ==========================
 
 The register-to-register paths that fail have a median of 15 cells, 534 ps
 in cells against 6 ps in wires, and 71 ps of clock to output. They spread
 evenly from -40 to 0 ps. Their capture clock arrives a median 12 ps before
-the launch clock after the common path is credited. The misses are
+the launch clock after the common path is credited. The results port's
+``res_tready_i`` paths into ``u_results.tdata_q`` lose 27 ps with the
+grade's period and budget, which takes the worst of them from +4.4 ps at
+714 ps to -22.6 ps, but an internal path from ``skid_valid_q`` misses more
+at each of those registers, so they are counted there. The misses are
 therefore spread over every datapath unit, at about 7% of the logic delay,
 which is the share that the period lost. None comes from an SRAM, a port
 budget or a long wire. The question for each unit is whether its deepest
@@ -2081,7 +2085,7 @@ repair, and none needs a change of its logic. The deepest stages have 13 to
 included, of the 545 ps that the budget leaves for logic, wire and their
 OCV. The budget's 80 ps of clock to Q and setup holds for a lightly loaded
 flip-flop. On the worst paths it runs from 83 ps (halfband) to 115 ps
-(Welford, whose ``w3_delta_q`` drives the Booth rows of both multiplies and
+(Welford, whose ``w3_delta_q`` drives every Booth row of its multiply and
 whose row registers see a slow data edge). The rest of each unit's balance
 is the skew between launch and capture with the clock paths' 5% derate,
 after the common path is credited, 6 to 34 ps (84 ps for the window's
