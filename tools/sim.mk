@@ -112,15 +112,16 @@ sim-id:
 # Poppy, benches of their own top
 # ------------------------------------------------------------------------------
 
-# Each bench elaborates the design as it needs (one path, or watching the
-# grant inside it) and binds the path clock gate check. RTL_ROOT is the tree
-# whose rtl/ they elaborate, for example a patched copy.
+# Each bench elaborates the design as it needs (one path, both paths at their
+# defaults, or watching the grant inside it) and binds the path clock gate
+# check. RTL_ROOT is the tree whose rtl/ they elaborate, for example a
+# patched copy.
 RTL_ROOT      ?= .
 OWN_UNITS      = tb/psa_tb_pkg.sv tb/psa_tb_apb.sv tb/psa_tb_digitizer.sv tb/psa_tb_stream.sv tb/psa_gate_check.sv
 GATE_NETLIST  ?= build/flow/results/asap7/pomelo_psa/base/1_2_yosys.v
 GATE_RUNS     ?= +test=workload +test=abort +test=reset_apb
 
-.PHONY: sim-one-path sim-grant-abort sim-gate sim-gate-netlist
+.PHONY: sim-one-path sim-two-path sim-grant-abort sim-gate sim-gate-netlist
 
 # Last line other than the simulator's own notes
 own_last = grep -v '^poppy: ' $(1) | tail -1
@@ -147,6 +148,10 @@ endef
 
 sim-one-path:
 	$(call own_bench,psa_one_path_tb,tb/psa_one_path_tb.sv,$(SIM_DIR)/one_path)
+
+# Without +test the bench runs all three tests of the sign-off's entry
+sim-two-path:
+	$(call own_bench,psa_two_path_tb,tb/psa_two_path_tb.sv,$(SIM_DIR)/two_path)
 
 sim-grant-abort:
 	$(call own_bench,psa_grant_abort_tb,tb/psa_grant_abort_tb.sv,$(SIM_DIR)/grant_abort)
