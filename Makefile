@@ -296,10 +296,10 @@ ci:
 	echo "ci: layout exit $$layout, function exit $$function_status"; \
 	test $$layout -eq 0 && test $$function_status -eq 0
 
-# Benches of their own top: aborts round the readout grant, and measurements
-# with one path
+# Benches of their own top: aborts round the readout grant, measurements
+# with one path, and the queue, saturation and header latency cases
 bench-own:
-	$(MAKE) --no-print-directory -f tools/sim.mk sim-grant-abort sim-one-path
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-grant-abort sim-one-path sim-two-path
 
 ci-function: model-test function function-1500 id bench-own
 

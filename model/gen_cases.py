@@ -192,6 +192,10 @@ def case_list():
              glitches=[9, 23, 39, 63, 70, 79, 121, 131, 133, 134, 139, 160],
              expected_missed=9),
         Case("short", 16, 4, 0.2170, 150, 25, fill + 4, [2, 0, 5, 1], 1550),
+        # A window of 17 makes the last point and point 0 of the next window
+        # share bank 0, so two writes meet one read there and the second one
+        # waits in the bank's queue, while the banks after it are read.
+        Case("w17_b2b", 17, 12, 0.2210, 88, 26, fill + 3, [0] * 12, 1500),
     ]
 
 
@@ -228,6 +232,7 @@ class FlagCase:
     rescales: set
     note: str = ""
     reaches: dict = field(default_factory=dict)
+    check: object = None
 
     @property
     def bursts(self):
@@ -269,6 +274,33 @@ def merge(*patterns):
                 raise RuntimeError("flag patterns overlap at line %d" % line)
             samples[line] = list(pair)
     return samples
+
+
+# The top Booth digit of delta2 (bits 20 and 19) is nonzero only when x and
+# the new mean lie more than 2^19 apart, which takes a mean held below zero
+# by a long run of small magnitudes and then a magnitude near the top of the
+# range, since delta2 = delta (1 - 1/n)
+JUMP_BURSTS = 200
+
+
+def top_delta2_digit(deviations):
+    mean = 0
+    for n, dev in enumerate(deviations, start=1):
+        x = dev * 16
+        if n == 1:
+            mean = x
+            continue
+        delta = x - mean
+        mean = model.sat_s(mean + model.rnd(delta * model.recip(n), 18), 20)
+        if (x - mean) >> 19 not in (0, -1):
+            return True
+    return False
+
+
+def takes_top_amplitude_digit(result):
+    window = len(result["state"])
+    return any(top_delta2_digit([point[6] for point in result["points"] if point[0] > 0 and point[1] == k])
+               for k in range(window))
 
 
 def flag_stim(case):
@@ -351,6 +383,8 @@ def flag_case_list():
     q_first = Q_OUTPUT - 4
     q_second = Q_OUTPUT - window - 6
     far_point = 3
+    q_far_second = Q_OUTPUT - 5 - far_point
+    q_far_first = q_far_second - window - FLAG_GAP
     lagrange_point = window - 1
     lagrange = second + 5 + lagrange_point
     deviation_point = window - 1
@@ -374,6 +408,8 @@ def flag_case_list():
     # saturates, late in the pipeline and just before the header is due
     third = second + window + FLAG_GAP
     fourth = third + window + FLAG_GAP
+    jump = [first + (window + FLAG_GAP) * n for n in range(JUMP_BURSTS + 1)]
+    jump_point = 3
     return [
         FlagCase("sat_hb_ip", TUNING_I, window, pair, zero,
                  steer(TUNING_I, {first + 4: 1}, plus), {"halfband I"},
@@ -437,6 +473,14 @@ def flag_case_list():
         FlagCase("sat_dev_last", TUNING_IQ, window, [first, second, third, fourth], [0, 0, 0, 0],
                  steer(TUNING_IQ, {fourth + 5 + deviation_point: 1}, DEVIATION_DIRECTION), {"deviation"},
                  "magnitude above 32767 only in the last point of the last burst"),
+        FlagCase("sat_far_qp", TUNING_Q, window, [q_far_first, q_far_second], zero,
+                 trimmed(TUNING_Q, Q_OUTPUT, q_plus, 1, 32767), {"farrow Q"},
+                 "Q y0 = 32767 at fraction 0 in measured point 3 gives z = 32768"),
+        FlagCase("amp_jump", TUNING_IQ, window, jump, [0] * len(jump),
+                 merge(steer(TUNING_IQ, {jump[0] + 5 + jump_point: 1}, DEVIATION_DIRECTION, 0.5),
+                       steer(TUNING_IQ, {jump[-1] + 5 + jump_point: 1}, DEVIATION_DIRECTION)), set(),
+                 "amplitude deviation of point 3 held low, then a jump that takes the top digit of delta2",
+                 check=takes_top_amplitude_digit),
     ]
 
 
@@ -484,6 +528,8 @@ def write_flag_case(case, cases_dir=CASES_DIR):
     found = {event[4] for event in result["saturations"]}
     if found != case.rescales:
         raise RuntimeError("%s: saturates %s, planned %s" % (case.name, sorted(found), sorted(case.rescales)))
+    if case.check and not case.check(result):
+        raise RuntimeError("%s: stimulus misses its purpose (%s)" % (case.name, case.check.__name__))
     extremes = rescale_extremes(case, stim, result)
     for name, (low, high) in case.reaches.items():
         if (low is not None and extremes[name][0] != low) or (high is not None and extremes[name][1] != high):

@@ -63,6 +63,16 @@ plusargs = ["+test=workload", "+test=windows", "+test=long", "+test=saturation",
             "+test=abort", "+test=backpressure", "+test=reset_core", "+test=reset_apb", "+test=reset_both",
             "+test=registers", "+test=workload_swap"]
 
+# Cases on both paths at the defaults: writes queued at a bank behind its
+# reads (W = 17 back to back), the top digit of the M2 product, the aligner's
+# Q above its field, and the header's distance from the last window on each
+# path. The gate check is bound here too.
+[[extra_bench]]
+top      = "psa_two_path_tb"
+files    = ["tb/psa_tb_pkg.sv", "tb/psa_tb_apb.sv", "tb/psa_tb_digitizer.sv", "tb/psa_tb_stream.sv",
+            "tb/psa_gate_check.sv", "tb/psa_two_path_tb.sv"]
+plusargs = ["+test=queue", "+test=farrow_q", "+test=latency"]
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------

@@ -36,7 +36,8 @@ module psa_gate_model (
   input logic        res_tvalid_o,
   input logic        res_tready_i,
   input logic        res_tlast_o,
-  input logic        res_tid_o
+  input logic        res_tid_o,
+  input logic        scan_en_i
 );
 
   import psa_gate_pkg::*;
@@ -166,8 +167,11 @@ module psa_gate_model (
         activity[p] = ARMING;
     end
 
+    // The test enable is taken at the block's scan_en_i port and not at the
+    // cell's pin, so that a pin that does not follow the port shows
     for (int p = 0; p < PATHS; p++)
-      closed[p] <= activity[p] == IDLE && settle[p] == 0 && !packet_open[p] && release_edges >= RELEASE_EDGES;
+      closed[p] <= activity[p] == IDLE && settle[p] == 0 && !packet_open[p] && release_edges >= RELEASE_EDGES
+                   && scan_en_i === 1'b0;
   end
 
 endmodule
@@ -180,7 +184,6 @@ endmodule
 // instance name, are judged, because synthesis adds gates of its own.
 module psa_gate_clock_check (
   input logic clk_i,
-  input logic test_i,
   input logic gclk_i
 );
 
@@ -209,7 +212,7 @@ module psa_gate_clock_check (
   // The cell passes the rising edge that follows a low phase in which its
   // enable or test enable was 1, so the claim is taken in that low phase
   always @(negedge clk_i) begin
-    closed_q = path >= 0 && closed[path] && test_i === 1'b0;
+    closed_q = path >= 0 && closed[path];
     if (closed_q)
       checked[path]++;
   end
@@ -222,6 +225,14 @@ module psa_gate_clock_check (
         $error("path %0d: gated clock rose with the gate closed", path);
       end
     end
+  end
+
+  // A check that never held its gate closed has judged nothing, for example
+  // after a renamed instance or a claim that stays unknown. It prints after
+  // the bench's last line, so the run cannot pass.
+  final begin
+    if (path >= 0 && checked[path] == 0)
+      $display("BENCH FAIL [gate] path %0d: the gate was never held closed, so nothing was checked", path);
   end
 
 endmodule
@@ -245,13 +256,14 @@ bind pomelo_psa psa_gate_model u_gate_model (
   .res_tvalid_o  (res_tvalid_o),
   .res_tready_i  (res_tready_i),
   .res_tlast_o   (res_tlast_o),
-  .res_tid_o     (res_tid_o)
+  .res_tid_o     (res_tid_o),
+  .scan_en_i     (scan_en_i)
 );
 
 // Resizing in the layout may swap the path gate for any drive and threshold
 // of the kit, and a bind to a cell that a netlist does not use is empty.
 `define PSA_GATE_BIND(cell) \
-  bind cell psa_gate_clock_check u_gate_check (.clk_i(CLK), .test_i(SE), .gclk_i(GCLK));
+  bind cell psa_gate_clock_check u_gate_check (.clk_i(CLK), .gclk_i(GCLK));
 
 `PSA_GATE_BIND(ICGx1_ASAP7_75t_R)
 `PSA_GATE_BIND(ICGx1_ASAP7_75t_L)
