@@ -481,3 +481,13 @@ with the Welford pipeline sweep that set the write distance and queue depth
      - PASS and PASS
      - 30 and 30
      - none
+   * - `S25, S26 <release-1.6.rst>`_
+     - run 36 at release commit 2ff1066, ``pomelo_psa`` and ``pomelo_psa_1500``
+     - PASS and PASS
+     - 31 and 31
+     - none
+   * - `R1.6 <release-1.6.rst>`_
+     - run 36 at the release commit, both configurations with ``--release``
+     - PASS and PASS
+     - 31 and 31
+     - none
