@@ -31,7 +31,7 @@ WRITE_DEF = LAYOUT_DB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).d
 
 .PHONY: all synth floorplan place cts grt route final eco checks check-route early slack bench model-test \
         check-floorplan check-slices check-port-skew check-clock-slew check-vt-share \
-        check-utilization check-spares check-grade test-scan test-reset-x test-reset-x-final ci picture function function-1500 id bench-own ci-function ci-layout \
+        check-utilization check-spares check-grade test-scan test-reset-x test-reset-x-final ci picture function function-1500 id bench-own units ci-function ci-layout \
         signoff views handoff FORCE
 all: final
 
@@ -301,7 +301,11 @@ ci:
 bench-own:
 	$(MAKE) --no-print-directory -f tools/sim.mk sim-grant-abort sim-one-path sim-two-path
 
-ci-function: model-test function function-1500 id bench-own
+# Every unit bench under tests/units, each on its own build
+units:
+	bash tests/units/run_units.sh
+
+ci-function: model-test units function function-1500 id bench-own
 
 ci-layout: check-floorplan early check-route check-spares test-scan equiv-final
 

@@ -109,9 +109,10 @@ are settled as the pomelo-psa interface now specifies.
    * - 2
      - Stale done after a second arm
      - The APB copy takes busy 1, done 0 and counts 0 at the arm and ignores older snapshots.
-     - Bench run registers, and the late status snapshot run of the register file unit test,
-       which holds the status request back until 0 to 3 APB cycles after the arm completes.
-       That run failed with the rule disabled by a temporary patch and passes as built.
+     - Bench run registers, and the late status snapshot run of the register file unit test
+       (``make units``, in CI), which holds the status request back until 0 to 3 APB cycles
+       after the arm completes. That run failed with the rule disabled by a temporary patch
+       and passes as built.
    * - 3
      - Arm accepted while the core is already in reset
      - Arm and abort wait for the core. If its reset is seen first, they fail with no effect.

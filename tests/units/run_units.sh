@@ -3,8 +3,11 @@
 # run_units.sh : builds and runs the datapath unit testbenches
 # ------------------------------------------------------------------------------
 # Usage: tests/units/run_units.sh [unit ...]   (default: every unit)
-# Vectors and simulator builds go to build/units/<unit>. A bench reads its
-# vectors from the folder given by +vectors=DIR.
+# Every folder under tests/units is a unit. One with a Makefile of its own
+# (apb, compare, welford) is run by it; the others are built here from their
+# files.f with the top module psa_<unit>_tb. Vectors and simulator builds go
+# to build/units/<unit>. A bench reads its vectors from the folder given by
+# +vectors=DIR. The script exits 1 if any unit fails to build or to pass.
 
 set -euo pipefail
 
@@ -12,7 +15,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_BUILD:-$root/build/units}
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
-  units=(dig_if chan_sel nco mixer halfband farrow cordic path)
+  for folder in "$root"/tests/units/*/; do
+    units+=("$(basename "$folder")")
+  done
+fi
+if [ ${#units[@]} -eq 0 ]; then
+  echo "no unit found under tests/units"
+  exit 2
 fi
 
 modelled=(nco mixer halfband farrow cordic)
@@ -28,6 +37,17 @@ for unit in "${units[@]}"; do
   folder=$out/$unit
   rm -rf "$folder"
   mkdir -p "$folder"
+
+  if [ -f "tests/units/$unit/Makefile" ]; then
+    if make --no-print-directory -C "tests/units/$unit" BUILD="$folder" > "$folder/make.log" 2>&1; then
+      grep -E '^(seed|checked|UNIT|BENCH)' "$folder/make.log" | sed "s/^/$unit: /"
+    else
+      echo "$unit: FAIL, see $folder/make.log"
+      grep -E 'ERROR|FAIL' "$folder/make.log" | head -5 || tail -5 "$folder/make.log"
+      failed=1
+    fi
+    continue
+  fi
 
   if [[ " ${modelled[*]} " == *" $unit "* ]]; then
     python3 tests/units/gen_unit_vectors.py --out "$out" "$unit"

@@ -11,6 +11,16 @@ module psa_apb_regs_tb;
   localparam int RESET_RUNS = 400;
   localparam int TIMEOUT    = 200;
 
+  // ID of revision 2 for the PATHS built here (interface, section 4.6)
+  localparam logic [31:0] ID_EXPECTED = (PATHS == 1) ? 32'h5053_4121 : 32'h5053_4122;
+
+  // A STATUS read is held to the core's saturation flag once the flag has
+  // kept its value this long before the access and no command of the path
+  // completed within SATURATION_COMMAND_NS before it. Both lie well beyond
+  // the copy's age of 16 APB periods and 17 after a command.
+  localparam real SATURATION_STABLE_NS  = 500.0;
+  localparam real SATURATION_COMMAND_NS = 250.0;
+
   // Reset pulses must reach the other domain before an endpoint leaves reset,
   // so this is the shortest legal pulse.
   localparam real RESET_MIN_NS = 80.0;
@@ -68,6 +78,7 @@ module psa_apb_regs_tb;
   logic [PATHS-1:0]       done;
   logic [PATHS-1:0][11:0] bursts;
   logic [PATHS-1:0][15:0] missed;
+  logic [PATHS-1:0]       saturated;
 
   psa_apb_regs #(
     .PATHS (PATHS)
@@ -99,7 +110,8 @@ module psa_apb_regs_tb;
     .status_ref_done_i (ref_done),
     .status_done_i     (done),
     .status_bursts_i   (bursts),
-    .status_missed_i   (missed)
+    .status_missed_i   (missed),
+    .status_saturated_i(saturated)
   );
 
   int errors = 0;
@@ -121,6 +133,20 @@ module psa_apb_regs_tb;
   int  finished    [PATHS];
   real finish_at   [PATHS];
   real accepted_at [PATHS];
+
+  // The saturation flag as the core holds it (interface, section 4.7): each
+  // accepted arm clears it and draws whether the measurement saturates, and
+  // if so at a random time before it ends. An abort or the abort of an APB
+  // reset drops a saturation still to come and keeps the flag. A core reset
+  // clears it. plan_of_arm records the draw of every arm, so a read that
+  // shows a measured bursts count can be judged against that arm's flag.
+  localparam int ARMS_MAX = 8192;
+
+  bit  plan_of_arm      [PATHS][ARMS_MAX];
+  real saturate_at      [PATHS];
+  real saturated_since  [PATHS];
+  real command_end      [PATHS];
+  int  plan_forced      [PATHS];
 
   typedef struct {
     int  path;
@@ -148,9 +174,15 @@ module psa_apb_regs_tb;
 
   initial begin
     for (int p = 0; p < PATHS; p++) begin
-      arms[p]        = 0;
-      finished[p]    = 0;
-      accepted_at[p] = -1.0e9;
+      arms[p]            = 0;
+      finished[p]        = 0;
+      accepted_at[p]     = -1.0e9;
+      saturate_at[p]     = 1.0e12;
+      saturated_since[p] = 0.0;
+      command_end[p]     = -1.0e9;
+      plan_forced[p]     = -1;
+      plan_of_arm[p][0]  = 1'b0;
+      saturated[p]       = 1'b0;
     end
   end
 
@@ -159,6 +191,11 @@ module psa_apb_regs_tb;
       if (core_rst | apb_rst_seen) begin
         busy[p] <= 1'b0;
         done[p] <= core_rst ? 1'b0 : done[p];
+        saturate_at[p] = 1.0e12;
+        if (core_rst && saturated[p]) begin
+          saturated[p]       <= 1'b0;
+          saturated_since[p] = $realtime;
+        end
       end else if (cmd_valid[p]) begin
         event_t record;
         record.path      = p;
@@ -170,19 +207,40 @@ module psa_apb_regs_tb;
         record.time_ns   = $realtime;
         events.push_back(record);
         if (cmd_accept[p] & cmd_arm) begin
+          int  length;
+          bit  plan;
           busy[p]      <= 1'b1;
           done[p]      <= 1'b0;
           arms[p]        = arms[p] + 1;
           accepted_at[p] = $realtime;
-          finish_at[p]   = $realtime + 50.0 + $urandom_range(0, 3000);
+          length         = $urandom_range(0, 3000);
+          finish_at[p]   = $realtime + 50.0 + length;
+          plan           = (plan_forced[p] >= 0) ? 1'(plan_forced[p]) : 1'($urandom_range(0, 1));
+          if (arms[p] >= ARMS_MAX) begin
+            $fatal(1, "more than %0d arms of path %0d", ARMS_MAX - 1, p);
+          end
+          plan_of_arm[p][arms[p]] = plan;
+          // The flag rises at least 5 ns before the measurement ends
+          saturate_at[p] = plan ? ($realtime + 10.0 + $urandom_range(0, 35 + length)) : 1.0e12;
+          if (saturated[p]) begin
+            saturated[p]       <= 1'b0;
+            saturated_since[p] = $realtime;
+          end
         end else if (cmd_accept[p]) begin
           busy[p] <= 1'b0;
           done[p] <= 1'b0;
+          saturate_at[p] = 1.0e12;
         end
-      end else if (busy[p] && $realtime >= finish_at[p]) begin
-        busy[p]     <= 1'b0;
-        done[p]     <= 1'b1;
-        finished[p] = arms[p];
+      end else begin
+        if (busy[p] && !saturated[p] && ($realtime >= saturate_at[p])) begin
+          saturated[p]       <= 1'b1;
+          saturated_since[p] = $realtime;
+        end
+        if (busy[p] && $realtime >= finish_at[p]) begin
+          busy[p]     <= 1'b0;
+          done[p]     <= 1'b1;
+          finished[p] = arms[p];
+        end
       end
     end
   end
@@ -343,6 +401,7 @@ module psa_apb_regs_tb;
     bit     arm;
     bit     abort;
     bit     quiet;
+    bit     settled;
     event_t record;
     arm          = bits[0] & ~bits[1];
     abort        = bits[1];
@@ -351,6 +410,9 @@ module psa_apb_regs_tb;
     command_open         = 1'b1;
     access(1'b1, 12'h100 + 12'(64 * path), {30'd0, bits});
     command_open = 1'b0;
+    settled      = (saturated_since[path] <= access_start - SATURATION_STABLE_NS)
+                   && (command_end[path] <= access_start - SATURATION_COMMAND_NS);
+    command_end[path] = access_end;
     if (abandoned) begin
       return;
     end
@@ -387,6 +449,62 @@ module psa_apb_regs_tb;
         check_refused(path);
       end
     end
+    if (abort && !read_error && quiet && settled && (events.size() == 1)) begin
+      check_abort_kept(path, events[0].accepted);
+    end
+  endtask
+
+  // An abort keeps the flag (interface, section 4.4), so a read that starts
+  // at once shows the flag that had settled in the copy before it, and busy
+  // and done 0 if the abort stopped the path.
+  int abort_reads = 0;
+
+  task automatic check_abort_kept(input int path, input bit stopped);
+    bit flag;
+    flag = saturated[path];
+    access(1'b0, 12'h114 + 12'(64 * path), 32'd0, 1'b1);
+    if (abandoned || core_reset_near(access_start - 100.0, access_end) || apb_reset_near(access_start - 100.0, access_end)) begin
+      return;
+    end
+    abort_reads++;
+    if (read_error || (read_data[4] != flag) || (stopped && (read_data[2] || read_data[0]))) begin
+      fail($sformatf("STATUS of path %0d at once after an abort reads %h, PSLVERR %b, the core's flag %b", path,
+                     read_data, read_error, flag));
+    end
+  endtask
+
+  // Bit 4 of a STATUS read that completed without PSLVERR. The fields of a
+  // read belong to one snapshot, so a read that shows the measured bursts
+  // count of the last arm and done shows that arm's whole flag, and a read
+  // that shows count 0 shows a copy set by an arm or emptied by a reset.
+  int saturated_done   = 0;
+  int saturated_stable = 0;
+  int saturated_ones   = 0;
+
+  task automatic check_saturated(input int path, input logic [31:0] data);
+    bit last_arm;
+    bit stable;
+    last_arm = (arms[path] != 0) && (data[27:16] == 12'(arms[path]));
+    stable   = !core_reset_near(access_start - 100.0, access_end) && !apb_reset_near(access_start - 100.0, access_end)
+               && (saturated_since[path] <= access_start - SATURATION_STABLE_NS)
+               && (command_end[path] <= access_start - SATURATION_COMMAND_NS);
+    saturated_ones   += int'(data[4]);
+    saturated_done   += int'(last_arm && data[2]);
+    saturated_stable += int'(stable);
+    if ((data[27:16] == 12'd0) && data[4]) begin
+      fail($sformatf("STATUS of path %0d reads %h: saturated with measured bursts 0", path, data));
+    end
+    if (last_arm && data[4] && !plan_of_arm[path][arms[path]]) begin
+      fail($sformatf("STATUS of path %0d reads %h: saturated, but arm %0d never saturated", path, data, arms[path]));
+    end
+    if (last_arm && data[2] && (data[4] != plan_of_arm[path][arms[path]])) begin
+      fail($sformatf("STATUS of path %0d reads %h: done with saturated %b, arm %0d saturated %b", path, data,
+                     data[4], arms[path], plan_of_arm[path][arms[path]]));
+    end
+    if (stable && (data[4] != saturated[path])) begin
+      fail($sformatf("STATUS of path %0d reads %h: saturated %b, the core's flag %b since %0.1f ns", path, data,
+                     data[4], saturated[path], saturated_since[path]));
+    end
   endtask
 
   // A refused arm leaves the copy alone. The last accepted arm lies so far
@@ -399,6 +517,8 @@ module psa_apb_regs_tb;
     checks++;
     if (read_error || (read_data[27:16] != 12'(arms[path]))) begin
       fail($sformatf("STATUS after a refused arm on path %0d reads %h with PSLVERR %b, %0d arms", path, read_data, read_error, arms[path]));
+    end else begin
+      check_saturated(path, read_data);
     end
   endtask
 
@@ -424,6 +544,9 @@ module psa_apb_regs_tb;
     end
     if (!read_error && read_data[2] && (finished[path] != arms[path])) begin
       fail($sformatf("STATUS on path %0d shows done before the measurement of arm %0d ended", path, arms[path]));
+    end
+    if (!read_error) begin
+      check_saturated(path, read_data);
     end
   endtask
 
@@ -573,6 +696,9 @@ module psa_apb_regs_tb;
     join
     command_open = 1'b0;
     edge4        = release_time + 34.5;
+    if (kind == 4) begin
+      command_end[path] = access_end;
+    end
 
     if (abandoned) begin
       fail($sformatf("access to %h around an APB reset never completed", address));
@@ -601,10 +727,10 @@ module psa_apb_regs_tb;
 
     case (kind)
       0: begin
-        if (read_error || (read_data !== 32'h5053_4102)) fail($sformatf("ID after an APB reset reads %h, PSLVERR %b", read_data, read_error));
+        if (read_error || (read_data !== ID_EXPECTED)) fail($sformatf("ID after an APB reset reads %h, PSLVERR %b", read_data, read_error));
       end
       1: begin
-        expected = {4'd0, 12'(arms[path]), 13'd0, done[path], ref_done[path], busy[path]};
+        expected = {4'd0, 12'(arms[path]), 11'd0, saturated[path], 1'b0, done[path], ref_done[path], busy[path]};
         if (read_error || (read_data !== expected)) begin
           fail($sformatf("STATUS of path %0d after an APB reset reads %h, PSLVERR %b, expected %h", path, read_data, read_error, expected));
         end
@@ -652,8 +778,9 @@ module psa_apb_regs_tb;
   // does in simulation. The APB view of the status request is held low from
   // before an arm until some APB cycles after the arm completes, so that a
   // snapshot taken before the core accepted the arm arrives after the arm
-  // has set the copy. That snapshot still shows done from the measurement
-  // before, and STATUS must not show it.
+  // has set the copy. That snapshot still shows done and saturated from the
+  // measurement before, which saturates in every run, and STATUS must show
+  // neither. The second measurement saturates in half of the runs.
   localparam int LATE_RUNS = 16;
 
   bit holding_status = 1'b0;
@@ -661,23 +788,25 @@ module psa_apb_regs_tb;
   int held_path      = 0;
   int late_checked   = 0;
 
-  // The held snapshot must predate the arm and carry the old done
+  // The held snapshot must predate the arm and carry the old done and flag
   always @(posedge clk) begin
     if (holding_status && cmd_valid[held_path] && cmd_arm && cmd_accept[held_path]) begin
-      stale_held = dut.status_req_q && dut.status_snapshot_q[held_path][2];
+      stale_held = dut.status_req_q && dut.status_snapshot_q[held_path][2]
+                   && dut.status_snapshot_saturated_q[held_path];
     end
   end
 
-  task automatic late_snapshot(input int path, input int extra);
+  task automatic late_snapshot(input int path, input int extra, input bit second_saturates);
     wait (!busy[path]);
+    plan_forced[path] = 1;
     command(path, 2'b01);
     wait (finished[path] == arms[path]);
     read_data = '0;
     for (int i = 0; i < 50 && !read_data[2]; i++) begin
       access(1'b0, 12'h114 + 12'(64 * path), 32'd0);
     end
-    if (!read_data[2]) begin
-      fail($sformatf("STATUS of path %0d never showed done", path));
+    if (!read_data[2] || !read_data[4]) begin
+      fail($sformatf("STATUS of path %0d never showed done and saturated: %h", path, read_data));
     end
 
     // Hold from a cycle with no snapshot on its way
@@ -689,7 +818,9 @@ module psa_apb_regs_tb;
     holding_status = 1'b1;
     held_path      = path;
     stale_held     = 1'b0;
+    plan_forced[path] = int'(second_saturates);
     command(path, 2'b01);
+    plan_forced[path] = -1;
     repeat (extra) @(posedge pclk);
     #1;
     holding_status = 1'b0;
@@ -698,7 +829,76 @@ module psa_apb_regs_tb;
       fail($sformatf("no snapshot from before the arm of path %0d was held back", path));
     end
     late_checked++;
-    check_status(path);
+
+    // Reads from the release until the copy shows the new arm's count
+    read_data = '0;
+    for (int i = 0; i < 30 && (read_data[27:16] != 12'(arms[path])); i++) begin
+      check_status(path);
+    end
+    if (read_data[27:16] != 12'(arms[path])) begin
+      fail($sformatf("STATUS of path %0d never showed arm %0d", path, arms[path]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------
+  // Saturation flag across a core reset
+  // ------------------------------------------------------------------------------
+
+  // A measurement saturates and ends, and the copy shows done and saturated.
+  // A core reset then clears the flag, and no read from the end of the reset
+  // on may show it, done or a count of the measurement: the copy shows no
+  // snapshot taken before the reset.
+  localparam int CORE_RESET_RUNS = 8;
+  localparam int CORE_RESET_READS = 30;
+
+  int core_reset_checked = 0;
+
+  task automatic core_reset_flag(input int path);
+    int clean;
+    wait (!busy[path]);
+    plan_forced[path] = 1;
+    command(path, 2'b01);
+    plan_forced[path] = -1;
+    wait (finished[path] == arms[path]);
+    read_data = '0;
+    for (int i = 0; i < 50 && !(read_data[2] && read_data[4]); i++) begin
+      access(1'b0, 12'h114 + 12'(64 * path), 32'd0);
+    end
+    if (!read_data[2] || !read_data[4]) begin
+      fail($sformatf("STATUS of path %0d never showed done and saturated: %h", path, read_data));
+    end
+
+    @(posedge pclk);
+    #($urandom_range(0, 9999) * 0.001);
+    rst_n            = 1'b0;
+    core_reset_start = $realtime;
+    core_reset_end   = 1.0e12;
+    #(RESET_MIN_NS + $urandom_range(0, 40));
+    rst_n          = 1'b1;
+    core_reset_end = $realtime;
+
+    // Back-to-back reads from the release until enough have passed
+    clean = 0;
+    for (int i = 0; (i < 100) && (clean < CORE_RESET_READS); i++) begin
+      access(1'b0, 12'h114 + 12'(64 * path), 32'd0, 1'b1);
+      if (read_error) begin
+        if (clean != 0) begin
+          fail($sformatf("STATUS of path %0d failed after the core reset had cleared", path));
+        end
+        continue;
+      end
+      clean++;
+      if (read_data[4] || read_data[2] || (read_data[27:16] != 12'd0 && read_data[27:16] != 12'(arms[path]))) begin
+        fail($sformatf("STATUS of path %0d reads %h after a core reset", path, read_data));
+      end
+      if (read_data[27:16] == 12'(arms[path]) && saturated[path]) begin
+        fail("the model kept the flag through a core reset");
+      end
+    end
+    if (clean < CORE_RESET_READS) begin
+      fail($sformatf("STATUS of path %0d never answered after a core reset", path));
+    end
+    core_reset_checked++;
   endtask
 
   // ------------------------------------------------------------------------------
@@ -721,7 +921,7 @@ module psa_apb_regs_tb;
     started = 1'b1;
 
     access(1'b0, 12'h000, 32'd0);
-    if ((read_data !== 32'h5053_4102) || read_error) fail("ID");
+    if ((read_data !== ID_EXPECTED) || read_error) fail($sformatf("ID reads %h, PSLVERR %b", read_data, read_error));
     access(1'b0, 12'h180, 32'd0);
     if (!read_error) fail("unmapped path block read without PSLVERR");
 
@@ -747,10 +947,22 @@ module psa_apb_regs_tb;
     end
 
     for (int n = 0; n < LATE_RUNS; n++) begin
-      late_snapshot(n % PATHS, n / PATHS % 4);
+      late_snapshot(n % PATHS, n / PATHS % 4, n >= LATE_RUNS / 2);
+    end
+
+    for (int n = 0; n < CORE_RESET_RUNS; n++) begin
+      core_reset_flag(n % PATHS);
     end
 
     $display("checked %0d accesses, %0d late snapshots, %0d and %0d arms", checks, late_checked, arms[0], arms[1]);
+    $display("checked saturated on %0d STATUS reads showing 1, %0d showing done, %0d against the core's settled flag",
+             saturated_ones, saturated_done, saturated_stable);
+    $display("checked %0d reads at once after an abort, %0d core resets after a saturated measurement",
+             abort_reads, core_reset_checked);
+    if ((saturated_ones == 0) || (saturated_done == 0) || (saturated_stable == 0) || (abort_reads == 0)
+        || (core_reset_checked != CORE_RESET_RUNS) || (late_checked != LATE_RUNS)) begin
+      fail("a check of the saturation flag never judged a read");
+    end
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
