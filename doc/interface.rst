@@ -287,16 +287,23 @@ and sends it across with a four-phase handshake, and the copy is loaded only
 with whole snapshots. The fields of one read therefore belong to one core
 cycle. A new snapshot is started as soon as the previous one has been
 acknowledged, so the copy shows the core's state of a cycle at most 16 APB
-periods before the access. This follows from a transfer of at most 4 APB
-periods (one to sample, three synchronizer flops) and a four-phase round trip
-of at most 8 APB periods plus 8 core cycles, 126 ns in all.
+periods before the start of the access's setup phase. This follows from a
+transfer of at most 4 APB periods (one to sample, three synchronizer flops)
+and a four-phase round trip of at most 8 APB periods plus 8 core cycles,
+126 ns in all. A missed trigger in port cycle t is in every snapshot taken
+in core cycle t + 3 or later, and the end of a window whose last point is in
+port cycle t in every snapshot taken in core cycle t + 4 or later.
 
 After an accepted arm the copy of that path ignores all snapshots taken
-before the core accepted the arm, and keeps the values set by the arm until a
-later snapshot arrives. A done of the previous measurement therefore cannot
-appear after a second arm. An abort that stops the path works the same way.
-From the next access the copy shows busy 0 and done 0, its other fields keep
-their values, and snapshots taken before the core took the abort are ignored.
+before the core accepted the arm, and keeps the values set by the arm and
+drops the next snapshot to arrive, which may be older than the arm. A done
+of the previous measurement therefore cannot appear after a second arm. An
+abort that stops the path works the same way. From the next access the copy
+shows busy 0 and done 0, its other fields keep their values, and snapshots
+taken before the core took the abort are ignored. For 17 APB periods after
+an arm or an abort of a path completes, a read of that path may still return
+the values that the command set, and after an abort the other fields as they
+were. From then on the bound of 16 APB periods holds.
 
 The status fields have the meaning listed below.
 
@@ -320,7 +327,9 @@ While the APB side sees the core in reset, a read of STATUS returns
 0x0000_0008 and a read of MISSED returns 0, and both complete at once with
 ``apb_pslverr_o`` = 1. Otherwise, after an APB reset, a read of STATUS or
 MISSED waits until the first snapshot taken after the reset has arrived,
-which is within 16 APB periods of the APB side leaving reset.
+which is within 16 APB periods of the later of the APB side leaving reset
+and STATUS bit 3 clearing. After a core reset the copy shows no snapshot
+taken before the reset.
 
 4.6  Revision
 -------------
@@ -368,9 +377,10 @@ of one core cycle. A saturation of point k of a burst whose trigger was
 accepted in port cycle t is in every snapshot taken in core cycle
 t + k + 54 or later, until the flag is cleared. With the age of the copy
 (section 4.5), a STATUS read that starts 54 core cycles and 16 APB periods
-after port cycle t + k returns it. The last point of burst N is processed
-before the packet is offered, so a read that shows done 1 shows the flag of
-the whole measurement. The packet's header carries the same flag
+after port cycle t + k returns it, if it also starts 17 APB periods or more
+after the last arm or abort of the path completed. The last point of burst N
+is processed before the packet is offered, so a read that shows done 1 shows
+the flag of the whole measurement. The packet's header carries the same flag
 (section 5.2).
 
 A saturation of a point that is still in the datapath when the core takes
@@ -392,6 +402,9 @@ at a rising edge at which ``res_tvalid_o`` and ``res_tready_i`` are 1.
 until it is transferred. A core reset is the only exception, and it ends the
 packet. ``res_tready_i`` may stay low for any time. Beats can be separated by
 cycles with ``res_tvalid_o`` = 0, and all 8 bytes of a beat are valid.
+While ``res_tready_i`` is 1, a packet in progress has at most 6 cycles
+without a beat, and its last beat is transferred at most 4.5 W + 4 core
+cycles after its header is first offered.
 
 5.2  Packet
 -----------
@@ -453,12 +466,13 @@ which is more than 2^32 below 2^44. M2[43:28] is therefore at most 0xFFEE.
 --------------------------
 
 The paths are served in turn, one whole packet at a time. A path's packet
-starts waiting a fixed number of core cycles after the last window of its
-burst N ends, the same number for both paths. The packet that started waiting
-first is sent first. When both started in the same cycle, path 0 is sent
-first. The other packet's header follows within 8 core cycles of the first
-packet's last beat. A path sets done at the edge at which its last beat is
-transferred.
+starts waiting 70 core cycles after port cycle t_N + W - 1, the last point
+of its burst N, the same for both paths. On a free port its header is first
+offered 5 core cycles later. The packet that started waiting first is sent
+first. When both started in the same cycle, path 0 is sent first. The other
+packet's header follows within 8 core cycles of the first packet's last
+beat. A path sets done, and clears busy, at the core edge after the one at
+which its last beat is transferred.
 
 =========================
 6  Resets at the ports
@@ -493,9 +507,10 @@ Reset              During the reset                             First cycle afte
 =================  ===========================================  =============================================
 ``rst_ni``         Triggers ignored. No beat offered, and       Enables stay 0 until an accepted arm. STATUS
                    ``res_tready_i`` ignored. Once the APB       bit 3 stays 1 for at least 3 and at most 5
-                   side sees the reset, configuration writes    APB periods. An arm or abort started then
-                   are taken, arm and abort are refused, and    is refused. A later arm is accepted and runs
-                   STATUS and MISSED read as in 4.5.            with the configuration registers as written.
+                   side sees the reset, configuration writes    APB periods. An arm or abort whose setup
+                   are taken, arm and abort are refused, and    phase falls while STATUS bit 3 is 1 is
+                   STATUS and MISSED read as in 4.5.            refused. A later arm is accepted and runs
+                                                                with the configuration registers as written.
 ``apb_presetn_i``  No APB access completes. The core aborts     An access in progress completes after edge 4
                    each path as in 4.4. A packet to which the   with its usual effect, except that a STATUS
                    path has committed completes on the stream   or MISSED read waits as in 4.5. Registers
@@ -519,8 +534,9 @@ are given, and no mixture of them occurs.
    * - Case
      - Outcome
    * - STATUS or MISSED read while the core updates the status
-     - The read returns one whole snapshot, at most 16 APB periods old
-       (section 4.5). Which snapshot is returned is free within that bound.
+     - The read returns one whole snapshot, at most 16 APB periods old,
+       except as section 4.5 gives after an arm or an abort. Which snapshot
+       is returned is free within that bound.
    * - Configuration write while the path measures
      - The register takes the value. The measurement and its header keep the
        values of their arm.
@@ -555,8 +571,9 @@ are given, and no mixture of them occurs.
    * - Saturation while the status snapshot is taken
      - A snapshot taken in core cycle t + k + 54 or later shows the flag
        (section 4.7). A STATUS read that starts less than 54 core cycles and
-       16 APB periods after port cycle t + k may return the flag either set
-       or not set.
+       16 APB periods after port cycle t + k, or less than 17 APB periods
+       after the last arm or abort of the path completed, may return the
+       flag either set or not set.
    * - Trigger inside an open window
      - Missed (section 3.3). The open window is not changed.
    * - Trigger during the reference burst
